@@ -1,0 +1,396 @@
+Chukar-RAKE interface
+=====================
+
+Chukar-RAKE has three valid/ready streams on the core clock, an AHB-Lite subordinate on the fabric clock, and
+scan. Every stream and AHB port is registered at the boundary, and no path runs combinationally from an input
+port to an output port. The function behind the registers is in the Chukar-RAKE specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 983.04 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - sample beat valid
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``clk``
+     - sample beat accepted
+   * - ``smp_data``
+     - in
+     - 128
+     - ``clk``
+     - one chip of samples
+   * - ``sym_valid``
+     - out
+     - 1
+     - ``clk``
+     - symbol beat valid
+   * - ``sym_ready``
+     - in
+     - 1
+     - ``clk``
+     - symbol beat accepted
+   * - ``sym_data``
+     - out
+     - 64
+     - ``clk``
+     - symbol beat
+   * - ``rpt_valid``
+     - out
+     - 1
+     - ``clk``
+     - report beat valid
+   * - ``rpt_ready``
+     - in
+     - 1
+     - ``clk``
+     - report beat accepted
+   * - ``rpt_data``
+     - out
+     - 64
+     - ``clk``
+     - report beat
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, synchronous
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hmastlock``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite subordinate inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite subordinate outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - makes the core reset synchronizer transparent
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     -
+     - scan chain outputs, low until scan insertion
+
+A transfer takes place on a rising edge of its clock when valid and ready are both high. A stream's valid,
+once high, stays high with its data unchanged until the transfer.
+
+Pin order
+---------
+
+The 262 stream signals stand on the south edge in the demodulator backbone's order, west to east:
+``smp_ready``, ``smp_valid``, ``smp_data[0]`` to ``smp_data[127]``, ``sym_ready``, ``sym_valid``,
+``sym_data[0]`` to ``sym_data[63]``, ``rpt_ready``, ``rpt_valid``, ``rpt_data[0]`` to ``rpt_data[63]``.
+The AHB-Lite signals, clocks, resets and scan ports stand on the west edge. The list is kept once, in the
+flow's pin script.
+
+Beats
+-----
+
+.. list-table:: Sample beat, ``smp_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``16 * (4a + f) + 7`` to ``16 * (4a + f)``
+     - I of antenna ``a`` (0 or 1) at phase ``f`` (0 to 3), 8-bit signed
+   * - ``16 * (4a + f) + 15`` to ``16 * (4a + f) + 8``
+     - Q of antenna ``a`` at phase ``f``, 8-bit signed
+
+Phase ``f`` is the sample taken ``f`` quarter chips after the chip's start.
+
+.. list-table:: Symbol beat, ``sym_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - I, 16-bit signed
+   * - 31:16
+     - Q, 16-bit signed
+   * - 43:32
+     - chip count of the symbol's first on-time chip
+   * - 48:44
+     - lane
+   * - 56:49
+     - context
+   * - 63:57
+     - zero
+
+.. list-table:: Report beat, ``rpt_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - energy
+   * - 33:24
+     - hypothesis offset in the window, in half chips from the anchor
+   * - 36:34
+     - rank, 0 for the strongest
+   * - 37
+     - last beat of this report
+   * - 45:38
+     - context
+   * - 63:46
+     - zero
+
+Registers
+---------
+
+Every register is 32 bits wide and word aligned. A transfer with ``hsize`` other than a word, to an address
+that holds no register, or that writes a read-only register is answered with ERROR. ``hburst``, ``hprot``
+and ``hmastlock`` are ignored, so a burst is a sequence of single transfers. Every access passes through the
+bridge to the core and completes with wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5241_01\ ``LANES``
+     - [7:0] ``LANES``, [15:8] version 1, [31:16] 0x5241
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] standard: 0 WCDMA, 1 cdma2000 1x
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 1
+     - [0] idle, [1] report engine busy, [2] array held, [3] some context enabled
+   * - 0x000C
+     - ``WRITE_POINTER``
+     - RO
+     - 0
+     - [11:0] chips written, modulo 4,096
+   * - 0x0010
+     - ``ENABLE_SET``
+     - WO
+     -
+     - [7:0] context: sets its enable and clears its lost flag
+   * - 0x0014
+     - ``ENABLE_CLEAR``
+     - WO
+     -
+     - [7:0] context: clears its enable
+   * - 0x0040
+     - ``WORD_SELECT``
+     - RW
+     - 0
+     - [7:0] context whose word ``WORD0`` to ``WORD3`` reach
+   * - 0x0044
+     - ``WORD0``
+     - RW
+     - 0
+     - write: staging bits 31:0; read: loads the snapshot from the context store, returns bits 31:0
+   * - 0x0048
+     - ``WORD1``
+     - RW
+     - 0
+     - write: staging bits 63:32; read: snapshot bits 63:32
+   * - 0x004C
+     - ``WORD2``
+     - RW
+     - 0
+     - write: staging bits 95:64; read: snapshot bits 95:64
+   * - 0x0050
+     - ``WORD3``
+     - RW
+     - 0
+     - write: staging bits 127:96, then commits the staging register to the selected context's word;
+       read: snapshot bits 127:96
+   * - 0x0060
+     - ``HYP_SELECT``
+     - RW
+     - 0
+     - [9:0] hypothesis whose word ``HYP0`` and ``HYP1`` reach
+   * - 0x0064
+     - ``HYP0``
+     - RO
+     - 0
+     - loads the snapshot from the hypothesis bank, returns bits 31:0
+   * - 0x0068
+     - ``HYP1``
+     - RO
+     - 0
+     - snapshot bits 63:32
+   * - 0x0100 + 4i
+     - ``BUSY[i]``
+     - RO
+     - 0
+     - bit ``j``: context ``32i + j`` running or prefetched, ``i`` = 0 to 7
+   * - 0x0120 + 4i
+     - ``ENABLE[i]``
+     - RO
+     - 0
+     - bit ``j``: enable of context ``32i + j``
+   * - 0x0140 + 4i
+     - ``LOST[i]``
+     - RO
+     - 0
+     - bit ``j``: lost flag of context ``32i + j``
+   * - 0x0800 + 4c
+     - ``CONTEXT[c]``
+     - RW
+     - 0
+     - [0] enable (RO), [1] lost (RO), [2] antenna, [5:3] profile, [9:6] shift, [10] busy (RO)
+   * - 0x1000 + 0x80p + 4k
+     - ``LANE[p][k]``
+     - RW
+     - 0
+     - lane ``k`` (below ``LANES``) of profile ``p``: [8:0] code number, [12:9] log2 SF (2 to 9),
+       [14:13] tap (0 on-time, 1 early, 2 late), [15] enable
+   * - 0x1060 + 0x80p
+     - ``SEARCH[p]``
+     - RW
+     - 0
+     - [0] search window, [1] repeat, [4:2] log2 ``Nc`` - 6 (0 to 5), [10:5] ``G`` - 1, [12:11] ``D`` - 1
+   * - 0x1064 + 0x80p
+     - ``PERIODS[p]``
+     - RW
+     - 0x0101_0101
+     - [7:0] ``M[0]``, [15:8] ``M[1]``, [23:16] ``M[2]``, [31:24] ``M[3]``, each 1 to 255
+   * - 0x1068 + 0x80p + 4d
+     - ``THRESHOLD[p][d]``
+     - RW
+     - 0
+     - [23:0] ``T[d]``, ``d`` = 0 to 2
+
+The hypothesis word holds the energy in bits 23:0, the partial I sum in 43:24 and the partial Q sum in 63:44.
+Reads of unused register bits return zero.
+
+Write checks
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - answered with ERROR, and without effect, when
+   * - ``WORD3`` (commit)
+     - the selected context is enabled, running or prefetched
+   * - ``CONTEXT[c]``
+     - context ``c`` is enabled, running or prefetched
+   * - ``CONTROL``, ``LANE``, ``SEARCH``, ``PERIODS``, ``THRESHOLD``
+     - some context is enabled or the engine is not idle
+   * - ``LANE``
+     - log2 SF outside 2 to 9, or tap 3
+   * - ``SEARCH``
+     - log2 ``Nc`` - 6 above 5
+   * - ``PERIODS``
+     - a count of zero
+
+A write to ``CONTEXT[c]`` that is accepted clears the context's lost flag. The staging register keeps its
+contents after a commit, accepted or not.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - engine and host on the context store
+     - The engine's prefetch and write-back go first, the host next, the walker last. A host access waits for
+       a free cycle and completes within a few cycles.
+   * - host commit or table write for an enabled, running or prefetched context
+     - ERROR, nothing written (see the write checks)
+   * - ``ENABLE_CLEAR`` of the running context
+     - The visit runs to its end and writes back. The context is not picked again. Its busy bit clears after
+       the write-back.
+   * - ``ENABLE_CLEAR`` of a prefetched context
+     - The prefetched visit does not start.
+   * - ``ENABLE_SET`` in the cycle in which the engine marks the same context lost
+     - The host's set wins: the context ends enabled with its lost flag clear, and is checked again at its
+       next visit.
+   * - ``ENABLE_CLEAR`` in the cycle in which the engine clears the same enable
+     - The enable is clear.
+   * - host read of a hypothesis word and energy updates or the report pass on its bank
+     - Updates go first, the report pass next, the host last. A read of a word with an update in flight
+       returns the value before or after that update: the order is free.
+   * - sample write and sample reads on a bank
+     - The read goes first, the write waits for a free cycle of its bank.
+   * - two dumps to the same hypothesis word
+     - Applied in dump order; the second takes the first's sum from the forwarding path when its read comes
+       before that sum is written.
+   * - two windows with overlapping hypotheses
+     - Not allowed. The energies and reports of both windows are undefined.
+   * - a window completing while another window's report is pending
+     - Its last visit is deferred until the report engine is free.
+
+Resets with traffic
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` during sample, symbol or report traffic
+     - Beats not yet transferred are dropped. ``smp_ready``, ``sym_valid`` and ``rpt_valid`` are low during
+       the reset. The first sample accepted afterwards is chip 0.
+   * - ``rst_n`` during an AHB access
+     - The access completes with ERROR, also when the core reset lasts only a few ``clk`` cycles.
+   * - ``rst_n`` during a visit
+     - The visit stops without a write-back. All context state except the SRAM contents returns to reset.
+   * - first AHB access after ``rst_n`` rises
+     - ERROR when its address phase comes within 2 ``hclk`` cycles of the rise, OKAY from 8 ``hclk`` cycles
+       on, either in between.
+   * - ``hresetn`` during an AHB access
+     - The access is abandoned. A write may or may not have taken effect. The core keeps running and the
+       streams are not affected.
+   * - first AHB access after ``hresetn`` rises
+     - Served once, with OKAY or its normal ERROR. It waits while the core finishes a handshake begun before
+       the reset.
+   * - AHB access during ``hresetn``
+     - Ignored, as the manager is also in reset.

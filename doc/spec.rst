@@ -1,0 +1,645 @@
+Chukar-RAKE specification
+=========================
+
+Chukar-RAKE is the rake receiver and path searcher of a multimode handset modem. It despreads
+cdma2000 1x or WCDMA chips for up to 256 contexts, each either a finger that produces symbols for the
+combiner or a search window that reports its eight strongest path energies. It is one flat ASAP7 macro
+clocked at 983.04 MHz, with nine SRAMs and about 50,000 standard cells.
+
+The block sits between the receive front end, which delivers one chip of two-antenna samples per beat, and
+the demodulator backbone, which takes symbols and search reports. A host programs it over AHB-Lite.
+
+Ports, registers, beat formats and the outcome of colliding requests are in the interface document
+(Chukar-RAKE interface). This document gives the function, the pipeline, clocking and the floorplan.
+
+Overview
+--------
+
+Samples are written into a 1,024-chip circular buffer of four SRAM banks. A scheduler runs the enabled
+contexts one visit at a time through an array of ``LANES`` despreading lanes (16 by default). Each cycle
+the array reads four chips, one from each bank, and each lane correlates four chips, so the array does
+``4 * LANES`` chip correlations a cycle.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``smp_in``
+     - Sample stream input, write register and 12-bit write pointer
+   * - ``sample_buffer``
+     - Four 256x128 SRAM banks, chip ``n`` in bank ``n % 4`` at word ``(n / 4) % 256``
+   * - ``context_store``
+     - One 256x128 SRAM, one context word a context
+   * - ``regs``
+     - Registers, context table, profile table, host access to context and hypothesis words
+   * - ``ahb_bridge``
+     - AHB-Lite subordinate in the ``hclk`` domain, four-phase handshake into ``clk``
+   * - ``scheduler``
+     - Ready bits, pick, prefetch, visit control, walker, lost checks, write-back
+   * - ``code_gen``
+     - Four chips a cycle of Gold code, or short PN and long code
+   * - ``sample_window``
+     - Half-chip sample window of the running context, fed four chips a cycle
+   * - ``lane``
+     - Complex despreading of four chips a cycle, coherent sum and dump register
+   * - ``symbol_out``
+     - Rounding, saturation, symbol FIFO and symbol stream
+   * - ``energy_acc``
+     - Squaring, energy accumulation in four 256x64 SRAM banks, drop map, split-period sums
+   * - ``peak_sorter``
+     - Report pass, eight-entry sorted list, report FIFO and report stream
+
+Numbers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core clock ``clk``
+     - 983.04 MHz (1017.25 ps), 256 cycles a WCDMA chip, 800 cycles a 1x chip
+   * - fabric clock ``hclk``
+     - 250 MHz, asynchronous to ``clk``
+   * - contexts
+     - 256
+   * - lanes
+     - ``LANES``, default 16, legal 12 to 20
+   * - sample buffer
+     - 1,024 chips, 2 antennas, 4 phases (quarter chips), 8-bit I and Q
+   * - hypotheses
+     - 1,024, in four 256x64 banks, hypothesis ``h`` in bank ``h % 4`` at word ``h / 4``
+   * - profiles
+     - 8
+   * - chip count and positions
+     - 12 bits, modulo 4,096
+   * - coherent sums
+     - 20 bits signed
+   * - energies
+     - 24 bits unsigned, saturating
+
+Samples and the buffer
+----------------------
+
+Every accepted beat on the sample stream is one chip. The first chip accepted after the core reset is chip 0,
+and chips are numbered modulo 4,096. Chip ``n`` is written to bank ``n % 4`` at word ``(n / 4) % 256``, so the
+buffer holds the last 1,024 chips. The write pointer ``W`` is the number of chips written, modulo 4,096.
+A chip counts as written once its SRAM write has taken place.
+
+A beat waits in a one-entry write register until its bank is not read in that cycle. ``smp_ready`` is low
+only while that register is full, and during the core reset. Every context switch leaves each bank free for
+at least one cycle and a visit lasts at most 128 despread cycles, so a beat waits far less than the 256
+cycles between WCDMA chips. While the array is held, the banks are not read.
+
+Contexts
+--------
+
+A context is a finger or a search window, according to its profile. Its settings are split three ways.
+
+* The context table, in flip-flops: enable, lost flag, antenna, profile number and symbol shift.
+* The context word, one 128-bit word in the context store: the code-generator state and the position,
+  and for a search window its progress.
+* The profile, one of eight in flip-flops, shared by many contexts: finger or search, the lanes' codes,
+  spreading factors, taps and enables, and the search settings.
+
+The standard (WCDMA or cdma2000 1x) is a global setting, because the front end delivers one chip rate at a
+time.
+
+Position
+~~~~~~~~
+
+A position is a 12-bit chip count and a 2-bit phase, in quarter chips. In this document a position is also
+used as an absolute phase index ``4 * chip + phase``. The chip count wraps at 4,096, four times the buffer,
+so that a context more than a buffer behind can be told from one just behind.
+
+The distance of a position ``P`` from the write pointer is ``d = (W - chip(P)) mod 4096``.
+
+Context word
+~~~~~~~~~~~~
+
+.. list-table:: WCDMA context word (finger and window)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - chip count of the position (a window's anchor)
+   * - 13:12
+     - phase of the position
+   * - 31:14
+     - Gold ``x`` register
+   * - 49:32
+     - Gold ``y`` register
+   * - 65:50
+     - frame chip count, 0 to 38,399
+   * - 83:66
+     - initial ``x`` state of the scrambling code
+   * - 99:84
+     - unused
+   * - 127:100
+     - window progress (windows only, below)
+
+.. list-table:: cdma2000 1x context word
+   :header-rows: 1
+
+   * - bits
+     - finger
+     - window
+   * - 11:0
+     - chip count of the position
+     - chip count of the anchor
+   * - 13:12
+     - phase of the position
+     - phase of the anchor
+   * - 28:14
+     - short PN I register
+     - short PN I register
+   * - 43:29
+     - short PN Q register
+     - short PN Q register
+   * - 85:44
+     - long code state
+     - unused
+   * - 127:86
+     - long code mask
+     - window progress in 127:100, 99:44 unused
+
+A 1x finger fills all 128 bits. A 1x window searches the pilot, which carries no long code, so its word holds
+the window's progress in place of the long code and mask.
+
+.. list-table:: Window progress
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 105:100
+     - group ``g`` of the next visit
+   * - 107:106
+     - dwell ``d``
+   * - 115:108
+     - periods ``c`` of the dwell already done
+   * - 118:116
+     - part of the current coherent period
+   * - 125:119
+     - base group
+   * - 127:126
+     - unused
+
+Unused bits are written back as read. The engine writes a context word only at the end of a visit (the
+write-back).
+
+Context table
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - enable
+     - 1
+     - the context takes part in scheduling
+   * - lost
+     - 1
+     - set by the engine when the context fell out of the buffer
+   * - antenna
+     - 1
+     - antenna of the samples
+   * - profile
+     - 3
+     - profile number
+   * - shift
+     - 4
+     - symbol right shift, 0 to 15
+
+Profiles
+~~~~~~~~
+
+A profile holds, for each lane, its code number (9 bits), its spreading factor as ``log2(SF)`` from 2 to 9
+(SF 4 to 512), its tap (early, on-time, late) and its enable. For search it holds the coherent length ``Nc``
+(64 to 2,048 chips, a power of two), the number of groups ``G`` (1 to 64), the number of dwells ``D``
+(1 to 4), the number of coherent periods ``M[d]`` of each dwell (1 to 255), the thresholds ``T[d]`` of the
+first three dwells (24 bits), and a repeat bit. The register layout is in the interface document.
+
+Codes
+-----
+
+Every code generator steps once a chip. A context word holds the generator state of the chip at the
+context's code position (a finger's position, or a window's anchor). All sequences below are written as
+shift registers ``s[k]`` that hold the next chips of a binary sequence ``a``, with ``s[k] = a(n + k)``. A
+step is ``s' = {f, s[top:1]}``, with the feedback ``f`` the XOR of the listed taps of ``s``.
+
+WCDMA scrambling code
+~~~~~~~~~~~~~~~~~~~~~
+
+The downlink scrambling code is the Gold code of the WCDMA spreading and modulation standard (3GPP TS 25.213,
+section 5.2.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - length
+     - feedback taps
+   * - ``x``
+     - 18
+     - ``x[0] ^ x[7]``
+   * - ``y``
+     - 18
+     - ``y[0] ^ y[5] ^ y[7] ^ y[10]``
+
+The chip's code bits are ``zI = x[0] ^ y[0]`` and
+``zQ = x[4] ^ x[6] ^ x[15] ^ y[5] ^ y[6] ^ y[8] ^ y[9] ^ y[10] ^ y[11] ^ y[12] ^ y[13] ^ y[14] ^ y[15]``.
+The code restarts every 10 ms frame of 38,400 chips. The frame chip count ``f`` goes from 0 to 38,399. After
+the chip with ``f = 38,399`` the next state is ``x = x_init``, ``y = 18'h3FFFF`` and ``f = 0``, also in the
+middle of a four-chip step. The host writes ``x_init`` for the code number in use.
+
+cdma2000 1x short PN and long code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - length
+     - feedback taps
+   * - PN I
+     - 15
+     - 0, 5, 7, 8, 9, 13
+   * - PN Q
+     - 15
+     - 0, 3, 4, 5, 6, 10, 11, 12
+   * - long code
+     - 42
+     - 0, 1, 2, 3, 5, 6, 7, 10, 16, 17, 18, 19, 21, 22, 25, 26, 27, 31, 33, 35
+
+A short PN register's output is ``zI = I[0]`` or ``zQ = Q[0]``. Each short PN sequence has one extra zero a
+period, which makes the period 32,768 chips. The register passes through the all-zero state for it.
+
+* From state ``15'h4000`` the next state is ``15'h0000``.
+* From state ``15'h0000`` the next state is ``15'h2000``.
+* From every other state the next state is the step above.
+
+The long code chip is ``parity(L & mask)`` of the long code state ``L`` before its step.
+
+Channel codes
+~~~~~~~~~~~~~
+
+A lane with code number ``k`` and spreading factor ``SF = 2^m`` has channel bit ``b(n)`` at chip ``n`` of a
+symbol (``0 <= n < SF``).
+
+* WCDMA OVSF code: ``b(n) = parity(n & reverse_m(k))``, where ``reverse_m`` reverses the low ``m`` bits.
+* cdma2000 1x Walsh code: ``b(n) = parity(n & k)``.
+
+Code numbers of ``SF`` or more are taken modulo ``SF``. A 1x finger also applies the long code:
+``b(n) = parity(n & k) ^ long_code_chip``. Search windows use ``b = 0`` (the common pilot channel, OVSF code 0
+or Walsh code 0, without the long code).
+
+Despreading
+-----------
+
+Half-chip samples
+~~~~~~~~~~~~~~~~~
+
+A visit reads the samples of one antenna from a sample position ``P`` (chip and phase). Its half-chip
+sample ``h(m)`` is the sample at absolute phase index ``P + 2m``, that is chip ``(P + 2m) / 4`` at phase
+``(P + 2m) % 4``. Each sample is a complex number ``r = rI + j rQ`` with 8-bit signed parts.
+
+Lanes
+~~~~~
+
+Chip ``n`` of a visit (``0 <= n < L``) is despread with the code chip ``n`` steps after the context word's
+code state, ``c = cI + j cQ`` with ``cI = 1 - 2 zI`` and ``cQ = 1 - 2 zQ``, and the channel sign
+``s = 1 - 2 b``. The lane's sample for chip ``n`` is ``h(2n + o)``, where the lane offset ``o`` is
+
+* in a finger, -1 for the early tap, 0 for on-time and +1 for the late tap, so early and late sit one half
+  chip either side of on-time;
+* in a search window, the lane number ``k`` (0 to ``LANES - 1``).
+
+The product is ``y = s * r * conj(c)``, that is
+
+* ``yI = s * (cI * rI + cQ * rQ)``
+* ``yQ = s * (cI * rQ - cQ * rI)``
+
+and the coherent sum of a lane adds ``y`` over the chips of a symbol (finger) or a coherent period (search)
+in 20-bit signed arithmetic. A sum of at most 512 chips cannot overflow 20 bits.
+
+Visits
+------
+
+A visit is one uninterrupted run of one context through the array, ``L`` chips long (``L / 4`` despread
+cycles). Four chips are despread each cycle.
+
+.. list-table:: Visit position and length
+   :header-rows: 1
+
+   * - kind
+     - sample position ``P``
+     - code state
+     - length ``L``
+   * - finger
+     - the context's position
+     - the context word's
+     - ``max(64, largest SF of the enabled lanes)``
+   * - search, group ``g``
+     - anchor ``+ 2 * LANES * g`` phases
+     - the anchor's
+     - the step length ``S`` (below)
+
+Readiness and loss
+~~~~~~~~~~~~~~~~~~
+
+A visit reads chips ``chip(P) - 4`` to ``chip(P) + L + 8``, the early tap and the window's look-ahead
+included. With ``d`` the distance of ``P`` from the write pointer:
+
+* a context is ready when ``d >= L + 9``, so every chip that the visit reads has been written;
+* a context is lost when ``d > 1016``, so that its oldest chip is at most four chips from being overwritten.
+
+A context that is lost when its visit would start is not run. Its lost flag is set and its enable cleared.
+A running visit is checked every cycle. If it becomes lost (only possible while the array is held), the
+visit is aborted: dumps not yet in a dump register are dropped, no write-back takes place, and the lost flag
+is set and the enable cleared. If the array is held for more than 1,024 chips, every enabled context is
+marked lost in this way, since its distance can no longer be trusted.
+
+Scheduling
+~~~~~~~~~~
+
+The scheduler keeps a ready bit for every context in flip-flops. A context is a candidate when it is enabled,
+ready, not prefetched and not waiting for its report. The running context can be a candidate for the next
+visit. The scheduler picks candidates in round-robin order of context
+number, starting after the last pick, and reads the picked context's word from the store while the current
+visit runs (the prefetch). It then checks the picked context.
+
+* Lost: the context is marked lost and not run.
+* Disabled by the host since the pick: not run.
+* A search window whose visit would complete the window while the report engine is busy: not run now. Its
+  ready bit stays set (deferred).
+* Otherwise it runs next.
+
+The first despread cycle of the next visit comes exactly five cycles after the last despread cycle of the
+current one, when the next context has been picked and checked by then. If no context is ready, the array
+stops, and a visit starts at the earliest five cycles after its context becomes a candidate.
+
+At the start of each visit the scheduler computes the context's word after the visit (position, and for a
+window its progress) and sets the context's ready bit from that word and the current write pointer. The
+write pointer only grows, so the bit can only be late. The running context can therefore be picked again.
+Its next word is then taken from the write-back register, not from the store, which still holds the old word
+until the write-back.
+
+A walker reads, in the store's free cycles, the words of contexts that are enabled, not ready, not running,
+not prefetched and not waiting for a report, one context number after the other. It sets a context's ready
+bit when the word shows it ready. A walker result is discarded if the context's word was written, or the
+context was picked, after the walker read it. So a ready bit is at most one sweep of the store late, and only
+ever late.
+
+The ready bit of a context is cleared when it is picked and when its enable is cleared.
+
+Holds
+~~~~~
+
+A lane's dump goes into its dump register, and the lane goes on. If a lane would dump while its dump register
+is still full, the whole array holds: despreading, the sample window, the code generator and the sample reads
+stop for that cycle, and nothing is lost. This happens only with backpressure on the symbol stream, or with
+very short spreading factors in many lanes.
+
+Fingers and symbols
+-------------------
+
+In a finger visit each enabled lane despreads the context's samples with its own code, spreading factor and
+tap. Symbol boundaries lie every ``SF`` chips from the context's position, and every visit length is a
+multiple of every lane's ``SF``, so symbols never cross a visit. The host arms a finger at a symbol boundary
+of all its lanes.
+
+At the last chip of each symbol the lane dumps its 20-bit sums. The symbol value is
+
+* ``v = S`` for shift 0, and ``v = (S + 2^(shift - 1)) >>> shift`` for shift 1 to 15 (round half up);
+* saturated to -32,768 to 32,767.
+
+Each symbol leaves as one beat on the symbol stream, with the context, the lane, and the chip count of the
+symbol's first on-time chip. The symbols of one lane of one context leave in order. Symbols from several lanes
+that dump in the same cycle leave in lane order. A full symbol FIFO holds the array.
+
+Search windows
+--------------
+
+A search window tests ``G * LANES`` half-chip hypotheses. Hypothesis ``o`` (the offset, 0 to
+``G * LANES - 1``) correlates the samples ``o`` half chips after the anchor with the code at the anchor. Group
+``g`` covers the offsets ``LANES * g`` to ``LANES * g + LANES - 1``, lane ``k`` taking offset
+``LANES * g + k``. The window's hypotheses are the global hypotheses ``h = LANES * (base + g) + k``, where the
+base group is in the context word. Windows that run at the same time must not share hypotheses, and
+``LANES * (base + G)`` must not exceed 1,024.
+
+Steps, periods and parts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window runs in steps. Every group of the window (every group with survivors, after the first dwell) runs
+the same step, in group order, and the anchor then moves on by the step length. Let ``Smax`` be 512 chips
+when the window spans at most 256 chips (``G * LANES <= 512``), else 256 chips.
+
+* ``Nc <= Smax``: a step covers ``k = min(M[d] - c, Smax / Nc)`` whole coherent periods, ``S = k * Nc``.
+  Each lane dumps at the end of each period.
+* ``Nc > Smax``: each coherent period is split into ``Nc / Smax`` parts of ``S = Smax`` chips, one a step.
+  Each lane dumps at the end of the part. The part number is kept in the context word.
+
+Here ``d`` is the dwell and ``c`` the number of periods of the dwell already done. A window's visit reads
+chips up to ``S + G * LANES / 2 + 13`` chips apart, which the rule for ``Smax`` keeps inside the buffer.
+
+Energies
+~~~~~~~~
+
+A dump of a part other than the first adds the partial sums that the hypothesis word holds, with saturation to
+20 bits. A dump that does not complete a period stores the partial sums. A dump that completes a period
+squares the top 12 bits of each 20-bit sum, ``e = S >>> 8``, and adds ``eI^2 + eQ^2`` to the hypothesis
+energy with saturation at ``2^24 - 1``. The first period of the first dwell loads the energy instead.
+
+Dwells and the screen
+~~~~~~~~~~~~~~~~~~~~~
+
+A dwell is ``M[d]`` coherent periods. Energies accumulate across dwells. At the end of each dwell but the last,
+a hypothesis whose energy is below ``T[d]`` is dropped. The drop marks are a 1,024-bit map in flip-flops. A
+dropped hypothesis takes no further part: its lane is disabled in later visits, and a dump for it is
+discarded. A group with no survivors is skipped. The marks of a window are ignored in its first dwell and
+cleared by its first loads.
+
+Reports
+~~~~~~~
+
+After the last period of the last dwell the window is complete, and its report is queued. The report engine
+reads the window's hypotheses in offset order, and keeps the eight surviving hypotheses with the highest
+energies. Equal energies rank by lower offset first. It then sends one beat for each of them, strongest
+first, up to eight, and none when no hypothesis survived. The report engine takes one window at a time. A
+window whose next visit would complete it is deferred while the engine is busy, and a full report FIFO keeps
+the engine busy.
+
+Arming and re-arming
+~~~~~~~~~~~~~~~~~~~~
+
+The host arms a window by writing its context word with the anchor's position and code state, the base group,
+and zero group, dwell, period count and part, and then enabling it. When a window completes and its profile's
+repeat bit is set, its word is re-armed at the write-back: the anchor stays where the last step left it, and
+group, dwell, period count and part return to zero. The window is not ready again until its report has been
+read out of the hypothesis words. When the repeat bit is clear, the window's enable is cleared at the
+write-back.
+
+Host access
+-----------
+
+The host reaches the engine's state only through the registers of the interface document. A context word is
+written through a 128-bit staging register, in four 32-bit writes, and committed by the last. It is read
+through a 128-bit snapshot loaded by the read of its first 32 bits. A write to the word or the table entry
+of a context that is enabled, running or prefetched is answered with ERROR, and so is a write to the standard
+or to a profile while any context is enabled or the engine is not idle. The engine is idle when no visit runs
+or is prefetched, no energy update is pending and the report engine is free.
+
+Enables are set and cleared at any time through their own registers. A clear takes effect at the end of a
+visit in flight. To rewrite a context, the host clears its enable, waits until its busy bit is clear, and
+writes.
+
+Resets
+------
+
+``rst_n`` is asynchronous and is synchronized into ``clk``. ``hresetn`` is synchronous to ``hclk``, as
+AHB-Lite has it. Every flip-flop has a synchronous reset or none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - The core clears the context table, profiles, standard, ready bits, drop map, FIFOs and the write
+       pointer. The SRAM contents are kept but must be taken as undefined. ``smp_ready``, ``sym_valid`` and
+       ``rpt_valid`` are low. An AHB access completes with ERROR, and an access in flight is withdrawn and
+       answered with ERROR.
+   * - ``hresetn``
+     - The bridge returns to idle. The core keeps running. An access in flight is abandoned without a
+       response, and its write may or may not have taken effect.
+
+Each side of the bridge leaves its reset with its handshake idle and waits until it sees the other side idle
+before it starts or serves a transfer. A transfer in flight when either side resets is therefore neither
+repeated nor lost without an answer. The core's reset state crosses into ``hclk`` as a flag that is set
+during the core reset and cleared only after the core has left reset and has seen the bridge's request low,
+so that the bridge sees even a short core reset.
+
+Clocks and clock gating
+-----------------------
+
+``clk`` and ``hclk`` are asynchronous. Two signals cross: the bridge's request (with held address and data)
+into ``clk``, and the core's acknowledge (with held read data) and reset-state flag into ``hclk``. Each crosses
+through a two-flop synchronizer, and the held data is sampled only after its handshake signal has passed
+the synchronizer.
+
+Clock gating has two levels. A unit gate near the root stops the lanes, sample window, code generator and
+energy path when no visit runs and no energy update is pending. Below it there is a gate for each lane, for
+each register group and for each table entry. Each SRAM's clock passes through its own gate, enabled only
+in cycles with an access. The synchronized core reset is ORed into the enable of every gate, so that every
+gated flip-flop sees the clock while in reset, and ``scan_en`` opens every gate through its test enable.
+
+Test
+----
+
+``scan_en`` selects scan shift on 16 chains, stitched by location after placement. ``test_mode`` makes the
+core reset synchronizer transparent to ``rst_n``. A chain crosses between clock domains only through a
+lockup latch. ``scan_out`` is tied low in the RTL until scan insertion.
+
+Pipeline
+--------
+
+Sample reads
+~~~~~~~~~~~~
+
+The sample window holds four groups of eight half-chip samples. In despread cycle ``t`` of a visit the lanes
+use samples ``h(8t - 8)`` to ``h(8t + 23)``. Group ``t + 3`` enters the window at the end of cycle ``t`` from
+the four chips read in cycle ``t - 1``. Chip reads start one chip later for a phase of 2 or 3, and the last
+chip of the previous read is kept, because the eight half-chip samples of a group then span five chips.
+
+Context switch
+~~~~~~~~~~~~~~
+
+A read issued in cycle ``t - 1`` gives its data in cycle ``t``, when it enters the window at the end of the
+cycle. In despread cycle ``t`` the window holds groups ``t - 1`` to ``t + 2``. Visit A's last despread cycle is
+``T``, and visit B's first is ``T + 5``.
+
+.. list-table:: Switch from visit A to visit B
+   :header-rows: 1
+
+   * - cycle
+     - sample banks
+     - window
+     - scheduler, code generator and lanes
+   * - T - 1
+     - no read, every bank free for a sample write
+     - A's group ``t + 3`` is not needed
+     - A despreads
+   * - T
+     - read of B's group -1
+     -
+     - A's last despread cycle; A's post-visit code state is taken into the write-back register
+   * - T + 1
+     - read of B's group 0
+     - B's group -1 enters
+     - A's write-back to the context store
+   * - T + 2
+     - read of B's group 1
+     - group 0 enters
+     -
+   * - T + 3
+     - read of B's group 2
+     - group 1 enters
+     -
+   * - T + 4
+     - read of B's group 3
+     - group 2 enters
+     - B's code state loaded and its chips 0 to 3 registered; lane enables for T + 5 registered
+   * - T + 5
+     - read of B's group 4
+     - group 3 enters
+     - B's first despread cycle
+
+Lane clock-gate and operand-isolation enables for a cycle come from the scheduler in the cycle before, from one
+register per lane placed beside that lane. When B is A itself, B's code state comes from the write-back
+register.
+
+Energy update
+~~~~~~~~~~~~~
+
+Each hypothesis bank has its own update pipeline, which takes one dump every two cycles. The squares are formed
+ahead of the read, so that the read-modify-write loop holds only the 24-bit saturating add.
+
+.. list-table:: Update of one hypothesis word
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - u
+     - dump taken from the lane's dump register, stored partial sums added (split periods)
+   * - u + 1
+     - top 12 bits of I and Q squared
+   * - u + 2
+     - squares added, hypothesis word read
+   * - u + 3
+     - energy added with saturation from the registered read data, compared with the threshold, drop mark
+       written; an update of the same word whose read was issued before the write takes this sum from the
+       forwarding path
+   * - u + 4
+     - hypothesis word written
+
+A window visit that continues a split period reads its hypothesis words (one a lane) once the update pipelines are
+empty, early in the visit, and keeps their partial sums for the lanes' dumps. Such a visit lasts at least 64
+cycles, and the pipelines of the previous visit empty within about 15.
+
+Verification
+------------
+
+The reference model (model/) implements this document bit-exactly for symbols, energies, screens and
+reports. The self-checking testbench drives the ports only, keeps its own copy of the chips it sent, and
+checks every symbol and report beat against the model. Its runs are listed in the testbench's own notes and
+in the design review table.
+
+Floorplan
+---------
+
+The floorplan is derived in the flow's floorplan script and summarized here once the first synthesis has set
+the die.
