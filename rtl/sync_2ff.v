@@ -1,0 +1,26 @@
+// Two-flop synchronizer for levels that cross into this clock domain.
+module sync_2ff #(
+  parameter WIDTH = 1
+) (
+  input              clk,
+  input              reset,
+  input  [WIDTH-1:0] d,
+  output [WIDTH-1:0] q
+);
+
+  reg [WIDTH-1:0] stage1;
+  reg [WIDTH-1:0] stage2;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage1 <= {WIDTH{1'b0}};
+      stage2 <= {WIDTH{1'b0}};
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
