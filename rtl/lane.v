@@ -1,0 +1,244 @@
+// Despreading lane with its coherent sum and dump register.
+module lane #(
+  parameter INDEX = 0
+) (
+  input              clk,
+  input              reset,
+  input              test_enable,
+  input              hold,
+  input              flush,
+  input              cfg_load,
+  input              cfg_enable,
+  input              cfg_search,
+  input  [1:0]       cfg_tap,
+  input  [3:0]       cfg_log2sf,
+  input  [11:0]      cfg_chip,
+  input  [3:0]       cfg_shift,
+  input  [7:0]       cfg_ctx,
+  input  [9:0]       cfg_h,
+  input              ds_valid,
+  input  [6:0]       ds_count,
+  input              ds_dump,
+  input  [9:0]       ds_tag,
+  input  [511:0]     window,
+  input  [7:0]       code,
+  input              take_symbol,
+  input              take_energy,
+  output reg         dump_valid,
+  output reg         dump_search,
+  output reg [19:0]  dump_i,
+  output reg [19:0]  dump_q,
+  output reg [23:0]  dump_tag,
+  output             block,
+  output             busy
+);
+
+  // SETTINGS
+  reg        enable;
+  reg        search;
+  reg [1:0]  tap;
+  reg [3:0]  log2sf;
+  reg [6:0]  symbol_mask;
+  reg [11:0] symbol_chip;
+  reg [3:0]  shift;
+  reg [7:0]  context_number;
+  reg [9:0]  hypothesis;
+
+  // PIPELINE STATE
+  reg        stage1_valid;
+  reg        stage1_dump;
+  reg [9:0]  stage1_tag;
+  reg [63:0] samples;
+  reg        stage2_valid;
+  reg        stage2_dump;
+  reg [9:0]  stage2_tag;
+  reg [11:0] partial_i;
+  reg [11:0] partial_q;
+  reg        fresh;
+  reg [19:0] sum_i;
+  reg [19:0] sum_q;
+
+  wire run = ds_valid & enable;
+  wire taken = take_symbol | take_energy;
+
+  // A dump that finds the register still full stops the whole array
+  // for the cycle, so the sum waits in place.
+  assign block = stage2_valid & stage2_dump & dump_valid & ~taken;
+  assign busy = stage1_valid | stage2_valid | dump_valid;
+
+  // CLOCK GATES
+  wire pipe_clk;
+  wire dump_clk;
+  wire commit = stage2_valid & stage2_dump & ~hold & ~flush;
+
+  clock_gate u_gate_pipe (
+    .clk         (clk),
+    .enable      (reset | flush | cfg_load | (~hold & (run | stage1_valid | stage2_valid))),
+    .test_enable (test_enable),
+    .gated_clk   (pipe_clk)
+  );
+
+  clock_gate u_gate_dump (
+    .clk         (clk),
+    .enable      (reset | commit | taken),
+    .test_enable (test_enable),
+    .gated_clk   (dump_clk)
+  );
+
+  // SETTINGS LOAD
+  always @(posedge pipe_clk) begin
+    if (reset) begin
+      enable <= 1'b0;
+      search <= 1'b0;
+      tap <= 2'd0;
+      log2sf <= 4'd2;
+      symbol_mask <= 7'd0;
+      shift <= 4'd0;
+      context_number <= 8'd0;
+      hypothesis <= 10'd0;
+    end else if (cfg_load) begin
+      enable <= cfg_enable;
+      search <= cfg_search;
+      tap <= cfg_tap;
+      log2sf <= cfg_log2sf;
+      symbol_mask <= (7'd1 << (cfg_log2sf - 4'd2)) - 7'd1;
+      shift <= cfg_shift;
+      context_number <= cfg_ctx;
+      hypothesis <= cfg_h;
+    end
+  end
+
+  // STAGE 1 SAMPLE SELECT
+  // Lane chip n takes half-chip sample h(2n + offset). The window starts
+  // at h(8t - 8), so on-time chip i sits at window sample 8 + 2i.
+  function [15:0] sample_at;
+    input [511:0] samples_in;
+    input integer position;
+    sample_at = samples_in[16*position +: 16];
+  endfunction
+
+  reg [63:0] selected;
+  integer    chip;
+
+  always @(*) begin
+    for (chip = 0; chip < 4; chip = chip + 1) begin
+      if (search)
+        selected[16*chip +: 16] = sample_at(window, 8 + INDEX + 2*chip);
+      else begin
+        case (tap)
+          2'd1:    selected[16*chip +: 16] = sample_at(window, 7 + 2*chip);
+          2'd2:    selected[16*chip +: 16] = sample_at(window, 9 + 2*chip);
+          default: selected[16*chip +: 16] = sample_at(window, 8 + 2*chip);
+        endcase
+      end
+    end
+  end
+
+  wire symbol_end = ((ds_count & symbol_mask) == 7'd0);
+
+  always @(posedge pipe_clk) begin
+    if (reset | flush) begin
+      stage1_valid <= 1'b0;
+      stage1_dump <= 1'b0;
+    end else begin
+      stage1_valid <= run;
+      stage1_dump <= search ? ds_dump : symbol_end;
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    if (run) begin
+      samples <= selected;
+      stage1_tag <= ds_tag;
+    end
+  end
+
+  // STAGE 2 DESPREAD
+  // Code bits arrive one cycle after the samples' window cycle. Bit j is
+  // the sign of s * cI for chip j, bit 4 + j the sign of s * cQ.
+  function [11:0] signed_term;
+    input [7:0] value;
+    input       negate;
+    signed_term = negate ? 12'd0 - {{4{value[7]}}, value} : {{4{value[7]}}, value};
+  endfunction
+
+  reg [11:0] despread_i;
+  reg [11:0] despread_q;
+
+  always @(*) begin
+    despread_i = 12'd0;
+    despread_q = 12'd0;
+    for (chip = 0; chip < 4; chip = chip + 1) begin
+      despread_i = despread_i + signed_term(samples[16*chip +: 8], code[chip])
+                              + signed_term(samples[16*chip + 8 +: 8], code[4 + chip]);
+      despread_q = despread_q + signed_term(samples[16*chip + 8 +: 8], code[chip])
+                              + signed_term(samples[16*chip +: 8], ~code[4 + chip]);
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    if (reset | flush) begin
+      stage2_valid <= 1'b0;
+      stage2_dump <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+      stage2_dump <= stage1_dump;
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    if (stage1_valid) begin
+      partial_i <= despread_i;
+      partial_q <= despread_q;
+      stage2_tag <= stage1_tag;
+    end
+  end
+
+  // STAGE 3 ACCUMULATE
+  wire [19:0] next_i = (fresh ? 20'd0 : sum_i) + {{8{partial_i[11]}}, partial_i};
+  wire [19:0] next_q = (fresh ? 20'd0 : sum_q) + {{8{partial_q[11]}}, partial_q};
+
+  always @(posedge pipe_clk) begin
+    if (reset | flush | cfg_load)
+      fresh <= 1'b1;
+    else if (stage2_valid)
+      fresh <= stage2_dump;
+  end
+
+  always @(posedge pipe_clk) begin
+    if (stage2_valid) begin
+      sum_i <= next_i;
+      sum_q <= next_q;
+    end
+  end
+
+  always @(posedge pipe_clk) begin
+    if (cfg_load)
+      symbol_chip <= cfg_chip;
+    else if (stage2_valid & stage2_dump & ~search)
+      symbol_chip <= symbol_chip + (12'd1 << log2sf);
+  end
+
+  // DUMP REGISTER
+  always @(posedge dump_clk) begin
+    if (reset)
+      dump_valid <= 1'b0;
+    else if (commit)
+      dump_valid <= 1'b1;
+    else if (taken)
+      dump_valid <= 1'b0;
+  end
+
+  always @(posedge dump_clk) begin
+    if (commit) begin
+      dump_search <= search;
+      dump_i <= next_i;
+      dump_q <= next_q;
+      if (search)
+        dump_tag <= {4'd0, stage2_tag, hypothesis};
+      else
+        dump_tag <= {context_number, shift, symbol_chip};
+    end
+  end
+
+endmodule
