@@ -1,0 +1,85 @@
+# Chukar-RAKE build. Tool commands come from tools/tools.mk.
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR ?= build/flow
+export THREADS ?= 8
+export LANES ?= 16
+export SYNTH_EFFORT ?= 2
+export SYNTH_DIR = $(FLOW_DIR)
+export SDC_FUNC ?= constraints/func.sdc
+export SDC_SHIFT ?= constraints/shift.sdc
+export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+STAMPS := $(FLOW_DIR)/stamps
+SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
+
+.PHONY: all synth floorplan place cts route finish gds ci-flow check-targets early clean-flow FORCE
+all: gds
+
+# CONTENT STAMPS
+# A stage reruns when the checksum of its inputs changes, not their dates. Each stamp is
+# rewritten only when the sums differ.
+define stamp
+$(STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo "$$(SETTINGS)" | md5sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# A layout stage: script, checkpoint written, checkpoint read.
+define stage
+$(call stamp,$(2),flow/setup.tcl flow/$(1).tcl $(3) $(4))
+$(FLOW_DIR)/$(2).odb: $(STAMPS)/$(2).sum
+	$$(LAYOUT_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 || { tail -40 $(FLOW_DIR)/$(2).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(eval $(call stamp,1_synth,tools/synth.tcl $(SDC_FUNC) $(RTL_FILES)))
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/1_synth.sum
+	$(SYNTHESIS_RUN) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]" $(FLOW_DIR)/1_synth.log || true
+
+# FLOORPLAN
+$(eval $(call stage,floorplan,2_1_floorplan,$(FLOW_DIR)/1_synth.v,$(SDC_FUNC)))
+$(eval $(call stage,macros,2_2_macros,$(FLOW_DIR)/2_1_floorplan.odb,$(SDC_FUNC)))
+$(eval $(call stage,pins,2_3_pins,$(FLOW_DIR)/2_2_macros.odb,$(SDC_FUNC)))
+$(eval $(call stage,pdn,2_4_pdn,$(FLOW_DIR)/2_3_pins.odb,$(SDC_FUNC)))
+$(eval $(call stage,scan_swap,2_5_scan,$(FLOW_DIR)/2_4_pdn.odb,$(SDC_FUNC)))
+
+# PLACEMENT
+$(eval $(call stage,global_place,3_1_global,$(FLOW_DIR)/2_5_scan.odb,$(SDC_FUNC)))
+$(eval $(call stage,scan_stitch,3_2_stitch,$(FLOW_DIR)/3_1_global.odb,$(SDC_FUNC)))
+$(eval $(call stage,detail_place,3_3_place,$(FLOW_DIR)/3_2_stitch.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+
+$(eval $(call stamp,3_place_report,flow/setup.tcl flow/report_place.tcl $(FLOW_DIR)/3_3_place.odb $(SDC_FUNC)))
+$(FLOW_DIR)/3_place.def: $(STAMPS)/3_place_report.sum
+	$(LAYOUT_RUN) flow/report_place.tcl > $(FLOW_DIR)/3_place_report.log 2>&1 || { tail -40 $(FLOW_DIR)/3_place_report.log; exit 1; }
+	@grep -E "^place:|threshold:" $(FLOW_DIR)/3_place_report.log $(FLOW_DIR)/3_3_place.log
+
+# CI CHECKS
+# Unconstrained endpoints, constraints that match nothing, macros and supplies, each mode.
+$(FLOW_DIR)/ci_%.ok: $(FLOW_DIR)/3_3_place.odb flow/check_ci.tcl constraints/%.sdc
+	CHECK_SDC=constraints/$*.sdc $(LAYOUT_RUN) flow/check_ci.tcl > $(FLOW_DIR)/ci_$*.log 2>&1 || { grep -E "check:|rror" $(FLOW_DIR)/ci_$*.log; exit 1; }
+	@if grep -E "STA-0(3|4)[0-9][0-9].*not found" $(FLOW_DIR)/ci_$*.log; then echo "constraints in $*.sdc match nothing"; exit 1; fi
+	@grep "check:" $(FLOW_DIR)/ci_$*.log
+	touch $@
+
+# Floorplan and scan targets, on the floorplan and on the placed design.
+$(FLOW_DIR)/targets.ok: $(FLOW_DIR)/2_5_scan.odb $(FLOW_DIR)/3_3_place.odb flow/check_targets.tcl flow/pins.tcl
+	CHECK_DB=$(FLOW_DIR)/2_5_scan.odb CHECK_FLOORPLAN=1 $(LAYOUT_RUN) flow/check_targets.tcl > $(FLOW_DIR)/targets_floorplan.log 2>&1 || { grep "targets:" $(FLOW_DIR)/targets_floorplan.log; tail -3 $(FLOW_DIR)/targets_floorplan.log; exit 1; }
+	CHECK_DB=$(FLOW_DIR)/3_3_place.odb $(LAYOUT_RUN) flow/check_targets.tcl > $(FLOW_DIR)/targets_place.log 2>&1 || { grep "targets:" $(FLOW_DIR)/targets_place.log; tail -3 $(FLOW_DIR)/targets_place.log; exit 1; }
+	@grep -h "targets:" $(FLOW_DIR)/targets_floorplan.log $(FLOW_DIR)/targets_place.log
+	touch $@
+
+check-targets: $(FLOW_DIR)/targets.ok
+
+ci-flow: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok $(FLOW_DIR)/targets.ok
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_5_scan.odb
+place: $(FLOW_DIR)/3_place.def
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,52 @@
+source flow/setup.tcl
+
+read_verilog $flow_dir/1_synth.v
+link_design rake
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# AREA
+# Flops count at the size of their scan twins, which replace them right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# DIE
+# The die is 3:2 and the core, a margin m inside it, holds cells and macros at the
+# starting utilization u. With die height H and width 1.5 H, (1.5 H - 2 m) (H - 2 m) = A / u
+# gives H = (5 m + sqrt(m^2 + 6 A / u)) / 3. H is rounded to two rows (0.54 um), which
+# keeps the width (0.81 um steps) on the site grid and the ratio exact.
+set utilization 0.53
+set margin 2.16
+set core_need [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_need)) / 3}]
+set steps [expr {round($height / 0.54)}]
+set die_height [expr {$steps * 0.54}]
+set die_width [expr {$steps * 0.81}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um" \
+    $cell_area $macro_area $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_um2 [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts [format "floorplan: core %.1f um2, utilization %.2f%%" $core_um2 \
+    [expr {100 * ($cell_area + $macro_area) / $core_um2}]]
+
+save_stage 2_1_floorplan

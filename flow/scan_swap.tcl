@@ -1,0 +1,39 @@
+source flow/setup.tcl
+load_stage 2_4_pdn
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+# Each DFFHQNxN becomes its twin SDFHxN of the same threshold, keeping its name, place,
+# D, CLK and QN, with SE on scan_en. SI stays open until the chains are stitched after
+# placement. The twin has more pins, so the cell is made anew rather than swapped.
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> size vt]} continue
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    if {$twin eq "NULL"} { error "no scan twin for [$inst getName]" }
+    set flop [$inst getName]
+    set scan [odb::dbInst_create $block $twin "${flop}_scan"]
+    foreach pin {D CLK QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    $scan rename $flop
+    incr swapped
+}
+
+set plain {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match DFF* $name] || [string match SDFL* $name]} { lappend plain [$inst getName] }
+}
+if {[llength $plain]} { error "flops without a scan twin: [lrange $plain 0 9]" }
+puts "scan: $swapped flops swapped"
+
+global_connect
+save_stage 2_5_scan

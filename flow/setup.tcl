@@ -1,0 +1,51 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set lib_dir $platform/lib/NLDM
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+
+# Setup is repaired at SS and hold at FF; the SRAMs have one view for both.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_suffix {slow SS fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set suffix [dict get $corner_suffix $corner]
+    set where [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$where $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty {*}$where [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib.gz]
+        }
+    }
+    read_liberty {*}$where $lib_dir/fakeram_256x128.lib
+    read_liberty {*}$where $lib_dir/fakeram_256x64.lib
+}
+
+# WIRES
+source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.147
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
+# Clock nets are routed on M5 and above.
+set_wire_rc -clock -layer M5
+
+# CELLS
+# Weak cells crowd pin access, and scan flops and gates are placed by the flow only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+
+proc load_stage {name} {
+    read_db $::flow_dir/$name.odb
+    read_sdc $::env(SDC_FUNC)
+}
+
+proc save_stage {name} {
+    write_db $::flow_dir/$name.odb
+}
