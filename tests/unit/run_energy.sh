@@ -1,0 +1,14 @@
+#!/bin/sh
+# Builds and runs the energy unit testbench in build/rtl_c/energy_tb.
+set -e
+cd "$(dirname "$0")/../.."
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+out=build/rtl_c/energy_tb
+mkdir -p "$out"
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  --top-module energy_tb --Mdir "$out" -o energy_tb \
+  -f tests/unit/energy_tb.f \
+  "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" > "$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+"$out/energy_tb" "$@" | tee "$out/run.log"
+tail -1 "$out/run.log" | grep -q "^BENCH PASS"
