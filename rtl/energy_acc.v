@@ -276,46 +276,41 @@ module energy_acc #(
   );
 
   // REPORT PASS READS
-  // The data and the drop mark follow two cycles after the acknowledge.
-  reg [3:0]  sort_bank;
-  reg [9:0]  sort_h;
-  reg        sort_capture;
-  reg [23:0] sort_energy;
-  reg        sort_dropped;
-  wire       sort_clk;
+  // The data and the drop mark are given in the cycle after the acknowledge
+  // straight from the bank, so that the report engine takes them on its own
+  // clock even when the energy clock stops after the last read.
+  reg  [3:0]  sort_bank;
+  reg  [9:0]  sort_h;
+  reg  [23:0] sort_energy;
+  wire        sort_clk;
 
   assign sort_rd_ack = |sort_read;
 
   clock_gate u_gate_sort (
     .clk         (clk),
-    .enable      (sort_rd_ack | sort_capture | reset),
+    .enable      (sort_rd_ack | reset),
     .test_enable (test_enable),
     .gated_clk   (sort_clk)
   );
 
   always @(posedge sort_clk) begin
-    if (sort_rd_ack) begin
+    if (reset) begin
+      sort_bank <= 4'd0;
+      sort_h <= 10'd0;
+    end else begin
       sort_bank <= sort_read;
       sort_h <= sort_rd_h;
     end
-    if (sort_capture) begin
-      sort_energy <= 24'd0;
-      for (k = 0; k < 4; k = k + 1)
-        if (sort_bank[k])
-          sort_energy <= bank_rdata[k*64 +: 24];
-      sort_dropped <= drop_map[sort_h];
-    end
   end
 
-  always @(posedge clk) begin
-    if (reset)
-      sort_capture <= 1'b0;
-    else
-      sort_capture <= sort_rd_ack;
+  always @* begin
+    sort_energy = 24'd0;
+    for (k = 0; k < 4; k = k + 1)
+      sort_energy = sort_energy | ({24{sort_bank[k]}} & bank_rdata[k*64 +: 24]);
   end
 
   assign sort_rd_data = sort_energy;
-  assign sort_rd_dropped = sort_dropped;
+  assign sort_rd_dropped = drop_map[sort_h];
 
   // HOST READS
   reg [3:0]  host_bank;

@@ -36,14 +36,18 @@ module peak_sorter (
   reg [9:0]  offset;
   reg        return_1;
   reg        return_2;
+  reg [23:0] return_energy;
+  reg        return_dropped;
+  reg [1:0]  settle;
   wire       control_clk;
+  wire       return_clk;
 
   assign sort_rd_req = (state == READ) & (read_left != 11'd0);
   assign sort_rd_h = read_h;
 
   clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (rpt_req | sort_rd_ack | return_2 | reset),
+    .enable      (rpt_req | (state == SETTLE) | sort_rd_ack | return_2 | reset),
     .test_enable (test_enable),
     .gated_clk   (control_clk)
   );
@@ -79,6 +83,18 @@ module peak_sorter (
     end
   end
 
+  clock_gate u_gate_return (
+    .clk         (clk),
+    .enable      (return_1 | reset),
+    .test_enable (test_enable),
+    .gated_clk   (return_clk)
+  );
+
+  always @(posedge return_clk) begin
+    return_energy <= sort_rd_data;
+    return_dropped <= sort_rd_dropped;
+  end
+
   // SORTED LIST
   // Offsets arrive in increasing order, so a new entry goes behind every
   // entry of equal energy and ties rank by lower offset.
@@ -86,8 +102,8 @@ module peak_sorter (
   reg  [23:0] list_energy [0:7];
   reg  [9:0]  list_offset [0:7];
   reg  [7:0]  keep;
-  wire [23:0] new_energy = sort_rd_data;
-  wire        insert = return_2 & ~sort_rd_dropped;
+  wire [23:0] new_energy = return_energy;
+  wire        insert = return_2 & ~return_dropped;
   wire        load_beat;
   wire        list_clk;
 
@@ -144,7 +160,8 @@ module peak_sorter (
           if (rpt_req)
             state <= SETTLE;
         SETTLE:
-          state <= WAIT;
+          if (settle == 2'd3)
+            state <= WAIT;
         WAIT:
           if (energy_idle)
             state <= READ;
@@ -161,6 +178,15 @@ module peak_sorter (
   end
 
   assign report_busy = (state != IDLE) | rpt_req;
+
+  // The window's last dumps reach the lanes' dump registers a few cycles
+  // after the request, so energy_idle is not taken before then.
+  always @(posedge control_clk) begin
+    if (reset || state != SETTLE)
+      settle <= 2'd0;
+    else
+      settle <= settle + 2'd1;
+  end
 
   // REPORT BEATS
   reg        beat_valid;

@@ -173,12 +173,20 @@ module energy_tb;
     return {4'd0, profile[2:0], dwell[1:0], marks, screen, load, complete, add, h[9:0]};
   endfunction
 
+  // Late dumps reach the lanes three cycles after the next report request,
+  // as the lanes' last dumps of a window do.
+  dump_t late_queue [LANES][$];
+  bit    late = 1'b0;
+
   function automatic void push(input int lane, input int i, input int q, input logic [23:0] tag);
     dump_t entry;
     entry.i = i[19:0];
     entry.q = q[19:0];
     entry.tag = tag;
-    lane_queue[lane].push_back(entry);
+    if (late)
+      late_queue[lane].push_back(entry);
+    else
+      lane_queue[lane].push_back(entry);
     apply(lane, i, q, tag);
   endfunction
 
@@ -293,6 +301,10 @@ module energy_tb;
     end
     @(negedge clk);
     rpt_req = 1'b0;
+    repeat (2) @(negedge clk);
+    for (int k = 0; k < LANES; k++)
+      while (late_queue[k].size() > 0)
+        lane_queue[k].push_back(late_queue[k].pop_front());
     busy_cycles = 0;
     while (report_busy && busy_cycles < 20000) begin
       @(negedge clk);
@@ -389,11 +401,14 @@ module energy_tb;
 
     // Reports: ties with more than eight survivors, fewer than eight, none.
     for (int k = 0; k < LANES; k++)
-      values[k] = (k % 4 == 1) ? 50 : 20 + k;
-    load_window(128, 0, values);
-    for (int k = 0; k < LANES; k++)
       values[k] = (k == 7) ? 50 : (k % 5);
     load_window(144, 0, values);
+    wait_idle();
+    for (int k = 0; k < LANES; k++)
+      values[k] = (k % 4 == 1) ? 50 : 20 + k;
+    late = 1'b1;
+    load_window(128, 0, values);
+    late = 1'b0;
     backpressure = 1'b1;
     report(9, 128, 32);
     backpressure = 1'b0;
@@ -440,6 +455,7 @@ module energy_tb;
     wait_idle();
     check_words();
 
+    $display("forwarded updates %0d, discarded dumps %0d, cycles %0t", forwards, discards, $time);
     if (errors == 0)
       $display("BENCH PASS");
     else
