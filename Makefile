@@ -58,6 +58,21 @@ $(FLOW_DIR)/3_place.def: $(STAMPS)/3_place_report.sum
 	$(LAYOUT_RUN) flow/report_place.tcl > $(FLOW_DIR)/3_place_report.log 2>&1 || { tail -40 $(FLOW_DIR)/3_place_report.log; exit 1; }
 	@grep -E "^place:|threshold:" $(FLOW_DIR)/3_place_report.log $(FLOW_DIR)/3_3_place.log
 
+# CLOCK TREE AND ROUTING
+# From the tree on, setup is repaired at SS and hold at FF.
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb: export CORNERS = slow fast
+$(eval $(call stage,cts,4_cts,$(FLOW_DIR)/3_3_place.odb,$(SDC_FUNC)))
+$(eval $(call stage,route,5_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC)))
+$(eval $(call stage,finish,6_final,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC)))
+
+# GDS AND PICTURE
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
+	klayout -zz -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/6_image.log 2>&1 || { tail -20 $(FLOW_DIR)/6_image.log; exit 1; }
+
 # CI CHECKS
 # Unconstrained endpoints, constraints that match nothing, macros and supplies, each mode.
 $(FLOW_DIR)/ci_%.ok: $(FLOW_DIR)/3_3_place.odb flow/check_ci.tcl constraints/%.sdc
@@ -80,6 +95,10 @@ ci-flow: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok $(FLOW_DIR)/targets.ok
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_scan.odb
 place: $(FLOW_DIR)/3_place.def
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 read_db $::env(CHECK_DB)
+read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
@@ -108,7 +109,7 @@ foreach script [glob flow/*.tcl] {
 proc follow {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach term [$net getITerms] {
@@ -129,6 +130,10 @@ proc follow {net} {
 }
 set scan_flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
 if {!$floor} {
+    set fabric {}
+    foreach cell [all_registers -clock hclk -edge_triggered -cells] {
+        dict set fabric [string map {\\ {}} [get_full_name $cell]] 1
+    }
     set seen {}
     for {set i 0} {$i < 16} {incr i} {
         set net [[$block findBTerm "scan_in\[$i\]"] getNet]
@@ -141,6 +146,9 @@ if {!$floor} {
                 if {$kind eq "port"} { set out $object; continue }
                 if {[dict exists $seen [$object getName]]} { fail "[$object getName] is on two chains"; continue }
                 dict set seen [$object getName] $i
+                if {[dict exists $fabric [string map {\\ {}} [$object getName]]] != ($i == 15)} {
+                    fail "chain $i holds [$object getName] of the other clock"
+                }
                 set end [$object getName]
                 set next [[$object findITerm QN] getNet]
             }

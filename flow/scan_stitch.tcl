@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # DOMAINS
-# The hclk flops form the last chain alone, so no chain crosses between clocks.
+# The hclk flops form the last chain alone, so no chain crosses between clocks. Names are
+# compared without the escapes that the database keeps before brackets.
 set fabric {}
 foreach cell [all_registers -clock hclk -edge_triggered -cells] {
-    dict set fabric [get_full_name $cell] 1
+    dict set fabric [string map {\\ {}} [get_full_name $cell]] 1
 }
 set core_flops {}
 set fabric_flops {}
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set entry [list [$inst getName] $x $y]
-    if {[dict exists $fabric [$inst getName]]} {
+    if {[dict exists $fabric [string map {\\ {}} [$inst getName]]]} {
         lappend fabric_flops $entry
     } else {
         lappend core_flops $entry

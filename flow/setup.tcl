@@ -21,8 +21,8 @@ foreach corner $corners {
     set where [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach vt {RVT LVT SLVT} {
         read_liberty {*}$where $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
-        foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty {*}$where [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib.gz]
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty {*}$where $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$date.lib.gz
         }
     }
     read_liberty {*}$where $lib_dir/fakeram_256x128.lib
