@@ -90,6 +90,10 @@ $(FLOW_DIR)/targets.ok: $(FLOW_DIR)/2_5_scan.odb $(FLOW_DIR)/3_3_place.odb flow/
 
 check-targets: $(FLOW_DIR)/targets.ok
 
+# Constraints and taps of both modes on the placed DEF.
+early: $(FLOW_DIR)/3_place.def
+	signoff run signoff/rake.toml --early $(FLOW_DIR)/3_place.def
+
 ci-flow: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok $(FLOW_DIR)/targets.ok
 
 synth: $(FLOW_DIR)/1_synth.v
