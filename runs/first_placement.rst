@@ -54,5 +54,10 @@ gen_lane[11].u_lane.samples[40]                                       gen_lane[1
   a ripple of full adders behind the sample select. A carry-save form, or the select moved a
   cycle earlier, shortens it.
 
+The early sign-off check of the placed DEF (``signoff run --early``) passed sdc,
+constrained, exceptions and taps in both modes, in 532 s. It ran in a copy of the tree with
+a provisional design description naming ``constraints/func.sdc`` as the main mode's file,
+since the repository had none yet.
+
 No setting of the flow was changed for these paths. The clock tree, routing and GDS stages
 run on this database too but were not judged here.
