@@ -222,6 +222,8 @@ module regs #(
   end
 
   // TABLE AND PROFILE STORAGE
+  // Settings are held inverted (the _n registers). The kit's flip-flops have
+  // only an inverted output, so this way the true value needs no inverter.
   wire [256*16-1:0]    table_flat;
   wire [256*16-1:0]    host_flat;
   wire [255:0]         ctx_lost;
@@ -242,9 +244,12 @@ module regs #(
     for (i = 0; i < 256; i = i + 1) begin : gen_entry
       localparam [7:0] INDEX = i;
 
-      reg        entry_enable;
-      reg        entry_lost;
-      reg  [7:0] entry_settings;   // shift, profile, antenna
+      reg        entry_enable_n;
+      reg        entry_lost_n;
+      reg  [7:0] entry_settings_n;   // shift, profile, antenna
+      wire       entry_enable = ~entry_enable_n;
+      wire       entry_lost = ~entry_lost_n;
+      wire [7:0] entry_settings = ~entry_settings_n;
       wire       state_clk;
       wire       settings_clk;
 
@@ -273,19 +278,19 @@ module regs #(
       // A set by the host wins over the engine's lost or disable in the same cycle
       always @(posedge state_clk) begin
         if (reset) begin
-          entry_enable <= 1'b0;
-          entry_lost <= 1'b0;
+          entry_enable_n <= 1'b1;
+          entry_lost_n <= 1'b1;
         end else begin
-          entry_enable <= set_hit | (entry_enable & ~(clear_hit | lost_hit | disable_hit | eng_lost_all));
-          entry_lost <= ~(set_hit | write_hit) & (entry_lost | lost_hit | lost_all_hit);
+          entry_enable_n <= ~(set_hit | (entry_enable & ~(clear_hit | lost_hit | disable_hit | eng_lost_all)));
+          entry_lost_n <= (set_hit | write_hit) | ~(entry_lost | lost_hit | lost_all_hit);
         end
       end
 
       always @(posedge settings_clk) begin
         if (reset)
-          entry_settings <= 8'd0;
+          entry_settings_n <= 8'hFF;
         else
-          entry_settings <= cmd_wdata[9:2];
+          entry_settings_n <= ~cmd_wdata[9:2];
       end
 
       assign ctx_enable[i] = entry_enable;
@@ -303,7 +308,8 @@ module regs #(
         if (k < LANES) begin : gen_used
           localparam [4:0] SLOT = k;
 
-          reg  [15:0] lane_setting;
+          reg  [15:0] lane_setting_n;
+          wire [15:0] lane_setting = ~lane_setting_n;
           wire        lane_clk;
 
           clock_gate u_gate (
@@ -315,9 +321,9 @@ module regs #(
 
           always @(posedge lane_clk) begin
             if (reset)
-              lane_setting <= 16'd0;
+              lane_setting_n <= 16'hFFFF;
             else
-              lane_setting <= cmd_wdata[15:0];
+              lane_setting_n <= ~cmd_wdata[15:0];
           end
 
           assign prof_lane[(p*LANES+k)*16 +: 16] = lane_setting;
@@ -327,8 +333,10 @@ module regs #(
         end
       end
 
-      reg  [12:0] search;
-      reg  [31:0] periods;
+      reg  [12:0] search_n;
+      reg  [31:0] periods_n;
+      wire [12:0] search = ~search_n;
+      wire [31:0] periods = ~periods_n;
       wire        search_clk;
       wire        periods_clk;
 
@@ -348,16 +356,16 @@ module regs #(
 
       always @(posedge search_clk) begin
         if (reset)
-          search <= 13'd0;
+          search_n <= 13'h1FFF;
         else
-          search <= cmd_wdata[12:0];
+          search_n <= ~cmd_wdata[12:0];
       end
 
       always @(posedge periods_clk) begin
         if (reset)
-          periods <= 32'h0101_0101;
+          periods_n <= ~32'h0101_0101;
         else
-          periods <= cmd_wdata;
+          periods_n <= ~cmd_wdata;
       end
 
       assign prof_search[p*13 +: 13] = search;
@@ -367,7 +375,8 @@ module regs #(
       for (k = 0; k < 3; k = k + 1) begin : gen_thresh
         localparam [1:0] DWELL = k;
 
-        reg  [23:0] threshold;
+        reg  [23:0] threshold_n;
+        wire [23:0] threshold = ~threshold_n;
         wire        thresh_clk;
 
         clock_gate u_gate (
@@ -379,9 +388,9 @@ module regs #(
 
         always @(posedge thresh_clk) begin
           if (reset)
-            threshold <= 24'd0;
+            threshold_n <= 24'hFF_FFFF;
           else
-            threshold <= cmd_wdata[23:0];
+            threshold_n <= ~cmd_wdata[23:0];
         end
 
         assign prof_thresh[(p*3+k)*24 +: 24] = threshold;
@@ -452,8 +461,10 @@ module regs #(
 
   // STAGING AND SNAPSHOTS
   wire [127:0] staging;
-  reg  [127:0] snapshot;
-  reg  [31:0]  hyp_snapshot;   // upper half, read through HYP1
+  reg  [127:0] snapshot_n;
+  reg  [31:0]  hyp_snapshot_n;   // upper half, read through HYP1
+  wire [127:0] snapshot = ~snapshot_n;
+  wire [31:0]  hyp_snapshot = ~hyp_snapshot_n;
   wire         snapshot_clk;
   wire         hyp_snapshot_clk;
 
@@ -461,7 +472,7 @@ module regs #(
     for (k = 0; k < 4; k = k + 1) begin : gen_staging
       localparam [1:0] PART = k;
 
-      reg  [31:0] staging_part;
+      reg  [31:0] staging_part_n;
       wire        staging_clk;
 
       clock_gate u_gate (
@@ -473,12 +484,12 @@ module regs #(
 
       always @(posedge staging_clk) begin
         if (reset)
-          staging_part <= 32'd0;
+          staging_part_n <= 32'hFFFF_FFFF;
         else
-          staging_part <= cmd_wdata;
+          staging_part_n <= ~cmd_wdata;
       end
 
-      assign staging[k*32 +: 32] = staging_part;
+      assign staging[k*32 +: 32] = ~staging_part_n;
     end
   endgenerate
 
@@ -498,16 +509,16 @@ module regs #(
 
   always @(posedge snapshot_clk) begin
     if (reset)
-      snapshot <= 128'd0;
+      snapshot_n <= {128{1'b1}};
     else
-      snapshot <= store_rdata;
+      snapshot_n <= ~store_rdata;
   end
 
   always @(posedge hyp_snapshot_clk) begin
     if (reset)
-      hyp_snapshot <= 32'd0;
+      hyp_snapshot_n <= 32'hFFFF_FFFF;
     else
-      hyp_snapshot <= hyp_rdata[63:32];
+      hyp_snapshot_n <= ~hyp_rdata[63:32];
   end
 
   assign store_ctx = word_select;
