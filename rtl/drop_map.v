@@ -9,24 +9,33 @@ module drop_map (
   output [1023:0]   marks
 );
 
+  // WRITE DECODE
+  // Word w of bank b is hypothesis 4w + b, so group g holds words 4g to 4g + 3
+  // of every bank. Reset writes zero through the same path as a mark.
+  wire [63:0] group_hit [0:3];
+  wire [3:0]  word_hit [0:3];
+  wire [3:0]  value = mark_value & ~{4{reset}};
+
+  genvar b;
   genvar group;
   genvar bit_index;
 
   generate
+    for (b = 0; b < 4; b = b + 1) begin : gen_decode
+      assign group_hit[b] = {63'd0, mark_write[b]} << mark_word[b*8 + 2 +: 6];
+      assign word_hit[b] = 4'd1 << mark_word[b*8 +: 2];
+    end
+  endgenerate
+
+  // MARKS
+  generate
     for (group = 0; group < 64; group = group + 1) begin : gen_group
-      wire [3:0]  hit;
       wire        group_clk;
       reg  [15:0] bits;
 
-      // Word w of bank b is hypothesis 4w + b, so group g holds words 4g to 4g + 3.
-      assign hit[0] = mark_write[0] & (mark_word[7:2] == group);
-      assign hit[1] = mark_write[1] & (mark_word[15:10] == group);
-      assign hit[2] = mark_write[2] & (mark_word[23:18] == group);
-      assign hit[3] = mark_write[3] & (mark_word[31:26] == group);
-
       clock_gate u_gate (
         .clk         (clk),
-        .enable      ((|hit) | reset),
+        .enable      (group_hit[0][group] | group_hit[1][group] | group_hit[2][group] | group_hit[3][group] | reset),
         .test_enable (test_enable),
         .gated_clk   (group_clk)
       );
@@ -35,11 +44,11 @@ module drop_map (
         localparam integer BANK = bit_index % 4;
         localparam integer WORD = bit_index / 4;
 
+        wire select = (group_hit[BANK][group] & word_hit[BANK][WORD]) | reset;
+
         always @(posedge group_clk) begin
-          if (reset)
-            bits[bit_index] <= 1'b0;
-          else if (hit[BANK] && mark_word[BANK*8 +: 2] == WORD[1:0])
-            bits[bit_index] <= mark_value[BANK];
+          if (select)
+            bits[bit_index] <= value[BANK];
         end
       end
 

@@ -148,6 +148,11 @@ module energy_acc #(
   endgenerate
 
   // UPDATE PIPELINES
+  // With LANES a multiple of four, lane k always lands in bank k mod 4, so
+  // each pipeline sees only its own lanes. Otherwise every pipeline sees all.
+  localparam integer STRIDE = (LANES % 4 == 0) ? 4 : 1;
+  localparam integer INPUTS = LANES / STRIDE;
+
   wire [LANES-1:0] take [0:3];
   wire [3:0]       pipe_read;
   wire [3:0]       pipe_write;
@@ -159,15 +164,43 @@ module energy_acc #(
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : gen_pipe
-      wire [255:0] bank_marks;
+      wire [255:0]         bank_marks;
+      wire [INPUTS-1:0]    input_valid;
+      wire [INPUTS-1:0]    input_search;
+      wire [INPUTS*20-1:0] input_i;
+      wire [INPUTS*20-1:0] input_q;
+      wire [INPUTS*20-1:0] input_tag;
+      wire [INPUTS*40-1:0] input_partials;
+      wire [INPUTS-1:0]    input_take;
 
       for (g = 0; g < 256; g = g + 1) begin : gen_mark
         assign bank_marks[g] = drop_map[4*g + b];
       end
 
+      for (g = 0; g < INPUTS; g = g + 1) begin : gen_input
+        localparam integer LANE = (STRIDE == 4) ? 4*g + b : g;
+
+        assign input_valid[g] = dump_valid[LANE];
+        assign input_search[g] = dump_search[LANE];
+        assign input_i[g*20 +: 20] = dump_i[LANE*20 +: 20];
+        assign input_q[g*20 +: 20] = dump_q[LANE*20 +: 20];
+        assign input_tag[g*20 +: 20] = dump_tag[LANE*24 +: 20];
+        assign input_partials[g*40 +: 40] = partials[LANE*40 +: 40];
+      end
+
+      for (g = 0; g < LANES; g = g + 1) begin : gen_take
+        if (STRIDE == 1) begin : gen_all
+          assign take[b][g] = input_take[g];
+        end else if (g % 4 == b) begin : gen_own
+          assign take[b][g] = input_take[g / 4];
+        end else begin : gen_other
+          assign take[b][g] = 1'b0;
+        end
+      end
+
       energy_pipe #(
-        .LANES (LANES),
-        .BANK  (b)
+        .INPUTS (INPUTS),
+        .BANK   (b)
       ) u_pipe (
         .clk            (clk),
         .reset          (reset),
@@ -175,13 +208,13 @@ module energy_acc #(
         .phase          (phase),
         .hold           (early_reading),
         .partials_ready (partials_ready),
-        .dump_valid     (dump_valid),
-        .dump_search    (dump_search),
-        .dump_i         (dump_i),
-        .dump_q         (dump_q),
-        .dump_tag       (dump_tag),
-        .partials       (partials),
-        .take           (take[b]),
+        .dump_valid     (input_valid),
+        .dump_search    (input_search),
+        .dump_i         (input_i),
+        .dump_q         (input_q),
+        .dump_tag       (input_tag),
+        .partials       (input_partials),
+        .take           (input_take),
         .marks          (bank_marks),
         .prof_thresh    (prof_thresh),
         .read_energy    (bank_rdata[b*64 +: 24]),
@@ -360,6 +393,9 @@ module energy_acc #(
   always @(posedge clk) begin
     if (!reset && early_req)
       assert (!early_pending && !early_reading) else $error("energy_acc: early request while one is open");
+    for (k = 0; k < LANES; k = k + 1)
+      if (!reset && dump_valid[k] && dump_search[k])
+        assert (dump_tag[k*24 + 20 +: 4] == 4'd0) else $error("energy_acc: search tag with upper bits set");
   end
 
 endmodule

@@ -1,7 +1,7 @@
 // Energy update pipeline of one hypothesis bank.
 module energy_pipe #(
-  parameter LANES = 16,
-  parameter BANK  = 0
+  parameter INPUTS = 16,
+  parameter BANK   = 0
 ) (
   input                  clk,
   input                  reset,
@@ -9,13 +9,13 @@ module energy_pipe #(
   input                  phase,            // 0 in read slots, 1 in write slots
   input                  hold,
   input                  partials_ready,
-  input  [LANES-1:0]     dump_valid,
-  input  [LANES-1:0]     dump_search,
-  input  [LANES*20-1:0]  dump_i,
-  input  [LANES*20-1:0]  dump_q,
-  input  [LANES*24-1:0]  dump_tag,
-  input  [LANES*40-1:0]  partials,         // stored {Q, I} per lane
-  output [LANES-1:0]     take,
+  input  [INPUTS-1:0]    dump_valid,
+  input  [INPUTS-1:0]    dump_search,
+  input  [INPUTS*20-1:0] dump_i,
+  input  [INPUTS*20-1:0] dump_q,
+  input  [INPUTS*20-1:0] dump_tag,         // tag bits 19:0
+  input  [INPUTS*40-1:0] partials,         // stored {Q, I} per input
+  output [INPUTS-1:0]    take,
   input  [255:0]         marks,            // this bank's drop marks by word
   input  [8*72-1:0]      prof_thresh,
   input  [23:0]          read_energy,
@@ -29,30 +29,30 @@ module energy_pipe #(
   output                 busy
 );
 
-  localparam       LANE_BITS = 5;
   localparam [1:0] BANK_INDEX = BANK;
 
+  integer k;
+
   // CHOOSE
-  // Dumps are chosen in read slots only, so that every read of this bank
+  // Dumps are chosen in write slots only, so that every read of this bank
   // falls in a read slot and every write three cycles later in a write slot.
-  reg  [LANES-1:0] eligible;
-  wire [LANES-1:0] lowest;
-  wire             choose;
-  integer          k;
+  reg  [INPUTS-1:0] eligible;
+  wire [INPUTS-1:0] lowest;
+  wire              choose;
 
   always @* begin
-    for (k = 0; k < LANES; k = k + 1)
+    for (k = 0; k < INPUTS; k = k + 1)
       eligible[k] = dump_valid[k] & dump_search[k]
-                  & (dump_tag[k*24 +: 2] == BANK_INDEX)
-                  & (~dump_tag[k*24 + 10] | partials_ready);
+                  & (dump_tag[k*20 +: 2] == BANK_INDEX)
+                  & (~dump_tag[k*20 + 10] | partials_ready);
   end
 
   assign lowest = eligible & (~eligible + 1'b1);
-  assign choose = ~phase & ~hold & (|eligible);
+  assign choose = phase & ~hold & (|eligible);
 
-  reg [LANES-1:0] take_lanes;
-  reg             take_valid;
-  wire            take_clk;
+  reg [INPUTS-1:0] take_inputs;
+  reg              take_valid;
+  wire             take_clk;
 
   clock_gate u_gate_take (
     .clk         (clk),
@@ -63,11 +63,11 @@ module energy_pipe #(
 
   always @(posedge take_clk) begin
     if (reset)
-      take_lanes <= {LANES{1'b0}};
+      take_inputs <= {INPUTS{1'b0}};
     else if (choose)
-      take_lanes <= lowest;
+      take_inputs <= lowest;
     else
-      take_lanes <= {LANES{1'b0}};
+      take_inputs <= {INPUTS{1'b0}};
   end
 
   always @(posedge clk) begin
@@ -77,40 +77,58 @@ module energy_pipe #(
       take_valid <= choose;
   end
 
-  assign take = take_lanes;
+  assign take = take_inputs;
 
-  // TAKE
-  reg [19:0]          pick_i;
-  reg [19:0]          pick_q;
-  reg [23:0]          pick_tag;
-  reg [LANE_BITS-1:0] pick_lane;
+  // TAKE AND STORED PARTIAL SUMS
+  reg [19:0] pick_i;
+  reg [19:0] pick_q;
+  reg [17:0] pick_tag;
+  reg [39:0] stored;
 
   always @* begin
     pick_i = 20'd0;
     pick_q = 20'd0;
-    pick_tag = 24'd0;
-    pick_lane = {LANE_BITS{1'b0}};
-    for (k = 0; k < LANES; k = k + 1) begin
-      pick_i = pick_i | ({20{take_lanes[k]}} & dump_i[k*20 +: 20]);
-      pick_q = pick_q | ({20{take_lanes[k]}} & dump_q[k*20 +: 20]);
-      pick_tag = pick_tag | ({24{take_lanes[k]}} & dump_tag[k*24 +: 24]);
-      pick_lane = pick_lane | ({LANE_BITS{take_lanes[k]}} & k[LANE_BITS-1:0]);
+    pick_tag = 18'd0;
+    stored = 40'd0;
+    for (k = 0; k < INPUTS; k = k + 1) begin
+      pick_i = pick_i | ({20{take_inputs[k]}} & dump_i[k*20 +: 20]);
+      pick_q = pick_q | ({20{take_inputs[k]}} & dump_q[k*20 +: 20]);
+      pick_tag = pick_tag | ({18{take_inputs[k]}} & dump_tag[k*20 + 2 +: 18]);
+      stored = stored | ({40{take_inputs[k]}} & partials[k*40 +: 40]);
     end
   end
 
-  reg                 s1_valid;
-  reg [19:0]          s1_i;
-  reg [19:0]          s1_q;
-  reg [LANE_BITS-1:0] s1_lane;
-  reg [7:0]           s1_word;
-  reg                 s1_add;
-  reg                 s1_complete;
-  reg                 s1_load;
-  reg                 s1_screen;
-  reg                 s1_marks;
-  reg [1:0]           s1_dwell;
-  reg [2:0]           s1_profile;
-  wire                s1_clk;
+  wire [20:0] total_i = {pick_i[19], pick_i} + {stored[19], stored[19:0]};
+  wire [20:0] total_q = {pick_q[19], pick_q} + {stored[39], stored[39:20]};
+  reg  [19:0] sum_i;
+  reg  [19:0] sum_q;
+
+  always @* begin
+    if (!pick_tag[8])
+      sum_i = pick_i;
+    else if (total_i[20] != total_i[19])
+      sum_i = {total_i[20], {19{~total_i[20]}}};
+    else
+      sum_i = total_i[19:0];
+    if (!pick_tag[8])
+      sum_q = pick_q;
+    else if (total_q[20] != total_q[19])
+      sum_q = {total_q[20], {19{~total_q[20]}}};
+    else
+      sum_q = total_q[19:0];
+  end
+
+  reg        s1_valid;
+  reg [19:0] s1_i;
+  reg [19:0] s1_q;
+  reg [7:0]  s1_word;
+  reg        s1_complete;
+  reg        s1_load;
+  reg        s1_screen;
+  reg        s1_marks;
+  reg [1:0]  s1_dwell;
+  reg [2:0]  s1_profile;
+  wire       s1_clk;
 
   clock_gate u_gate_s1 (
     .clk         (clk),
@@ -120,42 +138,26 @@ module energy_pipe #(
   );
 
   always @(posedge s1_clk) begin
-    s1_i <= pick_i;
-    s1_q <= pick_q;
-    s1_lane <= pick_lane;
-    s1_word <= pick_tag[9:2];
-    s1_add <= pick_tag[10];
-    s1_complete <= pick_tag[11];
-    s1_load <= pick_tag[12];
-    s1_screen <= pick_tag[13];
-    s1_marks <= pick_tag[14];
-    s1_dwell <= pick_tag[16:15];
-    s1_profile <= pick_tag[19:17];
+    s1_i <= sum_i;
+    s1_q <= sum_q;
+    s1_word <= pick_tag[7:0];
+    s1_complete <= pick_tag[9];
+    s1_load <= pick_tag[10];
+    s1_screen <= pick_tag[11];
+    s1_marks <= pick_tag[12];
+    s1_dwell <= pick_tag[14:13];
+    s1_profile <= pick_tag[17:15];
   end
 
-  // STORED PARTIAL SUMS
-  wire [39:0] stored = partials[s1_lane*40 +: 40];
-  wire [20:0] total_i = {s1_i[19], s1_i} + {stored[19], stored[19:0]};
-  wire [20:0] total_q = {s1_q[19], s1_q} + {stored[39], stored[39:20]};
-  reg  [19:0] sum_i;
-  reg  [19:0] sum_q;
-
-  always @* begin
-    if (!s1_add)
-      sum_i = s1_i;
-    else if (total_i[20] != total_i[19])
-      sum_i = {total_i[20], {19{~total_i[20]}}};
-    else
-      sum_i = total_i[19:0];
-    if (!s1_add)
-      sum_q = s1_q;
-    else if (total_q[20] != total_q[19])
-      sum_q = {total_q[20], {19{~total_q[20]}}};
-    else
-      sum_q = total_q[19:0];
-  end
+  // SQUARES
+  wire signed [11:0] top_i = s1_i[19:8];
+  wire signed [11:0] top_q = s1_q[19:8];
+  wire signed [23:0] product_i = top_i * top_i;
+  wire signed [23:0] product_q = top_q * top_q;
 
   reg        s2_valid;
+  reg [23:0] s2_square_i;
+  reg [23:0] s2_square_q;
   reg [19:0] s2_i;
   reg [19:0] s2_q;
   reg [7:0]  s2_word;
@@ -175,8 +177,10 @@ module energy_pipe #(
   );
 
   always @(posedge s2_clk) begin
-    s2_i <= sum_i;
-    s2_q <= sum_q;
+    s2_square_i <= product_i;
+    s2_square_q <= product_q;
+    s2_i <= s1_i;
+    s2_q <= s1_q;
     s2_word <= s1_word;
     s2_complete <= s1_complete;
     s2_load <= s1_load;
@@ -186,24 +190,25 @@ module energy_pipe #(
     s2_profile <= s1_profile;
   end
 
-  // SQUARES
-  wire signed [11:0] top_i = s2_i[19:8];
-  wire signed [11:0] top_q = s2_q[19:8];
-  wire signed [23:0] product_i = top_i * top_i;
-  wire signed [23:0] product_q = top_q * top_q;
+  // READ
+  // The update one slot ahead writes its word after this read, so its sum
+  // is taken from the sum register instead of the read data.
+  wire [23:0] square = s2_complete ? (s2_square_i + s2_square_q) : 24'd0;
+
+  reg        s4_write;
+  reg [7:0]  s4_word;
 
   reg        s3_valid;
-  reg [23:0] s3_square_i;
-  reg [23:0] s3_square_q;
+  reg [23:0] s3_square;
   reg [19:0] s3_i;
   reg [19:0] s3_q;
   reg [7:0]  s3_word;
-  reg        s3_complete;
   reg        s3_load;
   reg        s3_screen;
   reg        s3_marks;
   reg [1:0]  s3_dwell;
   reg [2:0]  s3_profile;
+  reg        s3_forward;
   wire       s3_clk;
 
   clock_gate u_gate_s3 (
@@ -214,38 +219,40 @@ module energy_pipe #(
   );
 
   always @(posedge s3_clk) begin
-    s3_square_i <= product_i;
-    s3_square_q <= product_q;
+    s3_square <= square;
     s3_i <= s2_i;
     s3_q <= s2_q;
     s3_word <= s2_word;
-    s3_complete <= s2_complete;
     s3_load <= s2_load;
     s3_screen <= s2_screen;
     s3_marks <= s2_marks;
     s3_dwell <= s2_dwell;
     s3_profile <= s2_profile;
+    s3_forward <= s4_write & (s4_word == s2_word);
   end
 
-  // READ
-  // The update two slots ahead writes its word after this read, so its sum
-  // is taken from the sum register instead of the read data.
-  wire [23:0] square = s3_complete ? (s3_square_i + s3_square_q) : 24'd0;
+  // ACCUMULATE
+  reg  [63:0] sum_word;
+  wire [23:0] previous = s3_load ? 24'd0 : (s3_forward ? sum_word[23:0] : read_energy);
+  wire [24:0] energy_total = {1'b0, previous} + {1'b0, s3_square};
+  wire [23:0] energy = energy_total[24] ? 24'hFFFFFF : energy_total[23:0];
+  wire        dropped = s3_marks & marks[s3_word];
 
-  reg        s5_write;
-  reg [7:0]  s5_word;
+  reg [23:0] threshold;
+  integer    p;
+  integer    d;
 
-  reg        s4_valid;
-  reg [23:0] s4_square;
-  reg [19:0] s4_i;
-  reg [19:0] s4_q;
-  reg [7:0]  s4_word;
-  reg        s4_load;
+  always @* begin
+    threshold = 24'd0;
+    for (p = 0; p < 8; p = p + 1)
+      for (d = 0; d < 3; d = d + 1)
+        if (s3_profile == p[2:0] && s3_dwell == d[1:0])
+          threshold = prof_thresh[(p*3 + d)*24 +: 24];
+  end
+
   reg        s4_screen;
-  reg        s4_marks;
-  reg [1:0]  s4_dwell;
-  reg [2:0]  s4_profile;
-  reg        s4_forward;
+  reg        s4_load;
+  reg [23:0] s4_threshold;
   wire       s4_clk;
 
   clock_gate u_gate_s4 (
@@ -256,75 +263,31 @@ module energy_pipe #(
   );
 
   always @(posedge s4_clk) begin
-    s4_square <= square;
-    s4_i <= s3_i;
-    s4_q <= s3_q;
+    sum_word <= {s3_q, s3_i, energy};
     s4_word <= s3_word;
-    s4_load <= s3_load;
     s4_screen <= s3_screen;
-    s4_marks <= s3_marks;
-    s4_dwell <= s3_dwell;
-    s4_profile <= s3_profile;
-    s4_forward <= s5_write & (s5_word == s3_word);
+    s4_load <= s3_load;
+    s4_threshold <= threshold;
   end
 
-  // ACCUMULATE
-  reg  [63:0] sum_word;
-  wire [23:0] previous = s4_load ? 24'd0 : (s4_forward ? sum_word[23:0] : read_energy);
-  wire [24:0] energy_total = {1'b0, previous} + {1'b0, s4_square};
-  wire [23:0] energy = energy_total[24] ? 24'hFFFFFF : energy_total[23:0];
-  wire        dropped = s4_marks & marks[s4_word];
+  // SCREEN
+  assign mark_write = s4_write & (s4_screen | s4_load);
+  assign mark_word = s4_word;
+  assign mark_value = s4_screen & (sum_word[23:0] < s4_threshold);
 
-  reg [23:0] threshold;
-  integer    p;
-  integer    d;
-
-  always @* begin
-    threshold = 24'd0;
-    for (p = 0; p < 8; p = p + 1)
-      for (d = 0; d < 3; d = d + 1)
-        if (s4_profile == p[2:0] && s4_dwell == d[1:0])
-          threshold = prof_thresh[(p*3 + d)*24 +: 24];
-  end
-
-  reg        s5_screen;
-  reg        s5_load;
-  reg [23:0] s5_threshold;
-  wire       s5_clk;
+  reg       s5_write;
+  reg [7:0] s5_word;
+  wire      s5_clk;
 
   clock_gate u_gate_s5 (
     .clk         (clk),
-    .enable      (s4_valid | reset),
+    .enable      (s4_write | reset),
     .test_enable (test_enable),
     .gated_clk   (s5_clk)
   );
 
   always @(posedge s5_clk) begin
-    sum_word <= {s4_q, s4_i, energy};
     s5_word <= s4_word;
-    s5_screen <= s4_screen;
-    s5_load <= s4_load;
-    s5_threshold <= threshold;
-  end
-
-  // SCREEN
-  assign mark_write = s5_write & (s5_screen | s5_load);
-  assign mark_word = s5_word;
-  assign mark_value = s5_screen & (sum_word[23:0] < s5_threshold);
-
-  reg       s6_write;
-  reg [7:0] s6_word;
-  wire      s6_clk;
-
-  clock_gate u_gate_s6 (
-    .clk         (clk),
-    .enable      (s5_write | reset),
-    .test_enable (test_enable),
-    .gated_clk   (s6_clk)
-  );
-
-  always @(posedge s6_clk) begin
-    s6_word <= s5_word;
   end
 
   // STAGE VALIDS
@@ -333,30 +296,28 @@ module energy_pipe #(
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
+      s4_write <= 1'b0;
       s5_write <= 1'b0;
-      s6_write <= 1'b0;
     end else begin
       s1_valid <= take_valid;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
-      s5_write <= s4_valid & ~dropped;
-      s6_write <= s5_write;
+      s4_write <= s3_valid & ~dropped;
+      s5_write <= s4_write;
     end
   end
 
   // WRITE
-  assign mem_read = s3_valid;
-  assign mem_write = s6_write;
-  assign mem_addr = s6_write ? s6_word : s3_word;
+  assign mem_read = s2_valid;
+  assign mem_write = s5_write;
+  assign mem_addr = s5_write ? s5_word : s2_word;
   assign mem_wdata = sum_word;
 
-  assign busy = take_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_write | s6_write;
+  assign busy = take_valid | s1_valid | s2_valid | s3_valid | s4_write | s5_write;
 
   // CHECKS
   always @(posedge clk) begin
-    if (!reset && s3_valid)
+    if (!reset && s2_valid)
       assert (!phase) else $error("energy_pipe: read outside a read slot");
   end
 
