@@ -1,9 +1,9 @@
 // Unit testbench of the energy accumulation and the report engine.
 `timescale 1ns/1ps
 
-module energy_tb;
-
-  localparam LANES = 16;
+module energy_tb #(
+  parameter LANES = 16
+);
 
   // CLOCK AND RESET
   reg clk = 1'b0;
@@ -147,20 +147,29 @@ module energy_tb;
     logic [23:0] tag;
   } dump_t;
 
-  dump_t lane_queue [LANES][$];
+  // Each lane keeps a list of dumps to come, as head and tail of a ring.
+  dump_t lane_list [0:LANES-1][0:1023];
+  int    lane_head [0:LANES-1];
+  int    lane_tail [0:LANES-1];
+
+  initial begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_head[k] = 0;
+      lane_tail[k] = 0;
+    end
+  end
 
   always @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       if (reset) begin
         dump_valid[k] <= 1'b0;
       end else if (!dump_valid[k] || dump_take[k]) begin
-        if (lane_queue[k].size() > 0) begin
-          dump_t next;
-          next = lane_queue[k].pop_front();
+        if (lane_head[k] != lane_tail[k]) begin
           dump_valid[k] <= 1'b1;
-          dump_i[k*20 +: 20] <= next.i;
-          dump_q[k*20 +: 20] <= next.q;
-          dump_tag[k*24 +: 24] <= next.tag;
+          dump_i[k*20 +: 20] <= lane_list[k][lane_head[k] % 1024].i;
+          dump_q[k*20 +: 20] <= lane_list[k][lane_head[k] % 1024].q;
+          dump_tag[k*24 +: 24] <= lane_list[k][lane_head[k] % 1024].tag;
+          lane_head[k] <= lane_head[k] + 1;
         end else begin
           dump_valid[k] <= 1'b0;
         end
@@ -175,18 +184,25 @@ module energy_tb;
 
   // Late dumps reach the lanes three cycles after the next report request,
   // as the lanes' last dumps of a window do.
-  dump_t late_queue [LANES][$];
+  dump_t late_entries [$];
+  int    late_lanes [$];
   bit    late = 1'b0;
+
+  function automatic void enter(input int lane, input dump_t entry);
+    lane_list[lane][lane_tail[lane] % 1024] = entry;
+    lane_tail[lane] = lane_tail[lane] + 1;
+  endfunction
 
   function automatic void push(input int lane, input int i, input int q, input logic [23:0] tag);
     dump_t entry;
     entry.i = i[19:0];
     entry.q = q[19:0];
     entry.tag = tag;
-    if (late)
-      late_queue[lane].push_back(entry);
-    else
-      lane_queue[lane].push_back(entry);
+    if (late) begin
+      late_entries.push_back(entry);
+      late_lanes.push_back(lane);
+    end else
+      enter(lane, entry);
     apply(lane, i, q, tag);
   endfunction
 
@@ -196,7 +212,7 @@ module energy_tb;
 
   function automatic bit queues_empty();
     for (int k = 0; k < LANES; k++)
-      if (lane_queue[k].size() > 0)
+      if (lane_head[k] != lane_tail[k])
         return 1'b0;
     return 1'b1;
   endfunction
@@ -302,9 +318,8 @@ module energy_tb;
     @(negedge clk);
     rpt_req = 1'b0;
     repeat (2) @(negedge clk);
-    for (int k = 0; k < LANES; k++)
-      while (late_queue[k].size() > 0)
-        lane_queue[k].push_back(late_queue[k].pop_front());
+    while (late_entries.size() > 0)
+      enter(late_lanes.pop_front(), late_entries.pop_front());
     busy_cycles = 0;
     while (report_busy && busy_cycles < 20000) begin
       @(negedge clk);
@@ -331,9 +346,9 @@ module energy_tb;
   int discards = 0;
 
   always @(posedge clk) begin
-    if (u_energy_acc.gen_pipe[3].u_pipe.s4_valid && u_energy_acc.gen_pipe[3].u_pipe.s4_forward)
+    if (u_energy_acc.gen_pipe[3].u_pipe.s3_valid && u_energy_acc.gen_pipe[3].u_pipe.s3_forward)
       forwards++;
-    if (u_energy_acc.gen_pipe[1].u_pipe.s4_valid && u_energy_acc.gen_pipe[1].u_pipe.dropped)
+    if (u_energy_acc.gen_pipe[1].u_pipe.s3_valid && u_energy_acc.gen_pipe[1].u_pipe.dropped)
       discards++;
   end
 
@@ -372,26 +387,26 @@ module energy_tb;
     // Split periods: store, read early, add with 20-bit saturation.
     for (int k = 0; k < LANES; k++)
       push(k, k == 5 ? 524000 : random_sum(), k == 6 ? -524000 : random_sum(),
-           make_tag(32 + k, 0, 0, 1, 0, 0, 0, 0));
-    early(32);
+           make_tag(2*LANES + k, 0, 0, 1, 0, 0, 0, 0));
+    early(2*LANES);
     for (int k = 0; k < LANES; k++)
-      push(k, k == 5 ? 9000 : random_sum(), k == 6 ? -9000 : random_sum(), make_tag(32 + k, 1, 1, 1, 0, 0, 0, 0));
+      push(k, k == 5 ? 9000 : random_sum(), k == 6 ? -9000 : random_sum(), make_tag(2*LANES + k, 1, 1, 1, 0, 0, 0, 0));
     for (int k = 0; k < LANES; k++)
-      push(k, random_sum(), random_sum(), make_tag(32 + k, 0, 0, 0, 0, 0, 1, 0));
-    early(32);
+      push(k, random_sum(), random_sum(), make_tag(2*LANES + k, 0, 0, 0, 0, 0, 1, 0));
+    early(2*LANES);
     for (int k = 0; k < LANES; k++)
-      push(k, random_sum(), random_sum(), make_tag(32 + k, 1, 1, 0, 0, 0, 1, 0));
+      push(k, random_sum(), random_sum(), make_tag(2*LANES + k, 1, 1, 0, 0, 0, 1, 0));
     wait_idle();
     check_words();
 
     // Screen at the end of dwell 0, then dwell 1 with its marks.
     for (int k = 0; k < LANES; k++)
-      values[k] = (k % 3 == 0) ? 10 : 30;
-    load_window(64, 1, values);
+      values[k] = (k % 3 == 0) ? 10 : ((k % 3 == 1) ? 20 : 30);
+    load_window(4*LANES, 1, values);
     for (int k = 0; k < LANES; k++)
-      push(k, (k % 2 == 1 ? 400 : 300) << 8, 300 << 8, make_tag(64 + k, 0, 1, 0, 1, 1, 1, 2));
+      push(k, (k % 2 == 1 ? 400 : 300) << 8, 300 << 8, make_tag(4*LANES + k, 0, 1, 0, 1, 1, 1, 2));
     for (int k = 0; k < LANES; k++)
-      push(k, 100 << 8, 0, make_tag(64 + k, 0, 1, 0, 0, 1, 2, 2));
+      push(k, 100 << 8, 0, make_tag(4*LANES + k, 0, 1, 0, 0, 1, 2, 2));
     wait_idle();
     check_words();
     if (discards == 0) begin
@@ -402,34 +417,34 @@ module energy_tb;
     // Reports: ties with more than eight survivors, fewer than eight, none.
     for (int k = 0; k < LANES; k++)
       values[k] = (k == 7) ? 50 : (k % 5);
-    load_window(144, 0, values);
+    load_window(9*LANES, 0, values);
     wait_idle();
     for (int k = 0; k < LANES; k++)
       values[k] = (k % 4 == 1) ? 50 : 20 + k;
     late = 1'b1;
-    load_window(128, 0, values);
+    load_window(8*LANES, 0, values);
     late = 1'b0;
     backpressure = 1'b1;
-    report(9, 128, 32);
+    report(9, 8*LANES, 2*LANES);
     backpressure = 1'b0;
-    report(10, 64, 16);
+    report(10, 4*LANES, LANES);
     for (int k = 0; k < LANES; k++)
       values[k] = (k == 2 || k == 11) ? 30 : 5;
-    load_window(160, 1, values);
-    report(11, 160, 16);
+    load_window(10*LANES, 1, values);
+    report(11, 10*LANES, LANES);
     for (int k = 0; k < LANES; k++)
       values[k] = 3;
-    load_window(176, 1, values);
-    report(12, 176, 16);
+    load_window(11*LANES, 1, values);
+    report(12, 11*LANES, LANES);
 
     // Random visits, with host reads meeting the updates.
-    for (int h = 192; h < 656; h++)
+    for (int h = 12*LANES; h < 44*LANES; h++)
       push(h % LANES, random_sum(), random_sum(), make_tag(h, 0, 1, 1, 0, 0, 0, 0));
     for (int visit = 0; visit < 60; visit++) begin
       int h0;
       int kind;
       int profile;
-      h0 = 16 * $urandom_range(12, 40);
+      h0 = LANES * $urandom_range(12, 40);
       kind = $urandom_range(0, 3);
       profile = $urandom_range(0, 7);
       if (kind == 0) begin
@@ -450,7 +465,7 @@ module energy_tb;
         host_read($urandom_range(0, 1023), word);
       end
       if ($urandom_range(0, 3) == 0)
-        report(visit, h0, 16 * $urandom_range(1, 4));
+        report(visit, h0, LANES * $urandom_range(1, 4));
     end
     wait_idle();
     check_words();
