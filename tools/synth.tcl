@@ -32,7 +32,12 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 set_layout_estimate -figures [list leak_price $::env(LEAK_PRICE)]
 
-read_rtl -top rake -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# LANES is passed only when make is given one; else the RTL's default stands.
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    set parameters [list -parameter LANES=$::env(LANES)]
+}
+read_rtl -top rake {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
