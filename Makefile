@@ -5,7 +5,7 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR ?= build/flow
 export THREADS ?= 8
-export LANES ?= 16
+export LANES ?=
 export SYNTH_EFFORT ?= 2
 export SYNTH_DIR = $(FLOW_DIR)
 export SDC_FUNC ?= constraints/func.sdc
