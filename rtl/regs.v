@@ -88,11 +88,13 @@ module regs #(
   localparam K_THRESH  = 18;
   localparam KINDS     = 19;
 
+  localparam [4:0]  FLAG_HOLD = 5'd12;
+
   localparam [7:0]  LANE_COUNT = LANES[7:0];
   localparam [31:0] ID_VALUE = {16'h5241, 8'h01, LANE_COUNT};
 
   reg  [2:0] state;
-  reg  [1:0] settle_count;
+  reg  [4:0] settle_count;
   reg        withdrawn;
   reg        any_enabled;
 
@@ -107,17 +109,19 @@ module regs #(
   );
 
   // CORE RESET FLAG
-  // The flag stays set after reset until the synchronizer has refilled and
-  // shows the request low, so a request raised before or during a short
-  // core reset is withdrawn by the bridge rather than served.
+  // The flag stays set until the core has seen the request low, and for at
+  // least FLAG_HOLD cycles after reset. That is longer than the bridge takes
+  // to see the flag plus the time a request raised just before arrives here,
+  // so a request raised before the bridge saw a short reset still finds the
+  // flag set and is withdrawn, never served after the reset.
   always @(posedge clk) begin
     if (reset) begin
       core_reset_flag <= 1'b1;
-      settle_count <= 2'd0;
+      settle_count <= 5'd0;
     end else begin
-      if (settle_count != 2'd3)
-        settle_count <= settle_count + 2'd1;
-      if ((settle_count == 2'd3) & ~req_sync)
+      if (settle_count != FLAG_HOLD)
+        settle_count <= settle_count + 5'd1;
+      if ((settle_count == FLAG_HOLD) & ~req_sync)
         core_reset_flag <= 1'b0;
     end
   end

@@ -312,8 +312,11 @@ module host_tb #(
 
   // TESTS
   bit        resp;
+  bit        write_resp;
   bit [31:0] rdata;
+  bit [31:0] value;
   integer    index;
+  integer    refused_writes = 0;
 
   initial begin
     for (index = 0; index < 256; index = index + 1)
@@ -537,7 +540,14 @@ module host_tb #(
     #1;
     rst_n = 1'b1;
     read_error(16'h0000);
-    repeat (8) @(posedge hclk);
+
+    // ACCESS EIGHT HCLK CYCLES AFTER A CORE RESET
+    // The address phase is sampled at the eighth hclk edge after the rise.
+    rst_n = 1'b0;
+    repeat (20) @(posedge hclk);
+    #1;
+    rst_n = 1'b1;
+    repeat (6) @(posedge hclk);
     #1;
     read_check(16'h0000, ID_VALUE);
 
@@ -576,6 +586,30 @@ module host_tb #(
     #1;
     read_check(16'h0040, 32'h0000_0000);
     read_check(16'h0000, ID_VALUE);
+
+    // CORE RESETS AT RANDOM POINTS OF A WRITE
+    // A write answered ERROR must leave no trace after the reset, and one
+    // answered OKAY is either kept or cleared by the reset that followed it.
+    for (index = 0; index < 60; index = index + 1) begin
+      value = 32'h80 | ($urandom % 32'h7F);
+      reset_delay = $urandom % 48;
+      reset_cycles = 1 + ($urandom % 4);
+      access(1'b1, 16'h0040, value, 3'b010, resp, rdata);
+      wait (reset_cycles == 0);
+      repeat (12) @(posedge hclk);
+      #1;
+      access(1'b0, 16'h0040, 32'd0, 3'b010, write_resp, rdata);
+      check(!write_resp, "read after a random core reset answered ERROR");
+      if (resp)
+        check(rdata == 32'd0, $sformatf("write answered ERROR left %h", rdata));
+      else
+        check(rdata == 32'd0 || rdata == value, $sformatf("write answered OKAY read back as %h", rdata));
+      if (resp)
+        refused_writes = refused_writes + 1;
+    end
+    $display("%0d of 60 writes across a core reset answered ERROR", refused_writes);
+    check(refused_writes > 0 && refused_writes < 60, "writes across core resets not mixed");
+    reset_delay = 60;
 
     if (errors == 0)
       $display("BENCH PASS");
