@@ -118,7 +118,7 @@ module energy_acc #(
   endgenerate
 
   // STORED PARTIAL SUMS
-  wire [255:0]       bank_rdata;
+  wire [255:0]        bank_rdata;
   wire [LANES*40-1:0] partials;
 
   generate
