@@ -106,3 +106,97 @@ gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure. They read the flow's latest database,
+# or the one that CHECK_DB names.
+
+CHECK_DIR = build/checks
+CHECK_THREADS ?= 4
+CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/3_3_place.odb))
+CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+CHECK_NETLIST ?= $(CHECK_DIR)/netlist.v
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+.PHONY: checks check-cells check-power check-scan check-xprop
+
+checks:
+	@failed=""; \
+	for check in cells power scan xprop; do $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# The database's checksum, rewritten only when it changes.
+$(CHECK_DIR)/database.sum: FORCE
+	@mkdir -p $(@D)
+	@test -f "$(CHECK_DB)" || { echo "checks: no database '$(CHECK_DB)'"; exit 1; }
+	@md5sum $(CHECK_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECK_DIR)/netlist.v: $(CHECK_DIR)/database.sum checks/netlist.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$@ $(CHECK_LAYOUT_RUN) checks/netlist.tcl > $(CHECK_DIR)/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/netlist.log; exit 1; }
+
+# The kit's models name the RVT cells only. LVT and SLVT cells have the same functions, so
+# renamed copies outside the repository stand in for them.
+$(CHECK_DIR)/cells/models.f:
+	@mkdir -p $(@D)
+	@for file in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
+	    echo $$file; \
+	    for vt in L SL; do \
+	        copy=$(@D)/$$(basename $$file .v)_$$vt.v; \
+	        sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $$copy; \
+	        echo $$copy; \
+	    done; \
+	done > $@.new
+	@mv $@.new $@
+
+# SLVT SHARE AND GATED FLOPS
+check-cells: $(CHECK_DIR)/database.sum
+	@CHECK_DB=$(CHECK_DB) $(CHECK_LAYOUT_RUN) checks/cells.tcl > $(CHECK_DIR)/cells.log 2>&1; status=$$?; \
+	grep "^cells:" $(CHECK_DIR)/cells.log; \
+	test $$status -eq 0 && grep -q "^cells: PASS" $(CHECK_DIR)/cells.log || { echo "cells: FAIL (see $(CHECK_DIR)/cells.log)"; exit 1; }
+
+# POWER AT THREE LOADS
+POWER_DIR = $(CHECK_DIR)/power
+POWER_MODEL = $(POWER_DIR)/model/power_bench
+POWER_SPEF ?= $(wildcard $(basename $(CHECK_DB)).spef)
+BENCH_SOURCES = model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
+
+$(POWER_MODEL): $(CHECK_NETLIST) $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(BENCH_SOURCES) checks/power_bench.sv
+	@mkdir -p $(POWER_DIR)
+	verilator --binary --timing --trace-saif --trace-underscore -j $(CHECK_THREADS) --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
+	    --top-module power_bench -Itb -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(CHECK_NETLIST) \
+	    model/rake_model_pkg.sv tb/rake_tb.sv checks/power_bench.sv --Mdir $(POWER_DIR)/model -o power_bench \
+	    > $(POWER_DIR)/build.log 2>&1 || { grep -m 20 "%Error" $(POWER_DIR)/build.log; tail -5 $(POWER_DIR)/build.log; exit 1; }
+
+$(POWER_DIR)/%.saif: $(POWER_MODEL) checks/power_run.tcl
+	tclsh checks/power_run.tcl $(POWER_MODEL) $* $(POWER_DIR)
+
+check-power: $(CHECK_DIR)/database.sum
+	@$(MAKE) --no-print-directory -j 3 $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_DIR)/quarter.saif
+	@CHECK_DB=$(CHECK_DB) POWER_DIR=$(POWER_DIR) POWER_SPEF=$(POWER_SPEF) $(CHECK_LAYOUT_RUN) checks/power.tcl \
+	    > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+	grep "^power:" $(POWER_DIR)/power.log; \
+	test $$status -eq 0 && grep -q "^power: PASS" $(POWER_DIR)/power.log || { echo "power: FAIL (see $(POWER_DIR)/power.log)"; exit 1; }
+
+# SCAN SHIFT
+# The shift mode's conditions: scan_en and test_mode high, both clocks at 100 MHz.
+check-scan: $(CHECK_NETLIST) $(CHECK_DIR)/cells/models.f checks/scan_bench.sv checks/scan_lengths.tcl
+	@mkdir -p $(CHECK_DIR)/scan
+	@lengths=$$(tclsh checks/scan_lengths.tcl $(CHECK_CHAINS)) || { echo "scan: FAIL no chain lengths from $(CHECK_CHAINS)"; exit 1; }; \
+	timeout 1800 $(CHECK_SIM_RUN) -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(CHECK_NETLIST) checks/scan_bench.sv \
+	    -nospecify --top scan_bench --seed 1 $$lengths > $(CHECK_DIR)/scan/scan.log 2>&1; status=$$?; \
+	grep "^SCAN" $(CHECK_DIR)/scan/scan.log; \
+	test $$status -eq 0 && grep -q "^SCAN PASS" $(CHECK_DIR)/scan/scan.log || { echo "scan: FAIL (see $(CHECK_DIR)/scan/scan.log)"; exit 1; }
+
+# UNKNOWN CONTROL OUTPUTS
+XPROP_RTL ?= $(RTL_FILES)
+
+check-xprop: checks/xprop_bench.sv
+	@mkdir -p $(CHECK_DIR)/xprop
+	@timeout 600 $(CHECK_SIM_RUN) $(XPROP_RTL) $(SRAM_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    checks/xprop_bench.sv --top xprop_bench --seed 1 > $(CHECK_DIR)/xprop/xprop.log 2>&1; status=$$?; \
+	grep "^XPROP" $(CHECK_DIR)/xprop/xprop.log; \
+	test $$status -eq 0 && grep -q "^XPROP PASS" $(CHECK_DIR)/xprop/xprop.log || { echo "xprop: FAIL (see $(CHECK_DIR)/xprop/xprop.log)"; exit 1; }

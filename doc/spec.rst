@@ -620,11 +620,16 @@ ahead of the read, so that the read-modify-write loop holds only the 24-bit satu
    * - u + 2
      - squares added, hypothesis word read
    * - u + 3
-     - energy added with saturation from the registered read data, compared with the threshold, drop mark
-       written; an update of the same word whose read was issued before the write takes this sum from the
-       forwarding path
+     - energy added with saturation from the registered read data; an update of the same word whose read was
+       issued before the write takes this sum from the forwarding path
    * - u + 4
+     - energy compared with the threshold, drop mark written; the bank is read for the next update
+   * - u + 5
      - hypothesis word written
+
+The write comes one cycle after the compare, because the bank's single port is read for the next update in
+cycle u + 4. After an update the partial fields of the word hold the dump's I and Q sums (with the stored
+partial sums added), also when the update completed a period.
 
 A window visit that continues a split period reads its hypothesis words (one a lane) once the update pipelines are
 empty, early in the visit, and keeps their partial sums for the lanes' dumps. Such a visit lasts at least 64
