@@ -1,0 +1,3 @@
+source flow/setup.tcl
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_NETLIST)
