@@ -315,6 +315,7 @@ module host_tb #(
   bit        write_resp;
   bit [31:0] rdata;
   bit [31:0] value;
+  bit [31:0] previous;
   integer    index;
   integer    refused_writes = 0;
 
@@ -610,6 +611,32 @@ module host_tb #(
     $display("%0d of 60 writes across a core reset answered ERROR", refused_writes);
     check(refused_writes > 0 && refused_writes < 60, "writes across core resets not mixed");
     reset_delay = 60;
+
+    // FABRIC RESETS AT RANDOM POINTS OF A WRITE
+    // The abandoned write may or may not land, but it lands before the next
+    // access is served or never.
+    write_ok(16'h0040, 32'h0000_0011);
+    for (index = 0; index < 40; index = index + 1) begin
+      previous = (index == 0) ? 32'h11 : rdata;
+      value = 32'h80 | ($urandom % 32'h7F);
+      @(posedge hclk);
+      #1;
+      address_phase(1'b1, 16'h0040, 3'b010);
+      wait_ready(resp, rdata);
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwdata = value;
+      repeat ($urandom % 14) @(posedge hclk);
+      #1;
+      hresetn = 1'b0;
+      repeat (1 + ($urandom % 2)) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      access(1'b0, 16'h0040, 32'd0, 3'b010, resp, rdata);
+      check(!resp, "first read after a fabric reset answered ERROR");
+      check(rdata == previous || rdata == value, $sformatf("read after a fabric reset gave %h", rdata));
+      read_check(16'h0040, rdata);
+    end
 
     if (errors == 0)
       $display("BENCH PASS");
