@@ -63,14 +63,16 @@ set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK DOMAIN CROSSINGS
 # The AHB request enters clk through a two-flop synchronizer with its address and data held,
-# so hclk-to-clk paths are bounded instead of timed between unrelated edges.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 4000
+# so hclk-to-clk paths are bounded instead of timed between unrelated edges. The bound is one
+# test clock period, as the functional bound is one core period.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 10000
 # The AHB request enters clk through a two-flop synchronizer with its address and data held,
 # so no hold check applies between the domains.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The acknowledge with its held read data, and the core reset-state flag, enter hclk through
-# two-flop synchronizers, so clk-to-hclk paths are bounded instead.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 4000
+# two-flop synchronizers, so clk-to-hclk paths are bounded instead. The bound is one test clock
+# period, because scan_en, which arrives 4000 ps after clk, also reaches every hclk flop.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 10000
 # The acknowledge with its held read data, and the core reset-state flag, enter hclk through
 # two-flop synchronizers, so no hold check applies between the domains.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
