@@ -27,6 +27,29 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the gates that it infers low. Every gate must open under
+# scan_en, or the flops behind it hold still while the chains shift, so each tied SE moves to
+# scan_en and a tie cell left with no load goes.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || $net eq $scan_enable} continue
+    set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }]
+    if {[llength $drivers] != 1 || ![string match TIELO* [[[lindex $drivers 0] getMaster] getName]]} {
+        error "[$inst getName] has its test enable on [$net getName], which no tie cell drives"
+    }
+    $pin connect $scan_enable
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [lindex $drivers 0]
+        odb::dbNet_destroy $net
+    }
+    incr opened
+}
+puts "scan: $opened clock gate test enables moved to scan_en"
+
 set plain {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
