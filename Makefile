@@ -15,7 +15,7 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
 SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 
-.PHONY: all synth floorplan place cts route finish gds ci-flow check-targets early clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route finish gds ci-flow check-targets early clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -59,11 +59,29 @@ $(FLOW_DIR)/3_place.def: $(STAMPS)/3_place_report.sum
 	@grep -E "^place:|threshold:" $(FLOW_DIR)/3_place_report.log $(FLOW_DIR)/3_3_place.log
 
 # CLOCK TREE AND ROUTING
-# From the tree on, setup is repaired at SS and hold at FF.
-$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.odb: export CORNERS = slow fast
-$(eval $(call stage,cts,4_cts,$(FLOW_DIR)/3_3_place.odb,$(SDC_FUNC)))
-$(eval $(call stage,route,5_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC)))
-$(eval $(call stage,finish,6_final,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC)))
+# From the tree on, setup is repaired at SS and hold at FF, in both modes.
+LATE_STAGES = 4_1_tree 4_cts 5_1_global_route 5_route 6_final
+$(foreach name,$(LATE_STAGES),$(FLOW_DIR)/$(name).odb): export CORNERS = slow fast
+$(eval $(call stage,cts,4_1_tree,$(FLOW_DIR)/3_3_place.odb,$(SDC_FUNC)))
+$(eval $(call stage,cts_repair,4_cts,$(FLOW_DIR)/4_1_tree.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,global_route,5_1_global_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,route,5_route,$(FLOW_DIR)/5_1_global_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,finish,6_final,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+
+# TIMING REPORTS
+# Both modes at SS and FF: estimated wires after the tree, extracted ones after routing.
+$(FLOW_DIR)/reports/%_summary.txt: export CORNERS = slow fast
+$(FLOW_DIR)/reports/4_cts_summary.txt: export REPORT_WIRES = placement
+$(FLOW_DIR)/reports/6_final_summary.txt: export REPORT_WIRES = extracted
+$(FLOW_DIR)/reports/%_summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	REPORT_STAGE=$* $(LAYOUT_RUN) flow/report_timing.tcl > $(FLOW_DIR)/$*_report.log 2>&1 || { tail -20 $(FLOW_DIR)/$*_report.log; exit 1; }
+	@cat $@
+
+# CONGESTION MAP AND PICTURES
+$(FLOW_DIR)/reports/5_1_congestion.png: $(FLOW_DIR)/5_1_global_route.odb flow/congestion_map.py
+	python3 flow/congestion_map.py $(FLOW_DIR)/5_1_global_route.def $(FLOW_DIR)/reports/5_1_congestion.rpt $@
+$(FLOW_DIR)/reports/5_1_layout.png: $(FLOW_DIR)/5_1_global_route.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_1_global_route.def IMAGE=$@ openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/5_1_image.log 2>&1 || { tail -20 $(FLOW_DIR)/5_1_image.log; exit 1; }
 
 # GDS AND PICTURE
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
@@ -71,7 +89,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
 	klayout -zz -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/6_image.log 2>&1 || { tail -20 $(FLOW_DIR)/6_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/6_image.log 2>&1 || { tail -20 $(FLOW_DIR)/6_image.log; exit 1; }
 
 # CI CHECKS
 # Unconstrained endpoints, constraints that match nothing, macros and supplies, each mode.
@@ -99,9 +117,10 @@ ci-flow: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok $(FLOW_DIR)/targets.ok
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_scan.odb
 place: $(FLOW_DIR)/3_place.def
-cts: $(FLOW_DIR)/4_cts.odb
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_summary.txt
+global-route: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/reports/5_1_congestion.png $(FLOW_DIR)/reports/5_1_layout.png
 route: $(FLOW_DIR)/5_route.odb
-finish: $(FLOW_DIR)/6_final.odb
+finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt
 gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:
@@ -158,20 +177,21 @@ check-cells: $(CHECK_DIR)/database.sum
 	test $$status -eq 0 && grep -q "^cells: PASS" $(CHECK_DIR)/cells.log || { echo "cells: FAIL (see $(CHECK_DIR)/cells.log)"; exit 1; }
 
 # POWER AT THREE LOADS
-POWER_DIR = $(CHECK_DIR)/power
-POWER_MODEL = $(POWER_DIR)/model/power_bench
+POWER_DIR ?= $(CHECK_DIR)/power
+POWER_MODEL = $(CHECK_DIR)/power_model/power_bench
 POWER_SPEF ?= $(wildcard $(basename $(CHECK_DB)).spef)
 BENCH_SOURCES = model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
 
 $(POWER_MODEL): $(CHECK_NETLIST) $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(BENCH_SOURCES) checks/power_bench.sv
-	@mkdir -p $(POWER_DIR)
+	@mkdir -p $(@D)
 	verilator --binary --timing --trace-saif --trace-underscore -j $(CHECK_THREADS) --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique \
 	    --top-module power_bench -Itb -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(CHECK_NETLIST) \
-	    model/rake_model_pkg.sv tb/rake_tb.sv checks/power_bench.sv --Mdir $(POWER_DIR)/model -o power_bench \
-	    > $(POWER_DIR)/build.log 2>&1 || { grep -m 20 "%Error" $(POWER_DIR)/build.log; tail -5 $(POWER_DIR)/build.log; exit 1; }
+	    model/rake_model_pkg.sv tb/rake_tb.sv checks/power_bench.sv --Mdir $(@D) -o power_bench \
+	    > $(@D)/build.log 2>&1 || { grep -m 20 "%Error" $(@D)/build.log; tail -5 $(@D)/build.log; exit 1; }
 
 $(POWER_DIR)/%.saif: $(POWER_MODEL) checks/power_run.tcl
+	@mkdir -p $(@D)
 	tclsh checks/power_run.tcl $(POWER_MODEL) $* $(POWER_DIR)
 
 check-power: $(CHECK_DIR)/database.sum

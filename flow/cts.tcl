@@ -1,35 +1,27 @@
 # CLOCK TREE PLAN
-# clk enters on the west edge and feeds the unit gate near the root, then the gates per
-# lane, register group and table entry, and one gate per SRAM. hclk feeds the AHB bridge
-# on the west edge alone. The tree is built from the port through the gates, with each
-# gated branch balanced against the free ones, in LVT buffers on M5 and up. Skew is held
-# to 30 ps, the spread that the port registers may have about the mean arrival.
-# Each SRAM hangs on its own gate, and that gate is a sink of the register tree. The SRAM
-# clock pins stay on their gates while the tree is built: taken off, they left the gates
-# with no sinks, and the SRAMs were clocked 1.1 ns late.
+# clk enters at the middle of the west edge. The trunk runs from the port to the middle of
+# the die and splits there, and every branch is balanced against the others to 30 ps. Below
+# the trunk the sinks stand in four kinds:
+#   the unit gate (u_gate_array), near the root, with the lane gates, the sample window,
+#   the code generator and the energy pipes behind it, so two or three gates deep
+#   the table-entry, profile and register-group gates of u_regs and the scheduler
+#   the nine SRAM gates, each with its one SRAM behind it, taken as a sink of the tree
+#   the free registers, about 300 of them, among them most port registers
+# The port registers then sit within the tree's skew of the mean arrival, which the port
+# budgets count from. hclk feeds the AHB bridge on the west edge alone and gets its own
+# small tree.
+#
+# The buffers are LVT, so that the SLVT share leaves them alone. Clock wires are estimated
+# on M5 (setup.tcl) and routed on M5 to M7. The trunk gets a rule of double spacing, which
+# keeps its edges clean across the die.
 source flow/setup.tcl
 load_stage 3_3_place
 
 # TREE
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr none
+    -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr root_only
 
-detailed_placement
-
-# REPAIR BEHIND THE TREE
-# Port budgets follow the tree's mean arrival, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-source flow/threshold_mix.tcl
 detailed_placement
 check_placement
 
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-save_stage 4_cts
+save_stage 4_1_tree

@@ -31,9 +31,8 @@ top = layout.top_cell()
 # no drawing in the kit and keep their abstracts.
 cells = pya.LoadLayoutOptions()
 cells.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-for library in sorted(glob.glob(platform + "/gds/asap7sc7p5t_28_[RLS]*_220121a.gds")):
-    if not library.endswith("SRAM_220121a.gds"):
-        layout.read(library, cells)
+for vt in ("R", "L", "SL"):
+    layout.read(platform + "/gds/asap7sc7p5t_28_%s_220121a.gds" % vt, cells)
 
 missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell() and not cell.name.startswith("fakeram")]
 if missing:

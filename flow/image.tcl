@@ -1,11 +1,11 @@
-# Run in openroad with QT_QPA_PLATFORM=offscreen; it reads the DEF, since the database
-# of the layout stages is not readable here.
+# Run in openroad with QT_QPA_PLATFORM=offscreen; it reads a DEF, since the databases
+# of the layout stages are not readable here.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
-read_def $::env(FLOW_DIR)/6_final.def
+read_def $::env(IMAGE_DEF)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false

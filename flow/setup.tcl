@@ -16,17 +16,20 @@ set corner_suffix {slow SS fast FF}
 if {[llength $corners] > 1} {
     define_corners {*}$corners
 }
+set corner_files {}
 foreach corner $corners {
     set suffix [dict get $corner_suffix $corner]
     set where [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     foreach vt {RVT LVT SLVT} {
-        read_liberty {*}$where $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+        dict lappend corner_files $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
         foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-            read_liberty {*}$where $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$date.lib.gz
+            dict lappend corner_files $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$date.lib.gz
         }
     }
-    read_liberty {*}$where $lib_dir/fakeram_256x128.lib
-    read_liberty {*}$where $lib_dir/fakeram_256x64.lib
+    dict lappend corner_files $corner $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+    foreach file [dict get $corner_files $corner] {
+        read_liberty {*}$where $file
+    }
 }
 
 # WIRES
@@ -43,7 +46,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 proc load_stage {name} {
     read_db $::flow_dir/$name.odb
-    read_sdc $::env(SDC_FUNC)
+    read_sdc -mode func $::env(SDC_FUNC)
+}
+
+# SHIFT MODE
+# Behind the tree, scan shift is timed beside the functional mode at each corner, so that
+# repair also sees the chains' hold paths and the test clock's port budgets.
+proc add_shift_mode {} {
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    foreach corner $::corners {
+        define_scene shift_$corner -mode shift -liberty [dict get $::corner_files $corner]
+    }
 }
 
 proc save_stage {name} {
