@@ -179,8 +179,9 @@ Phase ``f`` is the sample taken ``f`` quarter chips after the chip's start.
 Registers
 ---------
 
-Every register is 32 bits wide and word aligned. A transfer with ``hsize`` other than a word, to an address
-that holds no register, or that writes a read-only register is answered with ERROR. ``hburst``, ``hprot``
+Every register is 32 bits wide and word aligned. A transfer with ``hsize`` other than a word or with an
+unaligned address, to an address that holds no register, or that writes a read-only register is answered
+with ERROR. A read of a write-only register returns zero with OKAY. ``hburst``, ``hprot``
 and ``hmastlock`` are ignored, so a burst is a sequence of single transfers. Every access passes through the
 bridge to the core and completes with wait states.
 
@@ -330,7 +331,7 @@ Write checks
      - a count of zero
 
 A write to ``CONTEXT[c]`` that is accepted clears the context's lost flag. The staging register keeps its
-contents after a commit, accepted or not.
+contents after a commit. A refused ``WORD3`` write leaves staging bits 127:96 unchanged.
 
 Requests that meet
 ------------------

@@ -520,8 +520,10 @@ AHB-Lite has it. Every flip-flop has a synchronous reset or none.
 Each side of the bridge leaves its reset with its handshake idle and waits until it sees the other side idle
 before it starts or serves a transfer. A transfer in flight when either side resets is therefore neither
 repeated nor lost without an answer. The core's reset state crosses into ``hclk`` as a flag that is set
-during the core reset and cleared only after the core has left reset and has seen the bridge's request low,
-so that the bridge sees even a short core reset.
+during the core reset and cleared only after the core has left reset, has seen the bridge's request low, and
+12 ``clk`` cycles have passed since the reset. The bridge therefore sees even a one-cycle core reset. The
+12-cycle hold covers a request that the bridge raised just before it saw the flag: without it, the core
+could serve that request after the reset while the bridge answers ERROR.
 
 Clocks and clock gating
 -----------------------
