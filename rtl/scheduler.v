@@ -248,11 +248,13 @@ module scheduler #(
 
   // Round robin starts after the last pick. Groups of 16 contexts are
   // searched first, then the context inside the chosen group.
-  wire [255:0] above_mask = ~((256'd2 << last_pick) - 256'd1);
+  reg  [255:0] above_mask;
   reg  [15:0]  next_above;
   reg  [15:0]  next_any;
 
   always @(*) begin
+    for (i = 0; i < 256; i = i + 1)
+      above_mask[i] = (i > {24'd0, last_pick});
     for (i = 0; i < 16; i = i + 1) begin
       next_above[i] = |(candidates[16*i +: 16] & above_mask[16*i +: 16]);
       next_any[i] = |candidates[16*i +: 16];
@@ -293,7 +295,7 @@ module scheduler #(
   reg [127:0] check_word;
   reg         check_from_back;
 
-  wire [8:0]  check_table = tbl_a_data;
+  reg  [8:0]  check_table;
   wire [2:0]  check_profile = check_table[3:1];
   wire [12:0] check_search_cfg = prof_search[13*check_profile +: 13];
   wire [31:0] check_periods = prof_periods[32*check_profile +: 32];
@@ -674,6 +676,8 @@ module scheduler #(
   end
 
   always @(posedge check_clk) begin
+    if ((pick_state == P_FETCH) | (pick_state == P_WAIT))
+      check_table <= tbl_a_data;
     if ((pick_state == P_FETCH) & self_pick)
       check_word <= self_word;
     else if (pick_state == P_WAIT)
@@ -1080,7 +1084,7 @@ module scheduler #(
   assign walk_ctx = walk_ptr;
   assign tbl_b_ctx = walk_ptr;
 
-  wire [2:0]  walk_profile = tbl_b_data[3:1];
+  reg  [2:0]  walk_profile;
   wire [12:0] walk_search_cfg = prof_search[13*walk_profile +: 13];
   wire [31:0] walk_periods = prof_periods[32*walk_profile +: 32];
   wire [3:0]  walk_log2_nc = {1'b0, walk_search_cfg[4:2]} + 4'd6;
@@ -1141,8 +1145,10 @@ module scheduler #(
   );
 
   always @(posedge walk_clk) begin
-    if (walk_state == W_WAIT)
+    if (walk_state == W_WAIT) begin
       walk_word <= store_rdata;
+      walk_profile <= tbl_b_data[3:1];
+    end
     if (walk_state == W_EVAL) begin
       walk_position <= walk_search_cfg[0] ? group_position(walk_anchor, walk_word[105:100]) : walk_anchor;
       walk_length <= walk_search_cfg[0] ? walk_step : (10'd1 << finger_log2[walk_profile]);

@@ -184,7 +184,16 @@ module symbol_out #(
   end
 
   // STREAM REGISTER
-  always @(posedge clk) begin
+  wire stream_clk;
+
+  clock_gate u_gate_stream (
+    .clk         (clk),
+    .enable      (reset | unload | sym_ready),
+    .test_enable (test_enable),
+    .gated_clk   (stream_clk)
+  );
+
+  always @(posedge stream_clk) begin
     if (reset) begin
       sym_valid <= 1'b0;
       sym_data <= 64'd0;
