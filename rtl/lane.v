@@ -20,7 +20,7 @@ module lane #(
   input  [6:0]       ds_count,
   input              ds_dump,
   input  [9:0]       ds_tag,
-  input  [511:0]     window,
+  input  [575:0]     window,
   input  [7:0]       code,
   input              take_symbol,
   input              take_energy,
@@ -48,7 +48,7 @@ module lane #(
   reg        stage1_valid;
   reg        stage1_dump;
   reg [9:0]  stage1_tag;
-  reg [63:0] samples;
+  reg [71:0] samples;
   reg        stage2_valid;
   reg        stage2_dump;
   reg [9:0]  stage2_tag;
@@ -111,24 +111,24 @@ module lane #(
   // STAGE 1 SAMPLE SELECT
   // Lane chip n takes half-chip sample h(2n + offset). The window starts
   // at h(8t - 8), so on-time chip i sits at window sample 8 + 2i.
-  function [15:0] sample_at;
-    input [511:0] samples_in;
+  function [17:0] sample_at;
+    input [575:0] samples_in;
     input integer position;
-    sample_at = samples_in[16*position +: 16];
+    sample_at = samples_in[18*position +: 18];
   endfunction
 
-  reg [63:0] selected;
+  reg [71:0] selected;
   integer    chip;
 
   always @(*) begin
     for (chip = 0; chip < 4; chip = chip + 1) begin
       if (search)
-        selected[16*chip +: 16] = sample_at(window, 8 + INDEX + 2*chip);
+        selected[18*chip +: 18] = sample_at(window, 8 + INDEX + 2*chip);
       else begin
         case (tap)
-          2'd1:    selected[16*chip +: 16] = sample_at(window, 7 + 2*chip);
-          2'd2:    selected[16*chip +: 16] = sample_at(window, 9 + 2*chip);
-          default: selected[16*chip +: 16] = sample_at(window, 8 + 2*chip);
+          2'd1:    selected[18*chip +: 18] = sample_at(window, 7 + 2*chip);
+          2'd2:    selected[18*chip +: 18] = sample_at(window, 9 + 2*chip);
+          default: selected[18*chip +: 18] = sample_at(window, 8 + 2*chip);
         endcase
       end
     end
@@ -155,25 +155,38 @@ module lane #(
 
   // STAGE 2 DESPREAD
   // Code bits arrive one cycle after the samples' window cycle. Bit j is
-  // the sign of s * cI for chip j, bit 4 + j the sign of s * cQ.
-  function [11:0] signed_term;
-    input [7:0] value;
-    input       negate;
-    signed_term = negate ? 12'd0 - {{4{value[7]}}, value} : {{4{value[7]}}, value};
-  endfunction
-
+  // the sign of s * cI for chip j, bit 4 + j the sign of s * cQ. With
+  // A = rI + rQ and B = rI - rQ, equal signs give yI = +-A and yQ = -+B,
+  // and unequal signs give yI = +-B and yQ = +-A.
+  reg [9:0]  term_i [0:3];
+  reg [9:0]  term_q [0:3];
+  reg [3:0]  negate_i;
+  reg [3:0]  negate_q;
   reg [11:0] despread_i;
   reg [11:0] despread_q;
+  reg [8:0]  sum_part;
+  reg [8:0]  difference_part;
 
   always @(*) begin
-    despread_i = 12'd0;
-    despread_q = 12'd0;
     for (chip = 0; chip < 4; chip = chip + 1) begin
-      despread_i = despread_i + signed_term(samples[16*chip +: 8], code[chip])
-                              + signed_term(samples[16*chip + 8 +: 8], code[4 + chip]);
-      despread_q = despread_q + signed_term(samples[16*chip + 8 +: 8], code[chip])
-                              + signed_term(samples[16*chip +: 8], ~code[4 + chip]);
+      sum_part = samples[18*chip +: 9];
+      difference_part = samples[18*chip + 9 +: 9];
+      negate_i[chip] = code[chip];
+      negate_q[chip] = ~code[4 + chip];
+      if (code[chip] == code[4 + chip]) begin
+        term_i[chip] = {sum_part[8], sum_part} ^ {10{negate_i[chip]}};
+        term_q[chip] = {difference_part[8], difference_part} ^ {10{negate_q[chip]}};
+      end else begin
+        term_i[chip] = {difference_part[8], difference_part} ^ {10{negate_i[chip]}};
+        term_q[chip] = {sum_part[8], sum_part} ^ {10{negate_q[chip]}};
+      end
     end
+    despread_i = {{2{term_i[0][9]}}, term_i[0]} + {{2{term_i[1][9]}}, term_i[1]}
+               + {{2{term_i[2][9]}}, term_i[2]} + {{2{term_i[3][9]}}, term_i[3]}
+               + {10'd0, negate_i[0]} + {10'd0, negate_i[1]} + {10'd0, negate_i[2]} + {10'd0, negate_i[3]};
+    despread_q = {{2{term_q[0][9]}}, term_q[0]} + {{2{term_q[1][9]}}, term_q[1]}
+               + {{2{term_q[2][9]}}, term_q[2]} + {{2{term_q[3][9]}}, term_q[3]}
+               + {10'd0, negate_q[0]} + {10'd0, negate_q[1]} + {10'd0, negate_q[2]} + {10'd0, negate_q[3]};
   end
 
   always @(posedge pipe_clk) begin

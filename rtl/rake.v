@@ -370,7 +370,7 @@ module rake #(
 
   // CODES AND WINDOW
   wire [LANES*8-1:0] lane_code;
-  wire [511:0]       window;
+  wire [575:0]       window;
 
   code_gen #(
     .LANES (LANES)

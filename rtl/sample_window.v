@@ -9,7 +9,7 @@ module sample_window (
   input              read_antenna,
   input  [1:0]       read_bank,
   input  [511:0]     bank_rdata,
-  output reg [511:0] window
+  output reg [575:0] window
 );
 
   // READ TRACKING
@@ -36,13 +36,27 @@ module sample_window (
     end
   end
 
+  // Each sample enters as I + Q and I - Q, 9 bits each, so that every lane
+  // despreads a chip with one signed term per output.
+  function [17:0] sum_difference;
+    input [15:0] sample;
+    reg   [8:0]  real_part;
+    reg   [8:0]  imaginary_part;
+    begin
+      real_part = {sample[7], sample[7:0]};
+      imaginary_part = {sample[15], sample[15:8]};
+      sum_difference = {real_part - imaginary_part, real_part + imaginary_part};
+    end
+  endfunction
+
   // GROUP BUILD
   // Chip m of a read lies in bank (read_bank + m) % 4. With phase 2 or 3
   // a group spans five chips, and the first is the last of the previous read.
   reg  [63:0]  kept;
   reg  [255:0] chips;
   reg  [319:0] span;
-  reg  [127:0] group;
+  reg  [127:0] picked;
+  reg  [143:0] group;
   reg  [1:0]   bank;
   integer      m;
   integer      i;
@@ -59,14 +73,15 @@ module sample_window (
       span = {64'd0, chips};
     for (i = 0; i < 8; i = i + 1) begin
       index = {30'd0, arrive_phase} + 2*i;
-      group[16*i +: 16] = span[16*index +: 16];
+      picked[16*i +: 16] = span[16*index +: 16];
+      group[18*i +: 18] = {sum_difference(picked[16*i +: 16])};
     end
   end
 
   // HELD READ
   // A read that returns in a held cycle is kept here, since the macro
   // output is only good for one cycle.
-  reg [127:0] pending_group;
+  reg [143:0] pending_group;
   reg [63:0]  pending_kept;
   wire        pending_clk;
 
@@ -104,10 +119,10 @@ module sample_window (
 
   always @(posedge window_clk) begin
     if (pending) begin
-      window <= {pending_group, window[511:128]};
+      window <= {pending_group, window[575:144]};
       kept <= pending_kept;
     end else begin
-      window <= {group, window[511:128]};
+      window <= {group, window[575:144]};
       kept <= chips[192 +: 64];
     end
   end

@@ -128,14 +128,19 @@ module scheduler #(
       finger_log2[i] <= finger_length(prof_lane[i*LANES*16 +: LANES*16]);
   end
 
+  // log2 SF is 2 to 9, so only 7, 8 and 9 can exceed the 64-chip floor.
   function [3:0] finger_length;
     input [LANES*16-1:0] lanes;
+    reg   [9:7]          seen;
     integer k;
     begin
-      finger_length = 4'd6;
-      for (k = 0; k < LANES; k = k + 1)
-        if (lanes[16*k + 15] && lanes[16*k + 9 +: 4] > finger_length)
-          finger_length = lanes[16*k + 9 +: 4];
+      seen = 3'd0;
+      for (k = 0; k < LANES; k = k + 1) begin
+        seen[7] = seen[7] | (lanes[16*k + 15] & (lanes[16*k + 9 +: 4] == 4'd7));
+        seen[8] = seen[8] | (lanes[16*k + 15] & (lanes[16*k + 9 +: 4] == 4'd8));
+        seen[9] = seen[9] | (lanes[16*k + 15] & (lanes[16*k + 9 +: 4] == 4'd9));
+      end
+      finger_length = seen[9] ? 4'd9 : (seen[8] ? 4'd8 : (seen[7] ? 4'd7 : 4'd6));
     end
   endfunction
 
