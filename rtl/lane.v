@@ -1,5 +1,6 @@
 // Despreading lane with its coherent sum and dump register.
 module lane #(
+  parameter LANES = 16,
   parameter INDEX = 0
 ) (
   input              clk,
@@ -15,7 +16,7 @@ module lane #(
   input  [11:0]      cfg_chip,
   input  [3:0]       cfg_shift,
   input  [7:0]       cfg_ctx,
-  input  [9:0]       cfg_h,
+  input  [6:0]       cfg_group,
   input              ds_valid,
   input  [6:0]       ds_count,
   input              ds_dump,
@@ -104,7 +105,7 @@ module lane #(
       symbol_mask <= (7'd1 << (cfg_log2sf - 4'd2)) - 7'd1;
       shift <= cfg_shift;
       context_number <= cfg_ctx;
-      hypothesis <= cfg_h;
+      hypothesis <= LANES * cfg_group + INDEX;
     end
   end
 
@@ -117,22 +118,17 @@ module lane #(
     sample_at = samples_in[18*position +: 18];
   endfunction
 
-  reg [71:0] selected;
-  integer    chip;
+  wire [71:0] selected;
+  genvar      chip;
 
-  always @(*) begin
-    for (chip = 0; chip < 4; chip = chip + 1) begin
-      if (search)
-        selected[18*chip +: 18] = sample_at(window, 8 + INDEX + 2*chip);
-      else begin
-        case (tap)
-          2'd1:    selected[18*chip +: 18] = sample_at(window, 7 + 2*chip);
-          2'd2:    selected[18*chip +: 18] = sample_at(window, 9 + 2*chip);
-          default: selected[18*chip +: 18] = sample_at(window, 8 + 2*chip);
-        endcase
-      end
+  generate
+    for (chip = 0; chip < 4; chip = chip + 1) begin : gen_select
+      assign selected[18*chip +: 18] = search      ? sample_at(window, 8 + INDEX + 2*chip) :
+                                       tap == 2'd1 ? sample_at(window, 7 + 2*chip) :
+                                       tap == 2'd2 ? sample_at(window, 9 + 2*chip) :
+                                                     sample_at(window, 8 + 2*chip);
     end
-  end
+  endgenerate
 
   wire symbol_end = ((ds_count & symbol_mask) == 7'd0);
 
@@ -166,19 +162,20 @@ module lane #(
   reg [11:0] despread_q;
   reg [8:0]  sum_part;
   reg [8:0]  difference_part;
+  integer    term;
 
   always @(*) begin
-    for (chip = 0; chip < 4; chip = chip + 1) begin
-      sum_part = samples[18*chip +: 9];
-      difference_part = samples[18*chip + 9 +: 9];
-      negate_i[chip] = code[chip];
-      negate_q[chip] = ~code[4 + chip];
-      if (code[chip] == code[4 + chip]) begin
-        term_i[chip] = {sum_part[8], sum_part} ^ {10{negate_i[chip]}};
-        term_q[chip] = {difference_part[8], difference_part} ^ {10{negate_q[chip]}};
+    for (term = 0; term < 4; term = term + 1) begin
+      sum_part = samples[18*term +: 9];
+      difference_part = samples[18*term + 9 +: 9];
+      negate_i[term] = code[term];
+      negate_q[term] = ~code[4 + term];
+      if (code[term] == code[4 + term]) begin
+        term_i[term] = {sum_part[8], sum_part} ^ {10{negate_i[term]}};
+        term_q[term] = {difference_part[8], difference_part} ^ {10{negate_q[term]}};
       end else begin
-        term_i[chip] = {difference_part[8], difference_part} ^ {10{negate_i[chip]}};
-        term_q[chip] = {sum_part[8], sum_part} ^ {10{negate_q[chip]}};
+        term_i[term] = {difference_part[8], difference_part} ^ {10{negate_i[term]}};
+        term_q[term] = {sum_part[8], sum_part} ^ {10{negate_q[term]}};
       end
     end
     despread_i = {{2{term_i[0][9]}}, term_i[0]} + {{2{term_i[1][9]}}, term_i[1]}

@@ -277,7 +277,7 @@ module rake #(
   wire [11:0]            cfg_chip;
   wire [3:0]             cfg_shift;
   wire [7:0]             cfg_ctx;
-  wire [LANES*10-1:0]    cfg_h;
+  wire [6:0]             cfg_group;
   wire                   ds_valid;
   wire [6:0]             ds_count;
   wire                   ds_dump;
@@ -343,7 +343,7 @@ module rake #(
     .cfg_chip          (cfg_chip),
     .cfg_shift         (cfg_shift),
     .cfg_ctx           (cfg_ctx),
-    .cfg_h             (cfg_h),
+    .cfg_group         (cfg_group),
     .ds_valid          (ds_valid),
     .ds_count          (ds_count),
     .ds_dump           (ds_dump),
@@ -417,6 +417,7 @@ module rake #(
   generate
     for (k = 0; k < LANES; k = k + 1) begin : gen_lane
       lane #(
+        .LANES (LANES),
         .INDEX (k)
       ) u_lane (
         .clk         (array_clk),
@@ -432,7 +433,7 @@ module rake #(
         .cfg_chip    (cfg_chip),
         .cfg_shift   (cfg_shift),
         .cfg_ctx     (cfg_ctx),
-        .cfg_h       (cfg_h[10*k +: 10]),
+        .cfg_group   (cfg_group),
         .ds_valid    (ds_valid),
         .ds_count    (ds_count),
         .ds_dump     (ds_dump),

@@ -56,7 +56,7 @@ module scheduler #(
   output [11:0]              cfg_chip,
   output [3:0]               cfg_shift,
   output [7:0]               cfg_ctx,
-  output [LANES*10-1:0]      cfg_h,
+  output [6:0]               cfg_group,
   output reg                 ds_valid,
   output reg [6:0]           ds_count,
   output reg                 ds_dump,
@@ -115,17 +115,19 @@ module scheduler #(
   localparam integer F_DWELL     = 271;
   localparam integer F_RPT_H0    = 273;
   localparam integer F_RPT_COUNT = 283;
-  localparam integer F_MASK      = 294;
-  localparam integer DW          = 294 + LANES;
+  localparam integer F_GROUP     = 294;
+  localparam integer F_MASK      = 301;
+  localparam integer DW          = 301 + LANES;
 
-  integer i;
+  genvar i;
 
   // PROFILE DECODE
   reg [3:0] finger_log2 [0:7];
+  integer   profile_index;
 
   always @(posedge clk) begin
-    for (i = 0; i < 8; i = i + 1)
-      finger_log2[i] <= finger_length(prof_lane[i*LANES*16 +: LANES*16]);
+    for (profile_index = 0; profile_index < 8; profile_index = profile_index + 1)
+      finger_log2[profile_index] <= finger_length(prof_lane[profile_index*LANES*16 +: LANES*16]);
   end
 
   // log2 SF is 2 to 9, so only 7, 8 and 9 can exceed the 64-chip floor.
@@ -208,7 +210,7 @@ module scheduler #(
   reg  [DW-1:0] run_desc;
   reg           run_active;
   reg  [6:0]    run_cycle;
-  reg  [DW-1:0] back_desc;
+  reg  [7:0]    back_context;
   reg  [127:0]  back_data;
   reg           back_pending;
 
@@ -253,18 +255,28 @@ module scheduler #(
 
   // Round robin starts after the last pick. Groups of 16 contexts are
   // searched first, then the context inside the chosen group.
-  reg  [255:0] above_mask;
-  reg  [15:0]  next_above;
-  reg  [15:0]  next_any;
+  wire [255:0] above_mask;
+  wire [15:0]  next_above;
+  wire [15:0]  next_any;
 
-  always @(*) begin
-    for (i = 0; i < 256; i = i + 1)
-      above_mask[i] = (i > {24'd0, last_pick});
-    for (i = 0; i < 16; i = i + 1) begin
-      next_above[i] = |(candidates[16*i +: 16] & above_mask[16*i +: 16]);
-      next_any[i] = |candidates[16*i +: 16];
+  wire [15:0] group_above_pick;
+  wire [15:0] group_at_pick;
+  wire [15:0] member_above_pick;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : gen_compare
+      assign group_above_pick[i] = (i > last_pick[7:4]);
+      assign group_at_pick[i] = (i == last_pick[7:4]);
+      assign member_above_pick[i] = (i > last_pick[3:0]);
     end
-  end
+    for (i = 0; i < 256; i = i + 1) begin : gen_above
+      assign above_mask[i] = group_above_pick[i / 16] | (group_at_pick[i / 16] & member_above_pick[i % 16]);
+    end
+    for (i = 0; i < 16; i = i + 1) begin : gen_group
+      assign next_above[i] = |(candidates[16*i +: 16] & above_mask[16*i +: 16]);
+      assign next_any[i] = |candidates[16*i +: 16];
+    end
+  endgenerate
 
   function [4:0] first_of16;
     input [15:0] bits;
@@ -288,10 +300,12 @@ module scheduler #(
   // word from that visit, because the store still holds the old one.
   wire self_read = read_valid & (read_desc[F_CTX +: 8] == pick_ctx);
   wire self_run = run_active & (run_desc[F_CTX +: 8] == pick_ctx);
-  wire self_back = back_pending & (back_desc[F_CTX +: 8] == pick_ctx);
+  wire self_back = back_pending & (back_context == pick_ctx);
   wire self_pick = self_read | self_run | self_back;
-  wire [DW-1:0] self_desc = self_read ? read_desc : (self_run ? run_desc : back_desc);
-  wire [127:0]  self_word = {self_desc[F_POST_PROG +: 28], self_desc[F_WORD + 14 +: 86], self_desc[F_POST_LOW +: 14]};
+  wire [DW-1:0] self_desc = self_read ? read_desc : run_desc;
+  wire [127:0]  self_word = (self_read | self_run)
+                          ? {self_desc[F_POST_PROG +: 28], self_desc[F_WORD + 14 +: 86], self_desc[F_POST_LOW +: 14]}
+                          : back_data;
 
   assign fetch_req = (pick_state == P_FETCH) & ~self_pick;
   assign fetch_ctx = pick_ctx;
@@ -324,12 +338,13 @@ module scheduler #(
   wire [9:0]  c0_length = c0_search ? c0_step : c0_finger_length;
 
   // Survivors of each global group, turned to the window's own groups.
-  reg [GROUPS_MAX-1:0] survivors;
+  wire [GROUPS_MAX-1:0] survivors;
 
-  always @(*) begin
-    for (i = 0; i < GROUPS_MAX; i = i + 1)
-      survivors[i] = ~&drop_map[LANES*i +: LANES];
-  end
+  generate
+    for (i = 0; i < GROUPS_MAX; i = i + 1) begin : gen_survivors
+      assign survivors[i] = ~&drop_map[LANES*i +: LANES];
+    end
+  endgenerate
 
   wire [127:0] survivors_wide = {{(128 - GROUPS_MAX){1'b0}}, survivors};
   wire [63:0]  c0_local = survivors_wide[c0_base +: 64];
@@ -418,15 +433,15 @@ module scheduler #(
   wire [9:0] c1_periods_in_step = c1_length >> c1_log2_nc;
   wire [7:0] c1_count = c1_split ? 8'd1 : c1_periods_in_step[7:0];
 
-  reg [63:0] later_groups;
-  reg [63:0] window_groups;
+  wire [63:0] later_groups;
+  wire [63:0] window_groups;
 
-  always @(*) begin
-    for (i = 0; i < 64; i = i + 1) begin
-      window_groups[i] = (i <= c1_group_last);
-      later_groups[i] = window_groups[i] & (i > c1_group) & (~c1_skip | c1_local[i]);
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : gen_later
+      assign window_groups[i] = (i <= c1_group_last);
+      assign later_groups[i] = window_groups[i] & (i > c1_group) & (~c1_skip | c1_local[i]);
     end
-  end
+  endgenerate
 
   function [6:0] first_of64;
     input [63:0] bits;
@@ -453,12 +468,13 @@ module scheduler #(
 
   // First group of the next step, the current group counted as surviving.
   wire       c1_skip_next = c1_settled & (c1_dwell_after != 2'd0);
-  reg [63:0] first_groups;
+  wire [63:0] first_groups;
 
-  always @(*) begin
-    for (i = 0; i < 64; i = i + 1)
-      first_groups[i] = window_groups[i] & (~c1_skip_next | c1_local[i] | (i == {26'd0, c1_group}));
-  end
+  generate
+    for (i = 0; i < 64; i = i + 1) begin : gen_first
+      assign first_groups[i] = window_groups[i] & (~c1_skip_next | c1_local[i] | (i == c1_group));
+    end
+  endgenerate
 
   wire [6:0] c1_first_group = first_of64(first_groups);
 
@@ -481,6 +497,7 @@ module scheduler #(
   reg  [9:0]  c2_length;
   reg  [13:0] c2_position;
   reg  [9:0]  c2_h0;
+  reg  [6:0]  c2_global_group;
   reg  [9:0]  c2_report_h0;
   reg  [10:0] c2_report_count;
   reg         c2_add;
@@ -504,6 +521,7 @@ module scheduler #(
       c2_length <= c1_length;
       c2_position <= c1_position;
       c2_h0 <= LANES * ({3'd0, c1_base} + {4'd0, c1_group});
+      c2_global_group <= c1_base + {1'b0, c1_group};
       c2_report_h0 <= LANES * {3'd0, c1_base};
       c2_report_count <= LANES * ({5'd0, c1_group_last} + 11'd1);
       c2_dwell <= c1_dwell;
@@ -593,6 +611,7 @@ module scheduler #(
     c2_desc[F_DWELL +: 2] = c2_dwell;
     c2_desc[F_RPT_H0 +: 10] = c2_report_h0;
     c2_desc[F_RPT_COUNT +: 11] = c2_report_count;
+    c2_desc[F_GROUP +: 7] = c2_global_group;
     c2_desc[F_MASK +: LANES] = c2_mask;
   end
 
@@ -746,6 +765,7 @@ module scheduler #(
   wire read_stepping = read_valid & (read_cycle >= 8'd4) & (read_cycle <= read_cycles + 8'd3);
 
   reg [7:0] bank_addr [0:3];
+  integer   bank_index;
 
   assign read_enable = read_active & read_go;
   assign read_addr = {bank_addr[3], bank_addr[2], bank_addr[1], bank_addr[0]};
@@ -787,12 +807,12 @@ module scheduler #(
     if (slot_start) begin
       read_desc <= slot_desc;
       first_bank <= slot_first[1:0];
-      for (i = 0; i < 4; i = i + 1)
-        bank_addr[i] <= slot_first[9:2] + ((i < slot_first[1:0]) ? 8'd1 : 8'd0);
+      for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1)
+        bank_addr[bank_index] <= slot_first[9:2] + ((bank_index < slot_first[1:0]) ? 8'd1 : 8'd0);
     end else begin
       if (read_enable)
-        for (i = 0; i < 4; i = i + 1)
-          bank_addr[i] <= bank_addr[i] + 8'd1;
+        for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1)
+          bank_addr[bank_index] <= bank_addr[bank_index] + 8'd1;
       if (read_go & read_at3 & read_desc[F_FROM_BACK])
         read_desc[F_WORD +: 128] <= back_data;
     end
@@ -812,11 +832,11 @@ module scheduler #(
   generate
     for (k = 0; k < LANES; k = k + 1) begin : gen_cfg
       assign cfg_enable[k] = read_desc[F_SEARCH] ? read_desc[F_MASK + k] : lane_cfg[16*k + 15];
-      assign cfg_h[10*k +: 10] = read_desc[F_H0 +: 10] + k;
     end
   endgenerate
 
   assign cfg_search = read_desc[F_SEARCH];
+  assign cfg_group = read_desc[F_GROUP +: 7];
   assign cfg_chip = read_desc[F_POSITION + 2 +: 12];
   assign cfg_shift = read_desc[F_SHIFT +: 4];
   assign cfg_ctx = read_desc[F_CTX +: 8];
@@ -947,7 +967,7 @@ module scheduler #(
 
   always @(posedge back_clk) begin
     if (run_end) begin
-      back_desc <= run_desc;
+      back_context <= run_desc[F_CTX +: 8];
       back_data <= back_compose;
     end
   end
@@ -956,7 +976,7 @@ module scheduler #(
     back_req = back_pending;
   end
 
-  assign back_ctx = back_desc[F_CTX +: 8];
+  assign back_ctx = back_context;
   assign back_word = back_data;
 
   always @(posedge clk) begin
@@ -1063,80 +1083,76 @@ module scheduler #(
 
   // WALKER
   // Reads the words of enabled contexts that are not ready, one after the
-  // other in the store's free cycles, and sets their ready bits.
-  localparam [2:0] W_SCAN = 3'd0;
-  localparam [2:0] W_READ = 3'd1;
-  localparam [2:0] W_WAIT = 3'd2;
-  localparam [2:0] W_EVAL = 3'd3;
-  localparam [2:0] W_SET  = 3'd4;
+  // other in the store's free cycles, and sets their ready bits. A read can
+  // go out every cycle, and each result is checked three cycles later.
+  reg         [7:0]   walk_ptr;
+  reg                 walk1_valid;
+  reg         [7:0]   walk1_ctx;
+  reg         [2:0]   walk1_profile;
+  reg                 walk1_discard;
+  reg                 walk2_valid;
+  reg         [7:0]   walk2_ctx;
+  reg         [2:0]   walk2_profile;
+  reg                 walk2_discard;
+  reg         [127:0] walk2_word;
+  reg                 walk3_valid;
+  reg         [7:0]   walk3_ctx;
+  reg                 walk3_discard;
+  reg         [13:0]  walk3_position;
+  reg         [9:0]   walk3_length;
 
-  reg [2:0]   walk_state;
-  reg [7:0]   walk_ptr;
-  reg         walk_discard;
-  reg [127:0] walk_word;
-  reg [13:0]  walk_position;
-  reg [9:0]   walk_length;
+  function context_busy;
+    input [7:0] ctx;
+    begin
+      context_busy = (read_valid & (read_desc[F_CTX +: 8] == ctx))
+                   | (run_active & (run_desc[F_CTX +: 8] == ctx))
+                   | (back_pending & (back_context == ctx))
+                   | (slot_valid & (slot_desc[F_CTX +: 8] == ctx))
+                   | ((pick_state >= P_FETCH) & (pick_ctx == ctx))
+                   | (waiting_any & (reserve_ctx == ctx));
+    end
+  endfunction
 
-  wire walk_busy_ctx = (read_valid & (read_desc[F_CTX +: 8] == walk_ptr))
-                     | (run_active & (run_desc[F_CTX +: 8] == walk_ptr))
-                     | (back_pending & (back_desc[F_CTX +: 8] == walk_ptr))
-                     | (slot_valid & (slot_desc[F_CTX +: 8] == walk_ptr))
-                     | ((pick_state >= P_FETCH) & (pick_ctx == walk_ptr))
-                     | (waiting_any & (reserve_ctx == walk_ptr));
-  wire walk_qualify = ctx_enable[walk_ptr] & ~ready[walk_ptr] & ~walk_busy_ctx;
+  // A result is dropped when its word was written, or its context picked,
+  // after the read.
+  function touched;
+    input [7:0] ctx;
+    begin
+      touched = (store_written & (store_written_ctx == ctx))
+              | (pick_found & ({chosen_group, chosen_first[3:0]} == ctx));
+    end
+  endfunction
 
-  assign walk_req = (walk_state == W_READ);
+  wire walk_qualify = ctx_enable[walk_ptr] & ~ready[walk_ptr] & ~context_busy(walk_ptr);
+  wire walk_issue = walk_qualify & walk_grant;
+
+  assign walk_req = walk_qualify;
   assign walk_ctx = walk_ptr;
   assign tbl_b_ctx = walk_ptr;
 
-  reg  [2:0]  walk_profile;
-  wire [12:0] walk_search_cfg = prof_search[13*walk_profile +: 13];
-  wire [31:0] walk_periods = prof_periods[32*walk_profile +: 32];
+  wire [12:0] walk_search_cfg = prof_search[13*walk2_profile +: 13];
+  wire [31:0] walk_periods = prof_periods[32*walk2_profile +: 32];
   wire [3:0]  walk_log2_nc = {1'b0, walk_search_cfg[4:2]} + 4'd6;
   wire [9:0]  walk_step = step_length(walk_log2_nc, small_log2(walk_search_cfg),
-                                      period_of(walk_periods, walk_word[107:106]), walk_word[115:108]);
-  wire [13:0] walk_anchor = word_position(walk_word);
-  wire [11:0] walk_distance = write_pointer - walk_position[13:2];
-  wire        walk_ready = walk_distance >= {2'd0, walk_length} + 12'd9;
-  wire        walk_set = (walk_state == W_SET) & walk_ready & ~walk_discard & ctx_enable[walk_ptr];
-  wire        walk_touch = (store_written & (store_written_ctx == walk_ptr))
-                         | (pick_found & ({chosen_group, chosen_first[3:0]} == walk_ptr));
+                                      period_of(walk_periods, walk2_word[107:106]), walk2_word[115:108]);
+  wire [13:0] walk_anchor = word_position(walk2_word);
+  wire [11:0] walk_distance = write_pointer - walk3_position[13:2];
+  wire        walk_ready = walk_distance >= {2'd0, walk3_length} + 12'd9;
+  wire        walk_set = walk3_valid & walk_ready & ~walk3_discard & ~touched(walk3_ctx) & ctx_enable[walk3_ctx]
+                       & ~context_busy(walk3_ctx);
 
   always @(posedge clk) begin
     if (reset) begin
-      walk_state <= W_SCAN;
       walk_ptr <= 8'd0;
-      walk_discard <= 1'b0;
+      walk1_valid <= 1'b0;
+      walk2_valid <= 1'b0;
+      walk3_valid <= 1'b0;
     end else begin
-      case (walk_state)
-        W_SCAN: begin
-          if (walk_qualify)
-            walk_state <= W_READ;
-          else
-            walk_ptr <= walk_ptr + 8'd1;
-        end
-        W_READ: begin
-          walk_discard <= walk_touch;
-          if (walk_grant)
-            walk_state <= W_WAIT;
-          else if (~walk_qualify) begin
-            walk_state <= W_SCAN;
-            walk_ptr <= walk_ptr + 8'd1;
-          end
-        end
-        W_WAIT: begin
-          walk_discard <= walk_discard | walk_touch;
-          walk_state <= W_EVAL;
-        end
-        W_EVAL: begin
-          walk_discard <= walk_discard | walk_touch;
-          walk_state <= W_SET;
-        end
-        default: begin
-          walk_state <= W_SCAN;
-          walk_ptr <= walk_ptr + 8'd1;
-        end
-      endcase
+      if (walk_issue | ~walk_qualify)
+        walk_ptr <= walk_ptr + 8'd1;
+      walk1_valid <= walk_issue;
+      walk2_valid <= walk1_valid;
+      walk3_valid <= walk2_valid;
     end
   end
 
@@ -1144,26 +1160,29 @@ module scheduler #(
 
   clock_gate u_gate_walk (
     .clk         (clk),
-    .enable      (reset | (walk_state == W_WAIT) | (walk_state == W_EVAL)),
+    .enable      (reset | walk_issue | walk1_valid | walk2_valid),
     .test_enable (test_enable),
     .gated_clk   (walk_clk)
   );
 
   always @(posedge walk_clk) begin
-    if (walk_state == W_WAIT) begin
-      walk_word <= store_rdata;
-      walk_profile <= tbl_b_data[3:1];
-    end
-    if (walk_state == W_EVAL) begin
-      walk_position <= walk_search_cfg[0] ? group_position(walk_anchor, walk_word[105:100]) : walk_anchor;
-      walk_length <= walk_search_cfg[0] ? walk_step : (10'd1 << finger_log2[walk_profile]);
-    end
+    walk1_ctx <= walk_ptr;
+    walk1_profile <= tbl_b_data[3:1];
+    walk1_discard <= touched(walk_ptr);
+    walk2_ctx <= walk1_ctx;
+    walk2_profile <= walk1_profile;
+    walk2_discard <= walk1_discard | touched(walk1_ctx);
+    walk2_word <= store_rdata;
+    walk3_ctx <= walk2_ctx;
+    walk3_discard <= walk2_discard | touched(walk2_ctx);
+    walk3_position <= walk_search_cfg[0] ? group_position(walk_anchor, walk2_word[105:100]) : walk_anchor;
+    walk3_length <= walk_search_cfg[0] ? walk_step : (10'd1 << finger_log2[walk2_profile]);
   end
 
   // READY VECTOR
   wire [255:0] clear_pick = pick_found ? (256'd1 << {chosen_group, chosen_first[3:0]}) : 256'd0;
   wire [255:0] set_start = (slot_start & start_ready) ? (256'd1 << slot_desc[F_CTX +: 8]) : 256'd0;
-  wire [255:0] set_walk = (walk_set & ~walk_touch) ? (256'd1 << walk_ptr) : 256'd0;
+  wire [255:0] set_walk = walk_set ? (256'd1 << walk3_ctx) : 256'd0;
   wire [255:0] set_defer = check_defer ? (256'd1 << c2_ctx) : 256'd0;
   wire [255:0] ready_next = ctx_enable & ((ready & ~clear_pick) | set_start | set_walk | set_defer);
   wire         ready_clk;
@@ -1183,7 +1202,7 @@ module scheduler #(
   end
 
   // STATUS
-  wire [7:0] running_ctx = run_active ? run_desc[F_CTX +: 8] : (back_pending ? back_desc[F_CTX +: 8] : read_desc[F_CTX +: 8]);
+  wire [7:0] running_ctx = run_active ? run_desc[F_CTX +: 8] : (back_pending ? back_context : read_desc[F_CTX +: 8]);
   wire       running = run_active | back_pending | read_valid;
   wire       read_separate = read_valid & (run_active | back_pending) & ~same_visit;
 
