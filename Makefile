@@ -153,22 +153,13 @@ $(CHECK_DIR)/database.sum: FORCE
 	@md5sum $(CHECK_DB) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A netlist that comes out the same keeps its date, so the power model is not rebuilt.
 $(CHECK_DIR)/netlist.v: $(CHECK_DIR)/database.sum checks/netlist.tcl
-	CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$@ $(CHECK_LAYOUT_RUN) checks/netlist.tcl > $(CHECK_DIR)/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/netlist.log; exit 1; }
+	CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$@.new $(CHECK_LAYOUT_RUN) checks/netlist.tcl > $(CHECK_DIR)/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/netlist.log; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The kit's models name the RVT cells only. LVT and SLVT cells have the same functions, so
-# renamed copies outside the repository stand in for them.
-$(CHECK_DIR)/cells/models.f:
-	@mkdir -p $(@D)
-	@for file in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
-	    echo $$file; \
-	    for vt in L SL; do \
-	        copy=$(@D)/$$(basename $$file .v)_$$vt.v; \
-	        sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $$copy; \
-	        echo $$copy; \
-	    done; \
-	done > $@.new
-	@mv $@.new $@
+$(CHECK_DIR)/cells/models.f: checks/cell_models.tcl
+	tclsh checks/cell_models.tcl $(CELL_MODELS) $(@D)
 
 # SLVT SHARE AND GATED FLOPS
 check-cells: $(CHECK_DIR)/database.sum
