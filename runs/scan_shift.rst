@@ -47,5 +47,15 @@ gate test enables on ``scan_en``                 16 of 16      200 bits after 11
 the same, chain 3 one flop short                 15 of 16      88 of 200 bits wrong
 ===============================================  ============  =============================
 
-The check stays failed on the flow's netlist until the scan swap is mended. Capture and the
-order of the flops within a chain are not checked here.
+Commit ``3161354`` moved the test enable of every inferred gate from its tie cell to
+``scan_en`` in the scan swap. On the final database of the next flow run (1,975 clock gates,
+none with a tied ``SE``) the check passes, and the spoiled copy of that netlist fails:
+
+===============================================  ============  =============================
+Final database, scan swap of ``3161354``         Chains pass   Chain 3
+===============================================  ============  =============================
+as the flow wrote it                             16 of 16      200 bits after 1201 shifts
+chain 3 one flop short                           15 of 16      89 of 200 bits wrong
+===============================================  ============  =============================
+
+Capture and the order of the flops within a chain are not checked here.
