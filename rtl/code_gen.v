@@ -14,7 +14,7 @@ module code_gen #(
   input                    lane_load,
   input                    lane_finger,
   input  [LANES*16-1:0]    lane_cfg,
-  output reg [LANES*8-1:0] lane_code
+  output reg [LANES*12-1:0] lane_code
 );
 
   localparam [15:0] FRAME_LAST = 16'd38399;
@@ -249,6 +249,8 @@ module code_gen #(
   // LANE CODES
   // The channel code of lane k at chip n of a symbol is parity(n & kk), with
   // kk the code number reversed over log2 SF bits for OVSF and as is for Walsh.
+  // Each lane gets, a chip, the sign of s * cI, the inverted sign of s * cQ
+  // and whether the two signs are equal, so that its adder starts at once.
   function [8:0] channel_key;
     input [8:0] number;
     input [3:0] log2sf;
@@ -293,7 +295,7 @@ module code_gen #(
       cycle <= cycle + 7'd1;
   end
 
-  reg [LANES*8-1:0] next_code;
+  reg [LANES*12-1:0] next_code;
   reg [3:0]         sign;
   reg [1:0]         offset;
   integer           code_lane;
@@ -305,7 +307,7 @@ module code_gen #(
         offset = code_chip[1:0];
         sign[code_chip] = ^({cycle, offset} & lane_key[9*code_lane +: 9]) ^ (use_long & chip_long[code_chip]);
       end
-      next_code[8*code_lane +: 8] = {chip_q ^ sign, chip_i ^ sign};
+      next_code[12*code_lane +: 12] = {~(chip_i ^ chip_q), ~(chip_q ^ sign), chip_i ^ sign};
     end
   end
 

@@ -22,7 +22,7 @@ module lane #(
   input              ds_dump,
   input  [9:0]       ds_tag,
   input  [575:0]     window,
-  input  [7:0]       code,
+  input  [11:0]      code,
   input              take_symbol,
   input              take_energy,
   output reg         dump_valid,
@@ -150,10 +150,11 @@ module lane #(
   end
 
   // STAGE 2 DESPREAD
-  // Code bits arrive one cycle after the samples' window cycle. Bit j is
-  // the sign of s * cI for chip j, bit 4 + j the sign of s * cQ. With
-  // A = rI + rQ and B = rI - rQ, equal signs give yI = +-A and yQ = -+B,
-  // and unequal signs give yI = +-B and yQ = +-A.
+  // Code bits arrive one cycle after the samples' window cycle. For chip j,
+  // bit j is the sign of s * cI, bit 4 + j the inverted sign of s * cQ and
+  // bit 8 + j whether the two signs are equal. With A = rI + rQ and
+  // B = rI - rQ, equal signs give yI = +-A and yQ = -+B, and unequal signs
+  // give yI = +-B and yQ = +-A.
   reg [9:0]  term_i [0:3];
   reg [9:0]  term_q [0:3];
   reg [3:0]  negate_i;
@@ -169,8 +170,8 @@ module lane #(
       sum_part = samples[18*term +: 9];
       difference_part = samples[18*term + 9 +: 9];
       negate_i[term] = code[term];
-      negate_q[term] = ~code[4 + term];
-      if (code[term] == code[4 + term]) begin
+      negate_q[term] = code[4 + term];
+      if (code[8 + term]) begin
         term_i[term] = {sum_part[8], sum_part} ^ {10{negate_i[term]}};
         term_q[term] = {difference_part[8], difference_part} ^ {10{negate_q[term]}};
       end else begin

@@ -369,7 +369,7 @@ module rake #(
   );
 
   // CODES AND WINDOW
-  wire [LANES*8-1:0] lane_code;
+  wire [LANES*12-1:0] lane_code;
   wire [575:0]       window;
 
   code_gen #(
@@ -439,7 +439,7 @@ module rake #(
         .ds_dump     (ds_dump),
         .ds_tag      (ds_tag),
         .window      (window),
-        .code        (lane_code[8*k +: 8]),
+        .code        (lane_code[12*k +: 12]),
         .take_symbol (dump_take_symbol[k]),
         .take_energy (dump_take_energy[k]),
         .dump_valid  (dump_valid[k]),

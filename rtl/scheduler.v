@@ -254,7 +254,7 @@ module scheduler #(
   reg        chosen_above;
 
   // Round robin starts after the last pick. Groups of 16 contexts are
-  // searched first, then the context inside the chosen group.
+  // searched first, then the context member_bits the chosen group.
   wire [255:0] above_mask;
   wire [15:0]  next_above;
   wire [15:0]  next_any;
@@ -443,14 +443,32 @@ module scheduler #(
     end
   endgenerate
 
+  // Two levels of eight keep the search shallow.
   function [6:0] first_of64;
     input [63:0] bits;
+    reg   [7:0]  any;
+    reg   [3:0]  octet;
+    reg   [7:0]  member_bits;
+    reg   [3:0]  member;
     integer b;
     begin
-      first_of64 = 7'd64;
-      for (b = 63; b >= 0; b = b - 1)
+      for (b = 0; b < 8; b = b + 1)
+        any[b] = |bits[8*b +: 8];
+      octet = first_of8(any);
+      member_bits = bits[8*octet[2:0] +: 8];
+      member = first_of8(member_bits);
+      first_of64 = octet[3] ? 7'd64 : {1'b0, octet[2:0], member[2:0]};
+    end
+  endfunction
+
+  function [3:0] first_of8;
+    input [7:0] bits;
+    integer b;
+    begin
+      first_of8 = 4'd8;
+      for (b = 7; b >= 0; b = b - 1)
         if (bits[b])
-          first_of64 = b[6:0];
+          first_of8 = b[3:0];
     end
   endfunction
 

@@ -14,7 +14,7 @@ module code_gen_tb;
   reg                 lane_finger = 1'b1;
   reg  [LANES*16-1:0] lane_cfg = {LANES*16{1'b0}};
   wire [113:0]        state;
-  wire [LANES*8-1:0]  lane_code;
+  wire [LANES*12-1:0] lane_code;
 
   code_gen #(.LANES(LANES)) dut (
     .clk(clk), .reset(reset), .test_enable(1'b0), .hold(hold), .standard(standard),
@@ -79,7 +79,7 @@ module code_gen_tb;
   endfunction
 
   // EXPECTED CODES
-  reg [LANES*8-1:0] expect_code [0:255];
+  reg [LANES*12-1:0] expect_code [0:255];
   reg [113:0]       expect_state;
   integer           c, k, chip, checked;
   reg [2:0]         bits;
@@ -98,8 +98,9 @@ module code_gen_tb;
           for (k = 0; k < LANES; k = k + 1) begin
             key = key_of(lane_cfg[16*k +: 9], lane_cfg[16*k+9 +: 4], !std);
             sign = lane_finger & (^((4*c + chip) & key) ^ (std & bits[2]));
-            expect_code[c][8*k + chip] = bits[0] ^ sign;
-            expect_code[c][8*k + 4 + chip] = bits[1] ^ sign;
+            expect_code[c][12*k + chip] = bits[0] ^ sign;
+            expect_code[c][12*k + 4 + chip] = ~(bits[1] ^ sign);
+            expect_code[c][12*k + 8 + chip] = ~(bits[0] ^ bits[1]);
           end
         end
       if (!std) expect_state = {start[113:70], ref_init, ref_frame, ref_y, ref_x};
