@@ -14,13 +14,13 @@ module lane #(
   input  [1:0]       cfg_tap,
   input  [3:0]       cfg_log2sf,
   input  [11:0]      cfg_chip,
-  input  [3:0]       cfg_shift,
-  input  [7:0]       cfg_ctx,
-  input  [6:0]       cfg_group,
   input              ds_valid,
   input  [6:0]       ds_count,
   input              ds_dump,
-  input  [9:0]       ds_tag,
+  input  [9:0]       tag_flags,
+  input  [3:0]       tag_shift,
+  input  [7:0]       tag_ctx,
+  input  [6:0]       tag_group,
   input  [575:0]     window,
   input  [11:0]      code,
   input              take_symbol,
@@ -35,24 +35,20 @@ module lane #(
 );
 
   // SETTINGS
+  // The visit's context, shift, group and search flags come as broadcasts
+  // timed for the dump, so only the lane's own settings are kept here.
   reg        enable;
   reg        search;
   reg [1:0]  tap;
   reg [3:0]  log2sf;
-  reg [6:0]  symbol_mask;
   reg [11:0] symbol_chip;
-  reg [3:0]  shift;
-  reg [7:0]  context_number;
-  reg [9:0]  hypothesis;
 
   // PIPELINE STATE
   reg        stage1_valid;
   reg        stage1_dump;
-  reg [9:0]  stage1_tag;
   reg [71:0] samples;
   reg        stage2_valid;
   reg        stage2_dump;
-  reg [9:0]  stage2_tag;
   reg [11:0] partial_i;
   reg [11:0] partial_q;
   reg        fresh;
@@ -93,19 +89,11 @@ module lane #(
       search <= 1'b0;
       tap <= 2'd0;
       log2sf <= 4'd2;
-      symbol_mask <= 7'd0;
-      shift <= 4'd0;
-      context_number <= 8'd0;
-      hypothesis <= 10'd0;
     end else if (cfg_load) begin
       enable <= cfg_enable;
       search <= cfg_search;
       tap <= cfg_tap;
       log2sf <= cfg_log2sf;
-      symbol_mask <= (7'd1 << (cfg_log2sf - 4'd2)) - 7'd1;
-      shift <= cfg_shift;
-      context_number <= cfg_ctx;
-      hypothesis <= LANES * cfg_group + INDEX;
     end
   end
 
@@ -130,7 +118,8 @@ module lane #(
     end
   endgenerate
 
-  wire symbol_end = ((ds_count & symbol_mask) == 7'd0);
+  wire [6:0] symbol_mask = (7'd1 << (log2sf - 4'd2)) - 7'd1;
+  wire       symbol_end = ((ds_count & symbol_mask) == 7'd0);
 
   always @(posedge pipe_clk) begin
     if (reset | flush) begin
@@ -143,10 +132,8 @@ module lane #(
   end
 
   always @(posedge pipe_clk) begin
-    if (run) begin
+    if (run)
       samples <= selected;
-      stage1_tag <= ds_tag;
-    end
   end
 
   // STAGE 2 DESPREAD
@@ -201,7 +188,6 @@ module lane #(
     if (stage1_valid) begin
       partial_i <= despread_i;
       partial_q <= despread_q;
-      stage2_tag <= stage1_tag;
     end
   end
 
@@ -240,15 +226,17 @@ module lane #(
       dump_valid <= 1'b0;
   end
 
+  wire [9:0] hypothesis = LANES * tag_group + INDEX;
+
   always @(posedge dump_clk) begin
     if (commit) begin
       dump_search <= search;
       dump_i <= next_i;
       dump_q <= next_q;
       if (search)
-        dump_tag <= {4'd0, stage2_tag, hypothesis};
+        dump_tag <= {4'd0, tag_flags, hypothesis};
       else
-        dump_tag <= {context_number, shift, symbol_chip};
+        dump_tag <= {tag_ctx, tag_shift, symbol_chip};
     end
   end
 

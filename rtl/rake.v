@@ -275,13 +275,13 @@ module rake #(
   wire [LANES-1:0]       cfg_enable;
   wire                   cfg_search;
   wire [11:0]            cfg_chip;
-  wire [3:0]             cfg_shift;
-  wire [7:0]             cfg_ctx;
-  wire [6:0]             cfg_group;
   wire                   ds_valid;
   wire [6:0]             ds_count;
   wire                   ds_dump;
-  wire [9:0]             ds_tag;
+  wire [9:0]             tag_flags;
+  wire [3:0]             tag_shift;
+  wire [7:0]             tag_ctx;
+  wire [6:0]             tag_group;
   wire                   early_req;
   wire [9:0]             early_h0;
   wire                   rpt_req;
@@ -341,13 +341,13 @@ module rake #(
     .cfg_enable        (cfg_enable),
     .cfg_search        (cfg_search),
     .cfg_chip          (cfg_chip),
-    .cfg_shift         (cfg_shift),
-    .cfg_ctx           (cfg_ctx),
-    .cfg_group         (cfg_group),
     .ds_valid          (ds_valid),
     .ds_count          (ds_count),
     .ds_dump           (ds_dump),
-    .ds_tag            (ds_tag),
+    .tag_flags         (tag_flags),
+    .tag_shift         (tag_shift),
+    .tag_ctx           (tag_ctx),
+    .tag_group         (tag_group),
     .early_req         (early_req),
     .early_h0          (early_h0),
     .rpt_req           (rpt_req),
@@ -431,13 +431,13 @@ module rake #(
         .cfg_tap     (lane_cfg[16*k + 13 +: 2]),
         .cfg_log2sf  (lane_cfg[16*k + 9 +: 4]),
         .cfg_chip    (cfg_chip),
-        .cfg_shift   (cfg_shift),
-        .cfg_ctx     (cfg_ctx),
-        .cfg_group   (cfg_group),
         .ds_valid    (ds_valid),
         .ds_count    (ds_count),
         .ds_dump     (ds_dump),
-        .ds_tag      (ds_tag),
+        .tag_flags   (tag_flags),
+        .tag_shift   (tag_shift),
+        .tag_ctx     (tag_ctx),
+        .tag_group   (tag_group),
         .window      (window),
         .code        (lane_code[12*k +: 12]),
         .take_symbol (dump_take_symbol[k]),

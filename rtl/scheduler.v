@@ -54,13 +54,13 @@ module scheduler #(
   output [LANES-1:0]         cfg_enable,
   output                     cfg_search,
   output [11:0]              cfg_chip,
-  output [3:0]               cfg_shift,
-  output [7:0]               cfg_ctx,
-  output [6:0]               cfg_group,
   output reg                 ds_valid,
   output reg [6:0]           ds_count,
   output reg                 ds_dump,
-  output reg [9:0]           ds_tag,
+  output reg [9:0]           tag_flags,
+  output [3:0]               tag_shift,
+  output [7:0]               tag_ctx,
+  output [6:0]               tag_group,
   // energy and reports
   output                     early_req,
   output [9:0]               early_h0,
@@ -202,6 +202,7 @@ module scheduler #(
 
   // STATE
   reg  [255:0]  ready;
+  reg  [9:0]    ds_tag;
   reg  [DW-1:0] slot_desc;
   reg           slot_valid;
   reg  [DW-1:0] read_desc;
@@ -854,10 +855,7 @@ module scheduler #(
   endgenerate
 
   assign cfg_search = read_desc[F_SEARCH];
-  assign cfg_group = read_desc[F_GROUP +: 7];
   assign cfg_chip = read_desc[F_POSITION + 2 +: 12];
-  assign cfg_shift = read_desc[F_SHIFT +: 4];
-  assign cfg_ctx = read_desc[F_CTX +: 8];
 
   assign early_req = lane_load & read_desc[F_SEARCH] & read_desc[F_ADD];
   assign early_h0 = read_desc[F_H0 +: 10];
@@ -926,6 +924,29 @@ module scheduler #(
   always @(posedge run_clk) begin
     if (lane_load)
       run_desc <= read_desc;
+  end
+
+  // DUMP TAGS
+  // A lane dumps two cycles after the despread cycle, and the next visit
+  // loads no earlier than two cycles after that, so the visit's settings
+  // reach the dump registers straight from the despread side.
+  reg [9:0] flags_delay;
+  wire      tag_clk;
+
+  assign tag_shift = run_desc[F_SHIFT +: 4];
+  assign tag_ctx = run_desc[F_CTX +: 8];
+  assign tag_group = run_desc[F_GROUP +: 7];
+
+  clock_gate u_gate_tag (
+    .clk         (clk),
+    .enable      (reset | (advance & (run_active | lanes_busy))),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  always @(posedge tag_clk) begin
+    flags_delay <= ds_tag;
+    tag_flags <= flags_delay;
   end
 
   // SEARCH HISTORY
