@@ -49,8 +49,8 @@ module lane #(
   reg [71:0] samples;
   reg        stage2_valid;
   reg        stage2_dump;
-  reg [11:0] partial_i;
-  reg [11:0] partial_q;
+  reg [10:0] pair_i [0:1];
+  reg [10:0] pair_q [0:1];
   reg        fresh;
   reg [19:0] sum_i;
   reg [19:0] sum_q;
@@ -146,8 +146,8 @@ module lane #(
   reg [9:0]  term_q [0:3];
   reg [3:0]  negate_i;
   reg [3:0]  negate_q;
-  reg [11:0] despread_i;
-  reg [11:0] despread_q;
+  reg [10:0] despread_i [0:1];
+  reg [10:0] despread_q [0:1];
   reg [8:0]  sum_part;
   reg [8:0]  difference_part;
   integer    term;
@@ -166,12 +166,13 @@ module lane #(
         term_q[term] = {sum_part[8], sum_part} ^ {10{negate_q[term]}};
       end
     end
-    despread_i = {{2{term_i[0][9]}}, term_i[0]} + {{2{term_i[1][9]}}, term_i[1]}
-               + {{2{term_i[2][9]}}, term_i[2]} + {{2{term_i[3][9]}}, term_i[3]}
-               + {10'd0, negate_i[0]} + {10'd0, negate_i[1]} + {10'd0, negate_i[2]} + {10'd0, negate_i[3]};
-    despread_q = {{2{term_q[0][9]}}, term_q[0]} + {{2{term_q[1][9]}}, term_q[1]}
-               + {{2{term_q[2][9]}}, term_q[2]} + {{2{term_q[3][9]}}, term_q[3]}
-               + {10'd0, negate_q[0]} + {10'd0, negate_q[1]} + {10'd0, negate_q[2]} + {10'd0, negate_q[3]};
+    // Chips are summed in pairs here and the pairs in the accumulator.
+    for (term = 0; term < 2; term = term + 1) begin
+      despread_i[term] = {term_i[2*term][9], term_i[2*term]} + {term_i[2*term + 1][9], term_i[2*term + 1]}
+                       + {10'd0, negate_i[2*term]} + {10'd0, negate_i[2*term + 1]};
+      despread_q[term] = {term_q[2*term][9], term_q[2*term]} + {term_q[2*term + 1][9], term_q[2*term + 1]}
+                       + {10'd0, negate_q[2*term]} + {10'd0, negate_q[2*term + 1]};
+    end
   end
 
   always @(posedge pipe_clk) begin
@@ -186,14 +187,16 @@ module lane #(
 
   always @(posedge pipe_clk) begin
     if (stage1_valid) begin
-      partial_i <= despread_i;
-      partial_q <= despread_q;
+      pair_i[0] <= despread_i[0];
+      pair_i[1] <= despread_i[1];
+      pair_q[0] <= despread_q[0];
+      pair_q[1] <= despread_q[1];
     end
   end
 
   // STAGE 3 ACCUMULATE
-  wire [19:0] next_i = (fresh ? 20'd0 : sum_i) + {{8{partial_i[11]}}, partial_i};
-  wire [19:0] next_q = (fresh ? 20'd0 : sum_q) + {{8{partial_q[11]}}, partial_q};
+  wire [19:0] next_i = (fresh ? 20'd0 : sum_i) + {{9{pair_i[0][10]}}, pair_i[0]} + {{9{pair_i[1][10]}}, pair_i[1]};
+  wire [19:0] next_q = (fresh ? 20'd0 : sum_q) + {{9{pair_q[0][10]}}, pair_q[0]} + {{9{pair_q[1][10]}}, pair_q[1]};
 
   always @(posedge pipe_clk) begin
     if (reset | flush | cfg_load)

@@ -338,6 +338,18 @@ module scheduler #(
   wire [13:0] c0_position = c0_search ? group_position(c0_anchor, c0_group) : c0_anchor;
   wire [9:0]  c0_length = c0_search ? c0_step : c0_finger_length;
 
+  // Step advance, worked out here so that stage 1 only picks groups.
+  // A step ends the dwell when it takes every period left in it.
+  wire [3:0]  c0_parts = 4'd1 << (c0_log2_nc - c0_log2_smax);
+  wire [2:0]  c0_part_last = c0_parts[2:0] - 3'd1;
+  wire [7:0]  c0_left = c0_periods - c0_done;
+  wire [3:0]  c0_fit = 4'd1 << (c0_log2_smax - c0_log2_nc);
+  wire        c0_part_end = ~c0_split | (c0_part == c0_part_last);
+  wire        c0_takes_rest = c0_split ? (c0_left == 8'd1) : (c0_left <= {4'd0, c0_fit});
+  wire        c0_dwell_end = c0_part_end & c0_takes_rest;
+  wire [7:0]  c0_count = c0_split ? 8'd1 : (c0_takes_rest ? c0_left : {4'd0, c0_fit});
+  wire [7:0]  c0_done_sum = c0_done + (c0_part_end ? c0_count : 8'd0);
+
   // Survivors of each global group, turned to the window's own groups.
   wire [GROUPS_MAX-1:0] survivors;
 
@@ -379,8 +391,13 @@ module scheduler #(
   reg [7:0]  c1_done;
   reg [2:0]  c1_part;
   reg [6:0]  c1_base;
-  reg [7:0]  c1_period_count;
   reg [9:0]  c1_length;
+  reg        c1_part_end;
+  reg [2:0]  c1_part_after;
+  reg        c1_dwell_end;
+  reg [7:0]  c1_done_after;
+  reg [1:0]  c1_dwell_after;
+  reg        c1_finish;
   reg [13:0] c1_anchor;
   reg [13:0] c1_position;
   reg [63:0] c1_local;
@@ -413,8 +430,13 @@ module scheduler #(
       c1_done <= c0_done;
       c1_part <= c0_part;
       c1_base <= c0_base;
-      c1_period_count <= c0_periods;
       c1_length <= c0_length;
+      c1_part_end <= c0_part_end;
+      c1_part_after <= c0_part_end ? 3'd0 : c0_part + 3'd1;
+      c1_dwell_end <= c0_dwell_end;
+      c1_done_after <= c0_dwell_end ? 8'd0 : c0_done_sum;
+      c1_dwell_after <= c0_dwell_end ? c0_dwell + 2'd1 : c0_dwell;
+      c1_finish <= c0_dwell_end & (c0_dwell == check_search_cfg[12:11]);
       c1_anchor <= c0_anchor;
       c1_position <= c0_position;
       c1_local <= c0_local;
@@ -428,11 +450,7 @@ module scheduler #(
   // the step moves the anchor and counts periods, parts and dwells.
   wire [5:0] c1_group_last = c1_search_cfg[10:5];
   wire [1:0] c1_dwell_last = c1_search_cfg[12:11];
-  wire [3:0] c1_parts = 4'd1 << (c1_log2_nc - c1_log2_smax);
-  wire [2:0] c1_part_last = c1_parts[2:0] - 3'd1;
   wire       c1_skip = c1_settled & (c1_dwell != 2'd0);
-  wire [9:0] c1_periods_in_step = c1_length >> c1_log2_nc;
-  wire [7:0] c1_count = c1_split ? 8'd1 : c1_periods_in_step[7:0];
 
   wire [63:0] later_groups;
   wire [63:0] window_groups;
@@ -476,14 +494,6 @@ module scheduler #(
   wire [6:0] c1_next_group = first_of64(later_groups);
   wire       c1_step_last = c1_next_group[6];
 
-  // Step advance
-  wire       c1_part_end = ~c1_split | (c1_part == c1_part_last);
-  wire [2:0] c1_part_after = c1_part_end ? 3'd0 : c1_part + 3'd1;
-  wire [7:0] c1_done_sum = c1_done + (c1_part_end ? c1_count : 8'd0);
-  wire       c1_dwell_end = c1_part_end & (c1_done_sum == c1_period_count);
-  wire [7:0] c1_done_after = c1_dwell_end ? 8'd0 : c1_done_sum;
-  wire [1:0] c1_dwell_after = c1_dwell_end ? c1_dwell + 2'd1 : c1_dwell;
-  wire       c1_finish = c1_dwell_end & (c1_dwell == c1_dwell_last);
 
   // First group of the next step, the current group counted as surviving.
   wire       c1_skip_next = c1_settled & (c1_dwell_after != 2'd0);
