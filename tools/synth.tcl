@@ -47,3 +47,5 @@ report_cell_usage -flat > $out/synth_cells.txt
 report_design_area > $out/synth_area.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_netlist -flat $out/1_synth.v
+# The hints tell eqcheck which registers the inferred clock gates now enable.
+write_hints $out/hints
