@@ -1,19 +1,20 @@
 # CLOCK TREE PLAN
-# clk enters at the middle of the west edge. The trunk runs from the port to the middle of
-# the die and splits there, and every branch is balanced against the others to 30 ps. Below
-# the trunk the sinks stand in four kinds:
+# clk enters on the west edge, 50 um above the south-west corner. The trunk runs from the
+# port towards the middle of the die and splits there, and every branch is balanced against
+# the others to 30 ps. Below the trunk the sinks stand in four kinds:
 #   the unit gate (u_gate_array), near the root, with the lane gates, the sample window,
 #   the code generator and the energy pipes behind it, so two or three gates deep
 #   the table-entry, profile and register-group gates of u_regs and the scheduler
 #   the nine SRAM gates, each with its one SRAM behind it, taken as a sink of the tree
-#   the free registers, about 300 of them, among them most port registers
+#   the free registers, about 300 of them
 # The port registers then sit within the tree's skew of the mean arrival, which the port
-# budgets count from. hclk feeds the AHB bridge on the west edge alone and gets its own
-# small tree.
+# budgets count from. hclk enters near the north-west corner, feeds the AHB bridge on the
+# west edge alone and gets its own small tree.
 #
 # The buffers are LVT, so that the SLVT share leaves them alone. Clock wires are estimated
 # on M5 (setup.tcl) and routed on M5 to M7. The trunk gets a rule of double spacing, which
-# keeps its edges clean across the die.
+# keeps its edges clean across the die. The design's clock gates stay ICGx1: larger gates
+# made the tree 20 ps later with no less skew.
 source flow/setup.tcl
 load_stage 3_3_place
 
