@@ -63,12 +63,17 @@ place [lindex $contexts 0] $context_x $top MY
 
 # HYPOTHESIS BANKS
 # Two stacked pairs on the east edge, all pins facing west towards energy_acc and the sorter.
+# The banks of a pair stand two rows apart: abutted, the lowest pin of the upper bank was
+# too close to the lower bank's M4 for the router to reach it without a spacing fault.
+set stack_gap 1.08
 set far_x [expr {$core_right - $width}]
 set near_x [expr {$far_x - $pin_channel - $width}]
-place [lindex $hypotheses 0] $near_x [expr {$core_top - $short}] R0
-place [lindex $hypotheses 1] $near_x [expr {$core_top - 2 * $short}] R0
-place [lindex $hypotheses 2] $far_x [expr {$core_top - $short}] R0
-place [lindex $hypotheses 3] $far_x [expr {$core_top - 2 * $short}] R0
+set upper_y [expr {$core_top - $short}]
+set lower_y [expr {$upper_y - $stack_gap - $short}]
+place [lindex $hypotheses 0] $near_x $upper_y R0
+place [lindex $hypotheses 1] $near_x $lower_y R0
+place [lindex $hypotheses 2] $far_x $upper_y R0
+place [lindex $hypotheses 3] $far_x $lower_y R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
