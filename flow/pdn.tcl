@@ -14,15 +14,17 @@ global_connect
 
 # CORE GRID
 # The block is fed at its M9 straps, which are its supply pins. Rails join M9 by via stacks
-# where they cross it. At about 3 uA per um2 a rail draws 0.9 uA per um, and M1 and M2
-# together give 28 ohm per um, so a rail 12 um between straps of its net drops under
-# 0.5 mV at mid-span, and each stack of two 80 ohm columns carries 11 uA (0.4 mV).
-# The pitch also puts a strap of each net over every SRAM, which is 16.7 um wide.
+# where they cross it, and nearly all of the drop lies in the rails and the stacks. The SRAM
+# halos cut the rails in the channels between the banks to 16 um. With straps of each net
+# 12 um apart such a rail met one stack of each net, and under the clock buffers at the top
+# of the sample window's channel the drop at full load reached 2.3% (run record on the
+# static IR drop).
+# At 8 um every channel rail meets two stacks of each net and every SRAM two straps.
 # M9 carries no signals, so its straps are wide.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 12.0 -spacing 4.4 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 8.0 -spacing 2.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 # V6 and V8 cuts need a wider pitch than the default to meet spacing.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
