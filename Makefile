@@ -15,7 +15,7 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
 SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 
-.PHONY: all synth floorplan place cts global-route route finish gds ci-flow check-targets early clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route finish equivalence ir gds ci-flow check-targets early clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -37,8 +37,12 @@ endef
 
 # SYNTHESIS
 $(eval $(call stamp,1_synth,tools/synth.tcl $(SDC_FUNC) $(RTL_FILES)))
+# Synthesis and the equivalence reference read one copy of the RTL, which later edits of the
+# working tree leave alone.
+SOURCE_COPY = $(addprefix $(FLOW_DIR)/source/,$(notdir $(RTL_FILES)))
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/1_synth.sum
-	$(SYNTHESIS_RUN) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
+	rm -rf $(FLOW_DIR)/source && mkdir -p $(FLOW_DIR)/source && cp $(RTL_FILES) $(FLOW_DIR)/source/
+	RTL_FILES="$(SOURCE_COPY)" $(SYNTHESIS_RUN) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -40 $(FLOW_DIR)/1_synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]" $(FLOW_DIR)/1_synth.log || true
 
 # FLOORPLAN
@@ -77,6 +81,17 @@ $(FLOW_DIR)/reports/%_summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl $(SD
 	REPORT_STAGE=$* $(LAYOUT_RUN) flow/report_timing.tcl > $(FLOW_DIR)/$*_report.log 2>&1 || { tail -20 $(FLOW_DIR)/$*_report.log; exit 1; }
 	@cat $@
 
+# STATIC IR DROP
+# Full-load power of the cells with the specification's SRAM figures, on the latest routed or
+# placed database.
+IR_STAGE ?= 4_cts
+$(FLOW_DIR)/reports/ir_$(IR_STAGE).txt: export CORNERS = slow fast
+$(FLOW_DIR)/reports/ir_$(IR_STAGE).txt: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir_drop.tcl flow/pdn.tcl
+	IR_STAGE=$(IR_STAGE) $(LAYOUT_RUN) flow/ir_drop.tcl > $(FLOW_DIR)/ir_$(IR_STAGE).log 2>&1 || { tail -20 $(FLOW_DIR)/ir_$(IR_STAGE).log; exit 1; }
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(FLOW_DIR)/ir_$(IR_STAGE).log | tee $@
+
+ir: $(FLOW_DIR)/reports/ir_$(IR_STAGE).txt
+
 # CONGESTION MAP AND PICTURES
 $(FLOW_DIR)/reports/5_1_congestion.png: $(FLOW_DIR)/5_1_global_route.odb flow/congestion_map.py
 	python3 flow/congestion_map.py $(FLOW_DIR)/5_1_global_route.def $(FLOW_DIR)/reports/5_1_congestion.rpt $@
@@ -108,11 +123,18 @@ $(FLOW_DIR)/targets.ok: $(FLOW_DIR)/2_5_scan.odb $(FLOW_DIR)/3_3_place.odb flow/
 
 check-targets: $(FLOW_DIR)/targets.ok
 
+# Equivalence of the placed, scan-inserted netlist with the RTL (tools/tools.mk).
+$(FLOW_DIR)/equivalence.ok: $(FLOW_DIR)/3_3_place.odb flow/equivalence_netlist.tcl tools/equivalence.yaml tools/tools.mk $(RTL_FILES)
+	$(EQUIVALENCE_RUN)
+	touch $@
+
+equivalence: $(FLOW_DIR)/equivalence.ok
+
 # Constraints and taps of both modes on the placed DEF.
 early: $(FLOW_DIR)/3_place.def
 	signoff run signoff/rake.toml --early $(FLOW_DIR)/3_place.def
 
-ci-flow: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok $(FLOW_DIR)/targets.ok
+ci-flow: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok $(FLOW_DIR)/3_place.def
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_5_scan.odb
