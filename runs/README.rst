@@ -1,16 +1,25 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (``LANES`` = 16). Slacks are at SS with
-5% derates and the setup uncertainty of 30 ps, on estimated wires after detailed placement,
-with ideal clocks. The records below the table give the reports and the decisions.
+Each row is one run of the flow on the full design (``LANES`` = 16). Setup slacks are at SS
+with 5% derates and the setup uncertainty of 30 ps. Placement rows are on estimated wires with
+ideal clocks. From the clock tree on, clocks are propagated, both modes are timed, hold is the
+worst of SS and FF, and routed rows use extracted parasitics. Overflow counts gcell edges over
+their real capacity. The records below the table give the reports and the decisions.
 
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 Run                     Stage       WNS ps   TNS ps     Hold WNS ps  Overflow  DRC    Cell area um2
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 first_synthesis         synthesis   -272     n/a        n/a          n/a       n/a    12,342 (82,183 cells)
 first_placement         placement   -115.2   -5,750.9   -4.0         n/a       n/a    13,441 at floorplan
+clock_tree              clock tree  -104.9   -8,180.9   1.1          n/a       n/a    15,422
+first_route             route       8.3      0          10.0         0         2      n/a
+second_route            route       14.2     0          3.5          0         0      14,634
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
+
+The routed rows give global-route slack for ``first_route``, which stopped with two router
+faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``). Cell areas from
+the tree on count taps and hold cells, not fill.
 
 Records
 -------
@@ -20,3 +29,8 @@ Records
 - ``sram_clock_pins.rst``: why the SRAM clock pins stay on their gates through clock tree
   synthesis.
 - ``target_check.rst``: the floorplan and scan target check failing on a spoiled layout.
+- ``clock_tree.rst``: the tree's plan, scan shift timed beside the functional mode, larger
+  clock gates tried and dropped, and the figures after the tree.
+- ``first_route.rst``: global and detailed routing, the two spacing faults at the stacked
+  hypothesis banks and the routed timing after the fix.
+- ``ir_drop.rst``: static IR drop at full load, and the M9 pitch set from it.
