@@ -62,14 +62,14 @@
    "+test=workload",
    "+test=idle",
    "+test=quarter",
-   "+test=wcdma_fingers",
-   "+test=cdma_fingers",
-   "+test=search",
-   "+test=saturation",
-   "+test=mixed",
-   "+test=backpressure",
+   "+test=wcdma_fingers +hclk_ns=1.3",
+   "+test=cdma_fingers +hclk_ns=1.3",
+   "+test=search +hclk_ns=1.3",
+   "+test=saturation +hclk_ns=1.3",
+   "+test=mixed +hclk_ns=1.3",
+   "+test=backpressure +hclk_ns=1.3",
    "+test=resets",
-   "+test=registers"
+   "+test=registers +hclk_ns=1.3"
   ]
  },
  "spec": "doc/spec.rst",
