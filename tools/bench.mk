@@ -1,6 +1,7 @@
 # Top-level testbench in the simulator (poppy) and in Verilator, one run at a time:
 #   make -f tools/bench.mk bench-sim TEST=search SEED=1
 #   make -f tools/bench.mk bench TEST=search
+#   make -f tools/bench.mk bench TEST=mixed HCLK_NS=1.3
 
 TEST ?= workload
 SEED ?= 1
@@ -8,6 +9,8 @@ BENCH_DIR ?= build/tb
 CELLS ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = model/rake_model_pkg.sv $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v)) $(CELLS) tb/rake_tb.sv
 PERIOD_NS ?= 1.01725
+HCLK_NS ?=
+RUN_ARGS = +test=$(TEST) +seed=$(SEED) $(if $(HCLK_NS),+hclk_ns=$(HCLK_NS)) +period_ns=$(PERIOD_NS)
 
 .PHONY: bench bench-sim
 
@@ -20,10 +23,10 @@ $(BENCH_DIR)/obj/rake_tb: $(BENCH_FILES) $(wildcard tb/*.svh)
 	  -Wno-TIMESCALEMOD --top-module rake_tb -Itb --Mdir $(BENCH_DIR)/obj -o rake_tb $(BENCH_FILES)
 
 bench: $(BENCH_DIR)/obj/rake_tb
-	$(BENCH_DIR)/obj/rake_tb +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS)
+	$(BENCH_DIR)/obj/rake_tb $(RUN_ARGS)
 
 bench-sim: $(BENCH_DIR)/bench.f
 	poppy sim -f $(BENCH_DIR)/bench.f +incdir+$(abspath tb) --timescale 1ns/1ps --top rake_tb --seed $(SEED) \
-	  -nospecify +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS)
+	  -nospecify $(RUN_ARGS)
 
 FORCE:
