@@ -1132,9 +1132,12 @@ module scheduler #(
 
   // WALKER
   // Reads the words of enabled contexts that are not ready, one after the
-  // other in the store's free cycles, and sets their ready bits. A read can
-  // go out every cycle, and each result is checked three cycles later.
+  // other in the store's free cycles, and sets their ready bits. The scan
+  // passes a group of 16 contexts with none waiting in one cycle, a read
+  // can go out every cycle, and each result is checked three cycles later.
   reg         [7:0]   walk_ptr;
+  reg                 walk_candidate_valid;
+  reg         [7:0]   walk_candidate;
   reg                 walk1_valid;
   reg         [7:0]   walk1_ctx;
   reg         [2:0]   walk1_profile;
@@ -1172,12 +1175,30 @@ module scheduler #(
     end
   endfunction
 
-  wire walk_qualify = ctx_enable[walk_ptr] & ~ready[walk_ptr] & ~context_busy(walk_ptr);
+  // Scan
+  wire [15:0] walk_waiting = ctx_enable[16*walk_ptr[7:4] +: 16] & ~ready[16*walk_ptr[7:4] +: 16];
+  wire [15:0] walk_from = ~((16'd1 << walk_ptr[3:0]) - 16'd1);
+  wire [4:0]  walk_first = first_of16(walk_waiting & walk_from);
+
+  // Issue
+  wire walk_qualify = walk_candidate_valid & ctx_enable[walk_candidate] & ~ready[walk_candidate]
+                    & ~context_busy(walk_candidate);
   wire walk_issue = walk_qualify & walk_grant;
+  wire walk_stall = walk_qualify & ~walk_grant;
 
   assign walk_req = walk_qualify;
-  assign walk_ctx = walk_ptr;
-  assign tbl_b_ctx = walk_ptr;
+  assign walk_ctx = walk_candidate;
+  assign tbl_b_ctx = walk_candidate;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      walk_candidate_valid <= 1'b0;
+      walk_candidate <= 8'd0;
+    end else if (~walk_stall) begin
+      walk_candidate_valid <= ~walk_first[4];
+      walk_candidate <= {walk_ptr[7:4], walk_first[3:0]};
+    end
+  end
 
   wire [12:0] walk_search_cfg = prof_search[13*walk2_profile +: 13];
   wire [31:0] walk_periods = prof_periods[32*walk2_profile +: 32];
@@ -1197,8 +1218,8 @@ module scheduler #(
       walk2_valid <= 1'b0;
       walk3_valid <= 1'b0;
     end else begin
-      if (walk_issue | ~walk_qualify)
-        walk_ptr <= walk_ptr + 8'd1;
+      if (~walk_stall)
+        walk_ptr <= walk_first[4] ? {walk_ptr[7:4] + 4'd1, 4'd0} : {walk_ptr[7:4], walk_first[3:0]} + 8'd1;
       walk1_valid <= walk_issue;
       walk2_valid <= walk1_valid;
       walk3_valid <= walk2_valid;
@@ -1215,9 +1236,9 @@ module scheduler #(
   );
 
   always @(posedge walk_clk) begin
-    walk1_ctx <= walk_ptr;
+    walk1_ctx <= walk_candidate;
     walk1_profile <= tbl_b_data[3:1];
-    walk1_discard <= touched(walk_ptr);
+    walk1_discard <= touched(walk_candidate);
     walk2_ctx <= walk1_ctx;
     walk2_profile <= walk1_profile;
     walk2_discard <= walk1_discard | touched(walk1_ctx);
@@ -1229,7 +1250,18 @@ module scheduler #(
   end
 
   // READY VECTOR
-  wire [255:0] clear_pick = pick_found ? (256'd1 << {chosen_group, chosen_first[3:0]}) : 256'd0;
+  // The pick clears its ready bit one cycle late, when it is already in
+  // the fetch stage and so no candidate.
+  reg pick_clear;
+
+  always @(posedge clk) begin
+    if (reset)
+      pick_clear <= 1'b0;
+    else
+      pick_clear <= pick_found;
+  end
+
+  wire [255:0] clear_pick = pick_clear ? (256'd1 << pick_ctx) : 256'd0;
   wire [255:0] set_start = (slot_start & start_ready) ? (256'd1 << slot_desc[F_CTX +: 8]) : 256'd0;
   wire [255:0] set_walk = walk_set ? (256'd1 << walk3_ctx) : 256'd0;
   wire [255:0] set_defer = check_defer ? (256'd1 << c2_ctx) : 256'd0;
@@ -1238,7 +1270,8 @@ module scheduler #(
 
   clock_gate u_gate_ready (
     .clk         (clk),
-    .enable      (reset | eng_lost_all | (ready != ready_next)),
+    .enable      (reset | eng_lost_all | pick_clear | (slot_start & start_ready) | walk_set | check_defer
+                  | (|(ready & ~ctx_enable))),
     .test_enable (test_enable),
     .gated_clk   (ready_clk)
   );
