@@ -229,7 +229,10 @@ module lane #(
       dump_valid <= 1'b0;
   end
 
-  wire [9:0] hypothesis = LANES * tag_group + INDEX;
+  localparam [9:0] LANES_10 = LANES[9:0];
+  localparam [9:0] INDEX_10 = INDEX[9:0];
+
+  wire [9:0] hypothesis = LANES_10 * {3'd0, tag_group} + INDEX_10;
 
   always @(posedge dump_clk) begin
     if (commit) begin

@@ -84,6 +84,10 @@ module scheduler #(
 );
 
   localparam integer GROUPS_MAX = 1024 / LANES;
+  localparam [9:0]   LANES_10 = LANES[9:0];
+  localparam [10:0]  LANES_11 = LANES[10:0];
+  localparam [12:0]  LANES_13 = LANES[12:0];
+  localparam [13:0]  GROUP_PHASES = {LANES[12:0], 1'b0};
 
   // VISIT DESCRIPTOR FIELDS
   localparam integer F_CTX       = 0;
@@ -149,7 +153,7 @@ module scheduler #(
   function [3:0] small_log2;
     input [12:0] search;
     begin
-      small_log2 = ({7'd0, search[10:5]} + 13'd1) * LANES <= 13'd512 ? 4'd9 : 4'd8;
+      small_log2 = ({7'd0, search[10:5]} + 13'd1) * LANES_13 <= 13'd512 ? 4'd9 : 4'd8;
     end
   endfunction
 
@@ -180,7 +184,7 @@ module scheduler #(
     input [13:0] anchor;
     input [5:0]  group;
     begin
-      group_position = anchor + 2 * LANES * {8'd0, group};
+      group_position = anchor + GROUP_PHASES * {8'd0, group};
     end
   endfunction
 
@@ -260,16 +264,11 @@ module scheduler #(
   wire [15:0]  next_above;
   wire [15:0]  next_any;
 
-  wire [15:0] group_above_pick;
-  wire [15:0] group_at_pick;
-  wire [15:0] member_above_pick;
+  wire [15:0] group_above_pick = 16'hFFFF << ({1'b0, last_pick[7:4]} + 5'd1);
+  wire [15:0] group_at_pick = 16'd1 << last_pick[7:4];
+  wire [15:0] member_above_pick = 16'hFFFF << ({1'b0, last_pick[3:0]} + 5'd1);
 
   generate
-    for (i = 0; i < 16; i = i + 1) begin : gen_compare
-      assign group_above_pick[i] = (i > last_pick[7:4]);
-      assign group_at_pick[i] = (i == last_pick[7:4]);
-      assign member_above_pick[i] = (i > last_pick[3:0]);
-    end
     for (i = 0; i < 256; i = i + 1) begin : gen_above
       assign above_mask[i] = group_above_pick[i / 16] | (group_at_pick[i / 16] & member_above_pick[i % 16]);
     end
@@ -452,15 +451,9 @@ module scheduler #(
   wire [1:0] c1_dwell_last = c1_search_cfg[12:11];
   wire       c1_skip = c1_settled & (c1_dwell != 2'd0);
 
-  wire [63:0] later_groups;
-  wire [63:0] window_groups;
-
-  generate
-    for (i = 0; i < 64; i = i + 1) begin : gen_later
-      assign window_groups[i] = (i <= c1_group_last);
-      assign later_groups[i] = window_groups[i] & (i > c1_group) & (~c1_skip | c1_local[i]);
-    end
-  endgenerate
+  wire [63:0] window_groups = ~({64{1'b1}} << ({1'b0, c1_group_last} + 7'd1));
+  wire [63:0] after_group = {64{1'b1}} << ({1'b0, c1_group} + 7'd1);
+  wire [63:0] later_groups = window_groups & after_group & (~{64{c1_skip}} | c1_local);
 
   // Two levels of eight keep the search shallow.
   function [6:0] first_of64;
@@ -549,10 +542,10 @@ module scheduler #(
       c2_split <= c1_split;
       c2_length <= c1_length;
       c2_position <= c1_position;
-      c2_h0 <= LANES * ({3'd0, c1_base} + {4'd0, c1_group});
+      c2_h0 <= LANES_10 * ({3'd0, c1_base} + {4'd0, c1_group});
       c2_global_group <= c1_base + {1'b0, c1_group};
-      c2_report_h0 <= LANES * {3'd0, c1_base};
-      c2_report_count <= LANES * ({5'd0, c1_group_last} + 11'd1);
+      c2_report_h0 <= LANES_10 * {3'd0, c1_base};
+      c2_report_count <= LANES_11 * ({5'd0, c1_group_last} + 11'd1);
       c2_dwell <= c1_dwell;
       c2_add <= c1_split & (c1_part != 3'd0);
       c2_complete <= c1_part_end;
