@@ -1,6 +1,6 @@
 // Chukar-RAKE rake and searcher engine.
 module rake #(
-  parameter LANES = 16
+  parameter LANES = 12
 ) (
   input          clk,
   input          rst_n,
