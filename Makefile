@@ -207,12 +207,13 @@ $(POWER_DIR)/%.saif: $(POWER_MODEL) checks/power_run.tcl
 	@mkdir -p $(@D)
 	tclsh checks/power_run.tcl $(POWER_MODEL) $* $(POWER_DIR)
 
-check-power: $(CHECK_DIR)/database.sum
-	@$(MAKE) --no-print-directory -j 3 $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_DIR)/quarter.saif
-	@CHECK_DB=$(CHECK_DB) POWER_DIR=$(POWER_DIR) POWER_SPEF=$(POWER_SPEF) $(CHECK_LAYOUT_RUN) checks/power.tcl \
+# The loads that did run are reported even when another one failed.
+check-power: $(CHECK_DIR)/database.sum $(POWER_MODEL)
+	@$(MAKE) --no-print-directory -k -j 3 $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif $(POWER_DIR)/quarter.saif; runs=$$?; \
+	CHECK_DB=$(CHECK_DB) POWER_DIR=$(POWER_DIR) POWER_SPEF=$(POWER_SPEF) $(CHECK_LAYOUT_RUN) checks/power.tcl \
 	    > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 	grep "^power:" $(POWER_DIR)/power.log; \
-	test $$status -eq 0 && grep -q "^power: PASS" $(POWER_DIR)/power.log || { echo "power: FAIL (see $(POWER_DIR)/power.log)"; exit 1; }
+	test $$runs -eq 0 && test $$status -eq 0 && grep -q "^power: PASS" $(POWER_DIR)/power.log || { echo "power: FAIL (see $(POWER_DIR)/power.log)"; exit 1; }
 
 # SCAN SHIFT
 # The shift mode's conditions: scan_en and test_mode high, both clocks at 100 MHz.

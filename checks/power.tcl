@@ -41,6 +41,16 @@ foreach load {workload idle quarter} {
         fail "no activity file $saif"
         continue
     }
+    # A run that the testbench failed may not have carried its load, so its figures are
+    # printed but the check does not pass.
+    set passed 0
+    if {![catch {open $out_dir/$load.log} handle]} {
+        set passed [regexp -line {^BENCH PASS$} [read $handle]]
+        close $handle
+    }
+    if {!$passed} {
+        fail "the testbench failed the $load run, so its activity may not be that load"
+    }
     unset_power_activity -pins $all_pins
     read_saif -scope power_bench/bench/dut $saif
     set annotation [with_output_to_variable _ {report_activity_annotation}]

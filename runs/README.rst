@@ -34,3 +34,10 @@ Records
 - ``first_route.rst``: global and detailed routing, the two spacing faults at the stacked
   hypothesis banks and the routed timing after the fix.
 - ``ir_drop.rst``: static IR drop at full load, and the M9 pitch set from it.
+- ``cells_check.rst``: the SLVT share and gated-flop check passing on the placed database
+  and failing on a spoiled copy.
+- ``scan_shift.rst``: scan shift through every chain, failing on inferred clock gates whose
+  test enable was tied low, and passing once they opened on ``scan_en``.
+- ``xprop.rst``: no unknown control output after reset, on the RTL and on a spoiled copy.
+- ``power_loads.rst``: standard-cell power at full load, idle and quarter duty from
+  gate-level activity, and the two ratios.
