@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design (``LANES`` = 16). Setup slacks are at SS
-with 5% derates and the setup uncertainty of 30 ps. Placement rows are on estimated wires with
-ideal clocks. From the clock tree on, clocks are propagated, both modes are timed, hold is the
-worst of SS and FF, and routed rows use extracted parasitics. Overflow counts gcell edges over
-their real capacity. The records below the table give the reports and the decisions.
+Each row is one run of the flow on the full design, at ``LANES`` = 16 up to ``lanes_12``.
+Setup slacks are at SS with 5% derates and the setup uncertainty of 30 ps. Placement rows are
+on estimated wires with ideal clocks. From the clock tree on, clocks are propagated, both
+modes are timed, hold is the worst of SS and FF, and routed rows use extracted parasitics.
+Overflow counts gcell edges over their real capacity. The records below the table give the
+reports and the decisions.
 
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 Run                     Stage       WNS ps   TNS ps     Hold WNS ps  Overflow  DRC    Cell area um2
@@ -15,11 +16,12 @@ first_placement         placement   -115.2   -5,750.9   -4.0         n/a       n
 clock_tree              clock tree  -104.9   -8,180.9   1.1          n/a       n/a    15,422
 first_route             route       8.3      0          10.0         0         2      n/a
 second_route            route       14.2     0          3.5          0         0      14,634
+lanes_12                route       36.9     0          4.9          0         0      13,387
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 
 The routed rows give global-route slack for ``first_route``, which stopped with two router
-faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``). Cell areas from
-the tree on count taps and hold cells, not fill.
+faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
+(RTL commit ``6c74872``). Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------
@@ -34,6 +36,8 @@ Records
 - ``first_route.rst``: global and detailed routing, the two spacing faults at the stacked
   hypothesis banks and the routed timing after the fix.
 - ``ir_drop.rst``: static IR drop at full load, and the M9 pitch set from it.
+- ``lanes_12.rst``: the routed layout at 12 lanes.
+- ``equivalence.rst``: the equivalence check of the placed netlist, not yet passing.
 - ``cells_check.rst``: the SLVT share and gated-flop check passing on the placed database
   and failing on a spoiled copy.
 - ``scan_shift.rst``: scan shift through every chain, failing on inferred clock gates whose
