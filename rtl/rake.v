@@ -1,6 +1,6 @@
 // Chukar-RAKE rake and searcher engine.
 module rake #(
-  parameter LANES = 12
+  parameter LANES = 12   // 12 to 18, as the sample window feeds at most 18 search lanes
 ) (
   input          clk,
   input          rst_n,
