@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../.."
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 for lanes in ${*:-16}; do
-  out=build/rtl_c/energy_tb_$lanes
+  out=${UNIT_BUILD:-build/rtl_c}/energy_tb_$lanes
   mkdir -p "$out"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --top-module energy_tb -GLANES="$lanes" --Mdir "$out" -o energy_tb \

@@ -3,7 +3,7 @@ set -e
 cd "$(dirname "$0")/../.."
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 for lanes in ${*:-16}; do
-  out=build/rtl_b/host_tb_$lanes
+  out=${UNIT_BUILD:-build/rtl_b}/host_tb_$lanes
   mkdir -p "$out"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --top-module host_tb -GLANES="$lanes" --Mdir "$out" -o host_tb \

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 name="$1"
 shift
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
-out=build/rtl_a/unit/$name
+out=${UNIT_BUILD:-build/rtl_a}/unit/$name
 mkdir -p "$out"
 verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   --top-module "$name" --Mdir "$out" -o "$name" \
