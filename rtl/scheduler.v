@@ -361,19 +361,35 @@ module scheduler #(
   wire [127:0] survivors_wide = {{(128 - GROUPS_MAX){1'b0}}, survivors};
   wire [63:0]  c0_local = survivors_wide[c0_base +: 64];
 
-  // Marks are final only once every dump of the window's earlier visits
-  // has been applied. A window among the last two search visits counts as
-  // unsettled unless the energy path is idle.
+  // Marks are final only once every load and screen of the window's
+  // earlier visits has been applied. A visit that loads or screens counts
+  // while it reads or runs, while its last dumps cross the lane pipeline,
+  // and while it is among the last two search visits and the energy path
+  // is busy. Stale marks of an earlier window would otherwise skip groups
+  // that the window's own first loads clear.
   reg [7:0] last_search_ctx;
   reg [7:0] prior_search_ctx;
   reg       last_search_valid;
   reg       prior_search_valid;
+  reg       last_search_marks;
+  reg       prior_search_marks;
+  reg [1:0] search_drain;
+
+  function writes_marks;
+    input [DW-1:0] desc;
+    begin
+      writes_marks = desc[F_SEARCH] & (desc[F_LOAD] | desc[F_SCREEN]);
+    end
+  endfunction
 
   function settled_for;
     input [7:0] ctx;
     begin
-      settled_for = energy_idle
-                  | ~((last_search_valid & (last_search_ctx == ctx)) | (prior_search_valid & (prior_search_ctx == ctx)));
+      settled_for = ~(read_valid & (read_desc[F_CTX +: 8] == ctx) & writes_marks(read_desc))
+                  & ~(run_active & (run_desc[F_CTX +: 8] == ctx) & writes_marks(run_desc))
+                  & ((energy_idle & ~(|search_drain))
+                     | ~((last_search_valid & last_search_marks & (last_search_ctx == ctx))
+                         | (prior_search_valid & prior_search_marks & (prior_search_ctx == ctx))));
     end
   endfunction
 
@@ -959,12 +975,26 @@ module scheduler #(
       prior_search_valid <= 1'b0;
       last_search_ctx <= 8'd0;
       prior_search_ctx <= 8'd0;
+      last_search_marks <= 1'b0;
+      prior_search_marks <= 1'b0;
     end else if (lane_load & read_desc[F_SEARCH]) begin
       last_search_valid <= 1'b1;
       last_search_ctx <= read_desc[F_CTX +: 8];
+      last_search_marks <= writes_marks(read_desc);
       prior_search_valid <= last_search_valid;
       prior_search_ctx <= last_search_ctx;
+      prior_search_marks <= last_search_marks;
     end
+  end
+
+  // The last dumps of a search visit reach the dump registers two
+  // advancing cycles after its last despread cycle, and only there does
+  // the energy path see them.
+  always @(posedge clk) begin
+    if (reset)
+      search_drain <= 2'd0;
+    else if (advance)
+      search_drain <= {search_drain[0], run_end & run_desc[F_SEARCH]};
   end
 
   // WRITE-BACK
