@@ -94,6 +94,7 @@ proc remove_tie {net} {
     }
 }
 
+# Each chain gets a buffer at both ends, so no scan port meets a flop directly.
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set report [open $flow_dir/scan_chains.txt w]
 for {set i 0} {$i < 16} {incr i} {
@@ -103,7 +104,13 @@ for {set i 0} {$i < 16} {incr i} {
         set input [odb::dbNet_create $block "scan_in\[$i\]"]
         [$block findBTerm "scan_in\[$i\]"] connect $input
     }
-    set previous $input
+    set receiver [odb::dbInst_create $block $buffer "scan_in_buffer_$i"]
+    [$receiver findITerm A] connect $input
+    set previous [odb::dbNet_create $block "scan_in_buffered_$i"]
+    [$receiver findITerm Y] connect $previous
+    lassign [[$block findInst [lindex $chain 0]] getLocation] x y
+    $receiver setLocation $x $y
+    $receiver setPlacementStatus PLACED
     foreach name $chain {
         set inst [$block findInst $name]
         [$inst findITerm SI] connect $previous
