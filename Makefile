@@ -15,7 +15,7 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
 SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 
-.PHONY: all synth floorplan place cts global-route route finish equivalence ir gds ci-flow check-targets early clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds ci-flow check-targets early clean-flow FORCE
 all: gds
 
 # CONTENT STAMPS
@@ -64,18 +64,25 @@ $(FLOW_DIR)/3_place.def: $(STAMPS)/3_place_report.sum
 
 # CLOCK TREE AND ROUTING
 # From the tree on, setup is repaired at SS and hold at FF, in both modes.
-LATE_STAGES = 4_1_tree 4_cts 5_1_global_route 5_route 6_final
+LATE_STAGES = 4_1_tree 4_cts 5_1_global_route 5_route 5_2_eco 6_final
 $(foreach name,$(LATE_STAGES),$(FLOW_DIR)/$(name).odb): export CORNERS = slow fast
 $(eval $(call stage,cts,4_1_tree,$(FLOW_DIR)/3_3_place.odb,$(SDC_FUNC)))
 $(eval $(call stage,cts_repair,4_cts,$(FLOW_DIR)/4_1_tree.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage,global_route,5_1_global_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage,route,5_route,$(FLOW_DIR)/5_1_global_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
-$(eval $(call stage,finish,6_final,$(FLOW_DIR)/5_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+
+# ECO
+# Hold is repaired again on the routed database with its extracted wires, which the timing
+# report of 5_route writes, and the changed nets are routed again.
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/reports/5_route_summary.txt ;
+$(eval $(call stage,eco,5_2_eco,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,finish,6_final,$(FLOW_DIR)/5_2_eco.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 
 # TIMING REPORTS
 # Both modes at SS and FF: estimated wires after the tree, extracted ones after routing.
 $(FLOW_DIR)/reports/%_summary.txt: export CORNERS = slow fast
 $(FLOW_DIR)/reports/4_cts_summary.txt: export REPORT_WIRES = placement
+$(FLOW_DIR)/reports/5_route_summary.txt: export REPORT_WIRES = extracted
 $(FLOW_DIR)/reports/6_final_summary.txt: export REPORT_WIRES = extracted
 $(FLOW_DIR)/reports/%_summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	REPORT_STAGE=$* $(LAYOUT_RUN) flow/report_timing.tcl > $(FLOW_DIR)/$*_report.log 2>&1 || { tail -20 $(FLOW_DIR)/$*_report.log; exit 1; }
@@ -142,6 +149,7 @@ place: $(FLOW_DIR)/3_place.def
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_summary.txt
 global-route: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/reports/5_1_congestion.png $(FLOW_DIR)/reports/5_1_layout.png
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_2_eco.odb $(FLOW_DIR)/reports/5_route_summary.txt
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt
 gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_2_eco
 
 # FILL
 # Each threshold flavour has its own implant, so every flavour brings its own fill.
