@@ -15,8 +15,8 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
 SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 
-.PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds ci-flow check-targets early clean-flow FORCE
-all: gds
+.PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds views picture ci-flow check-targets early clean-flow FORCE
+all: gds views
 
 # CONTENT STAMPS
 # A stage reruns when the checksum of its inputs changes, not their dates. Each stamp is
@@ -105,13 +105,50 @@ $(FLOW_DIR)/reports/5_1_congestion.png: $(FLOW_DIR)/5_1_global_route.odb flow/co
 $(FLOW_DIR)/reports/5_1_layout.png: $(FLOW_DIR)/5_1_global_route.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_1_global_route.def IMAGE=$@ openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/5_1_image.log 2>&1 || { tail -20 $(FLOW_DIR)/5_1_image.log; exit 1; }
 
-# GDS AND PICTURE
+# GDS
 $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
 	klayout -zz -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/6_image.log 2>&1 || { tail -20 $(FLOW_DIR)/6_image.log; exit 1; }
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, the netlist without fill, the SDC of each mode, and Liberty and SPEF at SS,
+# TT and FF. Each corner is written in a session of its own, from the functional constraints
+# without set_driving_cell, which names a cell of the slow library.
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_SUFFIXES = SS TT FF
+VIEW_CORNER_SS = slow
+VIEW_CORNER_TT = typical
+VIEW_CORNER_FF = fast
+
+$(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/rake_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/model.sdc flow/setup.tcl flow/timing_view.tcl
+	CORNERS=$(VIEW_CORNER_$*) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/model.sdc \
+	    $(LAYOUT_RUN) flow/timing_view.tcl > $(VIEWS_DIR)/rake_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/rake_$*.log; exit 1; }
+$(VIEWS_DIR)/rake_%.spef: $(VIEWS_DIR)/rake_%.lib ;
+
+$(VIEWS_DIR)/rake.lef: $(FLOW_DIR)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
+$(VIEWS_DIR)/rake.v $(VIEWS_DIR)/rake_func.sdc $(VIEWS_DIR)/rake_shift.sdc: $(VIEWS_DIR)/rake.lef ;
+
+$(VIEWS_DIR)/rake.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
+    $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef)
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+# LAYOUT PICTURE
+# Placed cells by unit, without wires or supply straps. runs/layout.png is a copy of it.
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/layout_image.py
+	python3 flow/layout_image.py $(FLOW_DIR)/6_final.def $(FLOW_HOME)/platforms/asap7 $@
+picture: $(FLOW_DIR)/layout.png
 
 # CI CHECKS
 # Unconstrained endpoints, constraints that match nothing, macros and supplies, each mode.

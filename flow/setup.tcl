@@ -10,9 +10,10 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
-# Setup is repaired at SS and hold at FF; the SRAMs have one view for both.
+# Setup is repaired at SS and hold at FF; the SRAMs have one view for all corners. TT serves
+# the hand-off views only.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
-set corner_suffix {slow SS fast FF}
+set corner_suffix {slow SS typical TT fast FF}
 if {[llength $corners] > 1} {
     define_corners {*}$corners
 }
