@@ -15,7 +15,7 @@ export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 STAMPS := $(FLOW_DIR)/stamps
 SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 
-.PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds views picture ci-flow check-targets early clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds views picture signoff ci-flow check-targets early clean-flow FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -192,6 +192,22 @@ gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# SIGN-OFF
+# Every result is built again from the committed sources, then the sign-off command and the
+# own checks run. Either failing fails the target.
+SIGNOFF_OUT ?= build/signoff/rake
+SIGNOFF_JOBS ?= 4
+SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb model checks
+signoff:
+	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
+	if [ -n "$$changed" ]; then echo "signoff: sources differ from the last commit:"; echo "$$changed"; exit 1; fi
+	$(MAKE) clean-flow
+	$(MAKE) gds views
+	@status=0; \
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; exit $$status
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure. They read the flow's latest database,
