@@ -16,7 +16,7 @@ Overview
 --------
 
 Samples are written into a 1,024-chip circular buffer of four SRAM banks. A scheduler runs the enabled
-contexts one visit at a time through an array of ``LANES`` despreading lanes (16 by default). Each cycle
+contexts one visit at a time through an array of ``LANES`` despreading lanes (12 by default). Each cycle
 the array reads four chips, one from each bank, and each lane correlates four chips, so the array does
 ``4 * LANES`` chip correlations a cycle.
 
@@ -65,7 +65,7 @@ Numbers
    * - contexts
      - 256
    * - lanes
-     - ``LANES``, default 16, legal 12 to 20
+     - ``LANES``, default 12, legal 12 to 18 in this RTL
    * - sample buffer
      - 1,024 chips, 2 antennas, 4 phases (quarter chips), 8-bit I and Q
    * - hypotheses
@@ -648,5 +648,30 @@ in the design review table.
 Floorplan
 ---------
 
-The floorplan is derived in the flow's floorplan script and summarized here once the first synthesis has set
-the die.
+The floorplan is derived in the flow's floorplan and macro scripts from the synthesized area and the data flow.
+
+* The die is 3:2 and the core, 2.16 um inside it, holds cells and macros at 53% when the floorplan is made. With
+  ``LANES`` = 12 the first synthesis gives 66,967 cells and the die is 251.91 x 167.94 um.
+* The four sample banks stand as two facing pairs across a central channel in the upper middle, which holds
+  the read-data registers and the sample window. The lanes sit below them.
+* The context store stands west of the sample banks, on the scheduler's side, with the code generator in
+  front of its pins.
+* The four hypothesis banks stand as two stacked pairs on the east side, facing the energy path and the report
+  engine, with the report path running south to its pins.
+* Every SRAM stands upright (R0 or MY) with a channel in front of its M4 pins.
+* The power grid has M1 and M2 rails and M8 and M9 straps, with M9 straps of each net 8 um apart, and M5
+  straps over the SRAMs only, because their supply pins are M4 bars.
+
+Sizes
+-----
+
+The first synthesis gave 78,696 cells at 16 lanes and 71,427 at 12. ``LANES`` is set to 12, the count nearest
+the planned 50,000. The register table, the eight profiles and the drop map are flip-flops by the
+architecture and hold about 8,000 of the design's 16,000 flip-flops, so the design stays about a third over
+the planned size at every legal lane count.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5540b98``. A later RTL change needs a reason from a report, a review or a failing
+test, recorded in the runs record.
