@@ -17,11 +17,13 @@ clock_tree              clock tree  -104.9   -8,180.9   1.1          n/a       n
 first_route             route       8.3      0          10.0         0         2      n/a
 second_route            route       14.2     0          3.5          0         0      14,634
 lanes_12                route       36.9     0          4.9          0         0      13,387
+port_buffers            ECO         28.9     0          11.5         0         0      13,655
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 
 The routed rows give global-route slack for ``first_route``, which stopped with two router
 faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
-(RTL commit ``6c74872``). Cell areas from the tree on count taps and hold cells, not fill.
+(RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
+commit ``5540b98``). Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------
@@ -37,6 +39,8 @@ Records
   hypothesis banks and the routed timing after the fix.
 - ``ir_drop.rst``: static IR drop at full load, and the M9 pitch set from it.
 - ``lanes_12.rst``: the routed layout at 12 lanes.
+- ``port_buffers.rst``: the sign-off's port buffer fault, buffers at every switching port, and the
+  post-route ECO that restores the hold margin on extracted wires.
 - ``equivalence.rst``: the equivalence check of the placed netlist, not yet passing.
 - ``cells_check.rst``: the SLVT share and gated-flop check passing on the placed database
   and failing on a spoiled copy.
