@@ -16,7 +16,10 @@ CHECK_SIM_RUN = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THR
 # The placed, scan-inserted netlist is proved against the RTL, with scan_en held low and the
 # scan outputs taken off both. eqcheck refuses a path through a link and inputs in its own
 # folder, so it runs in the build folder's real path, with its inputs in in/.
-EQUIVALENCE_BUDGET ?= 1200
+# The job lets an x of the reference take any value, which the reads past an end that
+# gatesyn ref lists need. Undriven nets, z and case pragmas would pass the same way, so
+# findings of these kinds stop the check.
+EQUIVALENCE_BUDGET ?= 300
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_LIBRARIES = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
@@ -25,6 +28,8 @@ rm -rf $(FLOW_DIR)/equivalence && mkdir -p $(FLOW_DIR)/equivalence/in
 NETLIST_DB=$(FLOW_DIR)/3_3_place.odb NETLIST_OUT=$(FLOW_DIR)/equivalence/in/netlist.v $(LAYOUT_RUN) flow/equivalence_netlist.tcl > $(FLOW_DIR)/equivalence/netlist.log 2>&1 || { tail -20 $(FLOW_DIR)/equivalence/netlist.log; exit 1; }
 gatesyn ref --top rake $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(EQUIVALENCE_LIBRARIES),--lib $(lib)) --remove-port scan_out \
     --findings $(FLOW_DIR)/equivalence/findings.txt -o $(FLOW_DIR)/equivalence/in/reference.v $(SOURCE_COPY) > $(FLOW_DIR)/equivalence/reference.log 2>&1 || { tail -20 $(FLOW_DIR)/equivalence/reference.log; exit 1; }
+test -s $(FLOW_DIR)/equivalence/findings.txt || { echo "equivalence: FAIL, no findings from gatesyn ref"; exit 1; }
+if grep -E "^(undriven|z|full_case|parallel_case) " $(FLOW_DIR)/equivalence/findings.txt; then echo "equivalence: FAIL, the RTL leaves these values open"; exit 1; fi
 cp -r $(FLOW_DIR)/hints $(FLOW_DIR)/equivalence/in/hints
 sed -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBRARIES)))|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET)|" -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" tools/equivalence.yaml > $(FLOW_DIR)/equivalence/job.yaml
 cd $$(realpath $(FLOW_DIR)/equivalence) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; [ $$status -eq 0 ] || { echo "equivalence: FAIL, eqcheck exit $$status"; exit 1; }
