@@ -49,6 +49,6 @@ Records
 - ``xprop.rst``: no unknown control output after reset, on the RTL and on a spoiled copy.
 - ``power_loads.rst``: standard-cell power at full load, idle and quarter duty from
   gate-level activity, and the two ratios.
-- ``testbench_signoff.rst``: the testbench runs cut from 292,257 to 213,305 core cycles,
-  coverage and the mutant survivors with the tests that now catch them, and an RTL fault in
-  the drop marks that a new run shows.
+- ``testbench_signoff.rst``: the testbench runs cut from 292,257 to 214,877 core cycles,
+  coverage and the mutant survivors with the tests that now catch them, and the fault in the
+  drop marks that the search run showed.

@@ -31,20 +31,21 @@ idle            12,247          6,895
 quarter         22,298          15,316
 wcdma_fingers   23,614          17,583
 cdma_fingers    17,025          11,762
-search          29,025          24,330
+search          29,025          25,902
 saturation      32,373          26,208
 mixed           61,422          28,868
 backpressure    28,184          22,729
 resets          22,145          15,720
 registers       19,048          20,335
-total           292,257         213,305
+total           292,257         214,877
 ==============  ==============  ==============
 
 The "before" column is at 16 lanes, the "after" column at 12 lanes, the RTL's default since. The old testbench
 takes 284,671 cycles at 12 lanes. The runs after the change hold more checks (below), which took back part of
-the cycles that the faster fabric clock saved. Side by side on the same machine, the old testbench took 70 s of
-CPU for its eleven runs and the new one 64 s. The machine was shared, so these seconds move by half between
-sessions, and the cycle counts are the figure to compare.
+the cycles that the faster fabric clock saved, and a busy cycle costs more than an idle one, so the seconds fall
+less than the cycles. In the sign-off build the eleven runs took 25.5 s of wall time and 25.3 s of CPU
+(``--only lock,design,bench`` at commit ``1e53a00``), against 38.4 s and 31.8 s before. The machine was shared
+by other jobs throughout, and the same runs took up to twice as long under a heavier load.
 
 Coverage
 --------
@@ -109,12 +110,14 @@ window overwrites. The unit clock gate held open only clocks logic that holds it
 stage is aborted one or two cycles later in the run stage, before it can dump. The walker that discards more
 results still let every ready context run in time in all eleven runs, so no run shows it.
 
-Open
-----
+Fault found
+-----------
 
-Making the screen keep only six hypotheses showed a fault of the RTL. When a window has dropped every hypothesis,
-the split-period windows of the search run that follow over those hypotheses end with wrong energies in their
-first group. The hypothesis words show that the first part of the second dwell was not stored, as if the marks
-of the earlier window still gated its lanes. The ``marks`` run reproduces it and is not yet in ``design.json``,
-because every run must pass before the mutant check can count. The search run keeps its full screen last, so
-that no window follows it.
+Making the screen keep only six hypotheses showed a fault of the RTL. When a window had dropped every
+hypothesis, the split-period window of the search run that followed over those hypotheses ended with wrong
+energies in its first group. Its hypothesis words showed that the first part of its second dwell had not been
+stored: the scheduler took the window's marks as settled while its own screen was still being written, and the
+stale marks of the earlier window gated its lanes. The search run now has its all-dropping window cover every
+hypothesis, so that the split-period windows always run over marks left set. It fails on the RTL before commit
+``5540b98``, which fixed the scheduler, with 8 errors (for example ``context 33 report: expected energy 62319
+offset 6 rank 0 last 0, observed 98921 6 0 0``), and passes after it.
