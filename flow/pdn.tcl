@@ -37,7 +37,9 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -halo 
 add_pdn_stripe -grid sram -layer M5 -width 0.504 -pitch 4.0 -offset 1.0
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+# Stacks from M5 to M8 keep two rows of cuts. A stack across the whole M8 strap left M6 pads
+# 1.54 um tall, over the 0.64 um that the deck allows on M6 (M6.W.2).
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
