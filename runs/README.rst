@@ -52,3 +52,14 @@ Records
 - ``testbench_signoff.rst``: the testbench runs cut from 292,257 to 214,877 core cycles,
   coverage and the mutant survivors with the tests that now catch them, and the fault in the
   drop marks that the search run showed.
+
+Layout picture
+--------------
+
+``layout.png`` is written by ``make picture`` (``flow/layout_image.py``) from the final DEF of
+the frozen RTL (commit ``5540b98``) and copied here. It shows the placed cells without wires or
+supply straps: the SRAMs in grey, logic that synthesis named after no unit in dark grey, clock
+buffers and gates in red, and the registers and named cells of each unit in their own colour
+(lanes orange, sample window light blue, code generator pink, energy accumulator green,
+scheduler yellow, register block blue, peak sorter violet, symbol output teal, sample input
+brown, AHB bridge white).
