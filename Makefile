@@ -258,17 +258,20 @@ BENCH_SOURCES = model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
 
 # The sequential cells of checks/power_cells.v come ahead of the kit's, and Verilator keeps the
 # first module of a name. A register or clock gate of the netlist that has no model there stops
-# the build.
+# the build. The model takes the time at which the build began, so that a source edited during
+# the build's ten minutes builds it again.
 $(POWER_MODEL): $(CHECK_NETLIST) $(CHECK_DIR)/cells/models.f checks/power_cells.v $(SRAM_MODELS) $(BENCH_SOURCES) checks/power_bench.sv
 	@mkdir -p $(@D)
 	@missing=$$(grep -ohE "^ *(ASYNC_DFF|DFF|DHL|DLL|ICG|SDF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " $(CHECK_NETLIST) | sort -u | \
 	    while read cell; do grep -q "($$cell)" checks/power_cells.v || echo $$cell; done); \
 	test -z "$$missing" || { echo "power: FAIL no model in checks/power_cells.v for" $$missing; exit 1; }
+	@touch $(@D)/build.start
 	verilator --binary --timing --trace-saif --trace-underscore -j $(CHECK_THREADS) --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MODDUP --x-assign unique --x-initial unique \
 	    --top-module power_bench -Itb checks/power_cells.v -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(CHECK_NETLIST) \
 	    model/rake_model_pkg.sv tb/rake_tb.sv checks/power_bench.sv --Mdir $(@D) -o power_bench \
 	    > $(@D)/build.log 2>&1 || { grep -m 20 "%Error" $(@D)/build.log; tail -5 $(@D)/build.log; exit 1; }
+	@touch -r $(@D)/build.start $@
 
 $(POWER_DIR)/%.saif: $(POWER_MODEL) checks/power_run.tcl
 	@mkdir -p $(@D)
