@@ -2,7 +2,8 @@ Standard-cell power at three loads
 ==================================
 
 ``make check-power`` simulates the final netlist in Verilator with the kit's cell models and
-the SRAM models of ``tb/models``, under a small wrapper (``checks/power_bench.sv``) that
+the SRAM models of ``tb/models``, the registers and clock gates excepted, which come from
+``checks/power_cells.v``. It runs under a small wrapper (``checks/power_bench.sv``) that
 instantiates the testbench and traces the design's pins to SAIF. Each of the runs
 ``workload``, ``idle`` and ``quarter`` goes twice: the first finds the window that the
 testbench prints as ``FIGURE`` lines, and the second traces that window alone, because the
@@ -78,12 +79,111 @@ latch inside the kit's clock gate cell, whose table Verilator evaluates with the
 same clock edge. Until the activity comes from a simulation that passes the testbench, the
 check gives no ratios and fails.
 
+Cause of the failed runs
+------------------------
+
+The kit's register cells are built on user-defined primitive tables (``altos_dff`` in the flops,
+``altos_latch`` in the clock gate). Verilator turns each table into code that sets the cell's
+output with a blocking assignment at the clock edge, so the flops of one clock update one
+after another, and a flop evaluated after its driver takes the driver's new value. A test of
+two kit scan flops on one clock, the second sampling the first while the first toggles, shows
+it. The second flop (``f3``) should trail the first (``q1``) by one edge:
+
+::
+
+    kit's models            cyc 1 q1=1 f3=1    cyc 2 q1=0 f3=0    cyc 3 q1=1 f3=1
+    checks/power_cells.v    cyc 1 q1=1 f3=0    cyc 2 q1=0 f3=1    cyc 3 q1=1 f3=0
+
+In the same test a flop behind the kit's clock gate sampled correctly, with the kit's gate and
+with ours alike, so the clock gate's latch was not the fault that the second run suspected.
+The idle run passed with the kit's models all the same. Which flops Verilator happened to
+order correctly there was not traced.
+
+``checks/power_cells.v`` now models the scan flop (``SDFHx1`` to ``SDFHx4``), the plain flop
+(``DFFHQNx1`` to ``DFFHQNx3``) and the clock gate (``ICGx1``) at all three threshold voltages,
+with nonblocking assignments and a latch that is open while ``CLK`` is low. The file comes
+ahead of the kit's models, and Verilator keeps the first module of each name. The build stops
+when the netlist holds a register, latch or clock gate cell that the file does not model. On a
+copy of the netlist with one scan flop changed to a falling-edge flop
+(``tests/cases/power_bad_netlist.tcl``) it printed:
+
+::
+
+    power: FAIL no model in checks/power_cells.v for DFFLQNx1_ASAP7_75t_R
+
+The model now builds in 11 minutes on four threads and simulates 2.0 to 2.7 us of core time a
+second untraced and 0.38 to 0.81 us traced, where the kit's tables gave about 44 ns. In one build
+the testbench was edited while Verilator ran, and make then took the model as newer than its
+sources. The model now takes the time at which its build began.
+
+Third run
+---------
+
+The final database of the flow at 02:15 (12 lanes, after the post-route ECO), copied with its
+SPEF and checked at commit ``7977853``:
+
+::
+
+    make check-power CHECK_DIR=build/power2 CHECK_DB=build/power2/final/6_final.odb
+
+    power: idle run passed, window 111.4 to 6412.9 ns
+    power: quarter run passed, window 6677.6 to 13518.5 ns
+    power: workload run passed, window 6935.4 to 21330.5 ns
+    power: parasitics from build/power2/final/6_final.spef
+    power: workload   33.589 mW total,  13.826 mW macros,   19.763 mW standard cells, activity on 100.0% of pins
+    power: idle        5.204 mW total,   1.171 mW macros,    4.033 mW standard cells, activity on 100.0% of pins
+    power: quarter    13.322 mW total,   5.242 mW macros,    8.080 mW standard cells, activity on 100.0% of pins
+    power: idle     20.4% of full load, limit 15%, MISSED
+    power: quarter  40.9% of full load, limit 40%, MISSED
+    power: FAIL (see build/power2/power/power.log)
+
+===========  =================  =======  ===================================  =================  ===========
+Run          Window ns          Cycles   Testbench                            Standard cells mW  Of workload
+===========  =================  =======  ===================================  =================  ===========
+workload     6935.4 to 21330.5  14,151   passed, 45.05 correlations a cycle   19.763             100%
+idle         111.4 to 6412.9    6,195    passed                               4.033              20.4%
+quarter      6677.6 to 13518.5  6,725    passed, 1,344 symbols                8.080              40.9%
+===========  =================  =======  ===================================  =================  ===========
+
+The quarter run agrees with the four-state simulator, run on the same netlist with the kit's
+models: 15,316 cycles, 1,344 symbols, no errors, a duty of 0.250 and a despread duty of 0.190
+in both. Against the second run, which read the database of 01:32 (before the port buffers and
+the post-route ECO):
+
+==========================  ===================  ======================
+Gate-level model            Second run           Third run
+==========================  ===================  ======================
+workload                    stopped after 42 us  passed, 23,559 cycles
+quarter                     336 symbols, 409     1,344 symbols, no
+                            errors               errors
+idle, standard cells mW     3.875                4.033
+ratios                      none                 20.4% and 40.9%
+==========================  ===================  ======================
+
+Both ratios miss the specification's limits, so the check now fails on a measurement. The
+report's groups show where the standard-cell power goes. Leakage is counted in each group and
+again, for all three, in its own row:
+
+===================  ===========  =======  ==========
+Group mW             Workload     Idle     Quarter
+===================  ===========  =======  ==========
+Clock network        9.088        2.880    4.588
+Sequential           5.415        0.420    1.665
+Combinational        5.260        0.733    1.827
+Leakage              0.619        0.754    0.669
+===================  ===========  =======  ==========
+
+At idle the clock network (tree buffers and clock gates) takes 2.880 mW, which is 14.6% of full
+load by itself, and the leakage of all standard cells 0.754 mW (3.8%). No change to the design was tried here. Macro power comes from the
+SRAMs' abstract Liberty and is an estimate, but it is left out of both ratios.
+
 Ratio limits on a spoiled input
 -------------------------------
 
-With no full-load activity yet, the limits were exercised on the idle run of the second run.
-Its SAIF and log were put in place of the workload's, and ``tests/cases/power_bad_activity.tcl``
-then gave that activity to all three loads, each with the idle run's passing log:
+With no full-load activity yet, the limits were first exercised on the idle run of the second
+run, put in place of the workload's. On the third run ``tests/cases/power_bad_activity.tcl``
+gave the workload's activity to all three loads, each with its own passing log. Both times the
+check printed:
 
 ::
 
