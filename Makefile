@@ -203,7 +203,7 @@ signoff:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
 	if [ -n "$$changed" ]; then echo "signoff: sources differ from the last commit:"; echo "$$changed"; exit 1; fi
 	$(MAKE) clean-flow
-	$(MAKE) gds views
+	$(MAKE) gds views finish
 	@status=0; \
 	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks || status=1; \
