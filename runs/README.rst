@@ -52,6 +52,9 @@ Records
 - ``testbench_signoff.rst``: the testbench runs cut from 292,257 to 214,877 core cycles,
   coverage and the mutant survivors with the tests that now catch them, and the fault in the
   drop marks that the search run showed.
+- ``drc_markers.rst``: the DRC deck's markers of rules outside the stock set, traced to the
+  window cut, the deck's blank rule name, the SRAMs' own pins and the SRAM grid's via stacks,
+  and the deck run on windows of the rebuilt layout.
 
 Layout picture
 --------------
