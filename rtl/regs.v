@@ -128,6 +128,18 @@ module regs #(
 
   wire capture = (state == IDLE) & ~core_reset_flag & req_sync;
 
+  // HOST CLOCK
+  // Parent of every host side gate below, each of which opens only on
+  // capture or in a later state of the access.
+  wire host_clk;
+
+  clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (reset | capture | (state != IDLE)),
+    .test_enable (test_enable),
+    .gated_clk   (host_clk)
+  );
+
   // COMMAND
   reg  [15:0] cmd_addr;
   reg         cmd_write;
@@ -135,7 +147,7 @@ module regs #(
   wire        cmd_clk;
 
   clock_gate u_cmd_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      (capture | reset),
     .test_enable (test_enable),
     .gated_clk   (cmd_clk)
@@ -196,7 +208,7 @@ module regs #(
   wire             decode_clk;
 
   clock_gate u_decode_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      ((state == DECODE) | reset),
     .test_enable (test_enable),
     .gated_clk   (decode_clk)
@@ -239,6 +251,27 @@ module regs #(
   wire host_set = exec & cmd_write & kind[K_SET];
   wire host_clear = exec & cmd_write & kind[K_CLEAR];
   wire host_entry = exec & cmd_write & kind[K_CONTEXT];
+  wire host_profile = exec & cmd_write & (kind[K_LANE] | kind[K_SEARCH] | kind[K_PERIODS] | kind[K_THRESH]);
+
+  // TABLE AND PROFILE CLOCKS
+  // Each parent enable must cover every child enable of the same cycle,
+  // or a write to an entry or profile register is lost.
+  wire table_clk;
+  wire profile_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (reset | host_set | host_clear | host_entry | eng_lost_valid | eng_disable_valid | eng_lost_all),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  clock_gate u_profile_gate (
+    .clk         (clk),
+    .enable      (reset | host_profile),
+    .test_enable (test_enable),
+    .gated_clk   (profile_clk)
+  );
 
   genvar i;
   genvar p;
@@ -266,14 +299,14 @@ module regs #(
       wire lost_all_hit = eng_lost_all & entry_enable;
 
       clock_gate u_state_gate (
-        .clk         (clk),
+        .clk         (table_clk),
         .enable      (reset | set_hit | clear_hit | write_hit | lost_hit | disable_hit | lost_all_hit),
         .test_enable (test_enable),
         .gated_clk   (state_clk)
       );
 
       clock_gate u_settings_gate (
-        .clk         (clk),
+        .clk         (table_clk),
         .enable      (reset | write_hit),
         .test_enable (test_enable),
         .gated_clk   (settings_clk)
@@ -317,7 +350,7 @@ module regs #(
           wire        lane_clk;
 
           clock_gate u_gate (
-            .clk         (clk),
+            .clk         (profile_clk),
             .enable      (reset | (profile_write & kind[K_LANE] & (lane == SLOT))),
             .test_enable (test_enable),
             .gated_clk   (lane_clk)
@@ -345,14 +378,14 @@ module regs #(
       wire        periods_clk;
 
       clock_gate u_search_gate (
-        .clk         (clk),
+        .clk         (profile_clk),
         .enable      (reset | (profile_write & kind[K_SEARCH])),
         .test_enable (test_enable),
         .gated_clk   (search_clk)
       );
 
       clock_gate u_periods_gate (
-        .clk         (clk),
+        .clk         (profile_clk),
         .enable      (reset | (profile_write & kind[K_PERIODS])),
         .test_enable (test_enable),
         .gated_clk   (periods_clk)
@@ -384,7 +417,7 @@ module regs #(
         wire        thresh_clk;
 
         clock_gate u_gate (
-          .clk         (clk),
+          .clk         (profile_clk),
           .enable      (reset | (profile_write & kind[K_THRESH] & (part == DWELL))),
           .test_enable (test_enable),
           .gated_clk   (thresh_clk)
@@ -415,21 +448,21 @@ module regs #(
   wire hyp_select_clk;
 
   clock_gate u_standard_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      (reset | (exec & cmd_write & kind[K_CONTROL])),
     .test_enable (test_enable),
     .gated_clk   (standard_clk)
   );
 
   clock_gate u_word_select_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      (reset | (exec & cmd_write & kind[K_WSELECT])),
     .test_enable (test_enable),
     .gated_clk   (word_select_clk)
   );
 
   clock_gate u_hyp_select_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      (reset | (exec & cmd_write & kind[K_HSELECT])),
     .test_enable (test_enable),
     .gated_clk   (hyp_select_clk)
@@ -480,7 +513,7 @@ module regs #(
       wire        staging_clk;
 
       clock_gate u_gate (
-        .clk         (clk),
+        .clk         (host_clk),
         .enable      (reset | (exec & cmd_write & kind[K_WORD] & (part == PART))),
         .test_enable (test_enable),
         .gated_clk   (staging_clk)
@@ -498,14 +531,14 @@ module regs #(
   endgenerate
 
   clock_gate u_snapshot_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      (reset | (store_req & store_ack & ~store_write)),
     .test_enable (test_enable),
     .gated_clk   (snapshot_clk)
   );
 
   clock_gate u_hyp_snapshot_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      (reset | (hyp_req & hyp_ack)),
     .test_enable (test_enable),
     .gated_clk   (hyp_snapshot_clk)
@@ -594,7 +627,7 @@ module regs #(
   wire response_clk;
 
   clock_gate u_response_gate (
-    .clk         (clk),
+    .clk         (host_clk),
     .enable      (reset | (state == CHECK) | (store_req & store_ack & ~store_write) | (hyp_req & hyp_ack)),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
