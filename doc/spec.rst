@@ -675,3 +675,14 @@ RTL freeze
 
 The RTL is frozen at commit ``5540b98``. A later RTL change needs a reason from a report, a review or a failing
 test, recorded in the runs record.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``bbb8141``
+     - the register block's 660 clock gates take their clock from three parent gates
+     - the power check measured idle at 20.4% and quarter duty at 40.9% of full load, with the clock tree to
+       those gates toggling at idle (runs record, register block gating)
