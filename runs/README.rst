@@ -18,12 +18,16 @@ first_route             route       8.3      0          10.0         0         2
 second_route            route       14.2     0          3.5          0         0      14,634
 lanes_12                route       36.9     0          4.9          0         0      13,387
 port_buffers            ECO         28.9     0          11.5         0         0      13,655
+frozen_final            final       38.9     0          13.3         0         n/a    n/a
+regs_gating             final       20.6     0          11.0         0         n/a    n/a
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 
 The routed rows give global-route slack for ``first_route``, which stopped with two router
 faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
 (RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
-commit ``5540b98``). Cell areas from the tree on count taps and hold cells, not fill.
+commit ``5540b98``). ``frozen_final`` is the final database of the frozen RTL (flow ``b4ba753``)
+and ``regs_gating`` that of RTL ``bbb8141`` (flow ``7977853``), both from the flow's final
+report. Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------

@@ -195,3 +195,32 @@ check printed:
 
 The four-state simulator writes SAIF of its own (``--activity``), by net rather than by cell
 pin. Whether the layout tool's reader annotates pins from it was not tried.
+
+After the register block's parent gates
+---------------------------------------
+
+RTL commit ``bbb8141`` puts the register block's 660 clock gates behind three parent gates
+(``regs_gating.rst``). The flow ran from synthesis to the final report on that commit into its own
+folder (flow scripts as at that commit, with the SRAM grid change ``7977853``), and ``make checks``
+ran on that database with its SPEF at SS:
+
+::
+
+    power: workload   31.310 mW total,  13.797 mW macros,   17.512 mW standard cells, activity on 100.0% of pins
+    power: idle        3.331 mW total,   1.171 mW macros,    2.160 mW standard cells, activity on 100.0% of pins
+    power: quarter    11.364 mW total,   5.231 mW macros,    6.133 mW standard cells, activity on 100.0% of pins
+    power: idle     12.3% of full load, limit 15%, met
+    power: quarter  35.0% of full load, limit 40%, met
+    power: PASS
+
+==============  ===========================  ===========================
+Load            Frozen RTL ``5540b98`` mW     ``bbb8141`` mW
+==============  ===========================  ===========================
+Full load       19.763                        17.512
+Idle            4.033 (20.4%)                 2.160 (12.3%)
+Quarter duty    8.080 (40.9%)                 6.133 (35.0%)
+==============  ===========================  ===========================
+
+The testbench windows were the same in both runs. The other own checks passed on the same
+database: 4.08% SLVT, 98.44% of flops behind a clock gate, every scan chain, and no unknown
+control output.

@@ -9,36 +9,36 @@ clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and sc
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `5540b98` (specification, RTL freeze). The
-layout of that RTL routes with no router fault and meets timing in both modes at SS and FF in the flow's own
-timer. The standard-cell power targets at idle and quarter duty are missed, and a whole sign-off run on the
-final layout was still going when this table was written. Open items stand in `signoff/pending` with their
-figures.
+The design is **not signed off**. The RTL is frozen at commit `5540b98` (specification, RTL freeze), with one
+later change, `bbb8141`, that puts the register block's clock gates behind parent gates for the power
+targets. The layout of that RTL routes with no router fault, meets timing in both modes at SS and FF in the
+flow's own timer, and passes every own check. A whole sign-off run on it was still going when this table was
+written. Open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +38.9 ps at SS, hold +13.3 ps at FF, both modes, extracted | flow at `b4ba753`, RTL `5540b98`, `build/flow/reports/6_final_summary.txt` |
+| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +20.6 ps at SS, hold +11.0 ps at FF, both modes, extracted | flow and RTL at `bbb8141`, final report (runs table row `regs_gating`) |
 | fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met, setup slack over 1.5 ns | same run |
-| port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival; port registers within 13.5 ps of the mean | same run |
+| port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival; port registers within 10.8 ps of the mean | same run |
 | modes | functional, and scan shift at 100 MHz on 16 chains | both timed; 15 chains of 1,059 to 1,060 core flops and one of 94 fabric flops shift through | `make check-scan`, runs record `scan_shift` |
-| floorplan | 3:2 at 53% starting utilization | 251.91 x 167.94 um, 53.05% | flow at `b4ba753` |
+| floorplan | 3:2 at 53% starting utilization | 251.91 x 167.94 um, 53.05% | same run |
 | pins | streams south in the backbone's order, AHB-Lite and clocks west | held by the floorplan check | `make check-targets`, CI |
 | routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power straps on M8 and M9 | runs record `lanes_12` |
-| SLVT share | at most 32% of cells | 4.55% | `make check-cells`, runs record `cells_check` |
-| static IR drop | under 2.5% per rail | VDD 1.44%, VSS 1.06% at 62.3 mW | `make ir` on the final layout of `b4ba753` |
-| idle power | at most 15% of full load | **20.4%** (4.033 of 19.763 mW) | `make check-power`, runs record `power_loads` |
-| quarter-duty power | at most 40% of full load | **40.9%** (8.080 mW) | same run |
-| clock gating | at least 90% of flops behind gates | 98.47% | `make check-cells` |
+| SLVT share | at most 32% of cells | 4.08% | `make check-cells` on the same run, runs record `power_loads` |
+| static IR drop | under 2.5% per rail | VDD 1.44%, VSS 1.06% at 62.3 mW | `make ir` on the final layout of the frozen RTL (flow `b4ba753`); not yet rerun on `bbb8141` |
+| idle power | at most 15% of full load | 12.3% (2.160 of 17.512 mW), 20.4% before `bbb8141` | `make check-power` on the same run, runs record `power_loads` |
+| quarter-duty power | at most 40% of full load | 35.0% (6.133 mW), 40.9% before `bbb8141` | same run |
+| clock gating | at least 90% of flops behind gates | 98.44% | `make check-cells` on the same run |
 | throughput | 43.2 correlations a cycle, 3.6 a lane-cycle | 45.05, 3.754 | testbench `workload` run |
 | context switch | next visit five cycles after the last | 5 cycles in every measured gap | testbench `workload` and `mixed` runs |
-| size | about 50,000 cells | **67,072 cells** at 12 lanes (78,696 at 16) | synthesis, runs record `first_placement` and the specification's Sizes |
-| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass; 99.62% lines, 98.57% branches; 27 of 30 and 18 of 20 | runs record `testbench_signoff` |
+| size | about 50,000 cells | **67,079 cells** at 12 lanes (78,696 at 16) | synthesis at `bbb8141`, runs record `first_placement` and the specification's Sizes |
+| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass; 99.62% lines, 98.57% branches; 27 of 30 and 18 of 20 (RTL `5540b98`) | runs record `testbench_signoff` |
 | equivalence | netlist equal to the RTL | proved, 60 to 78 s | `make equivalence`, runs record `equivalence` |
 
 Known weaknesses, not yet mended:
 
-- Idle and quarter-duty power miss their limits. At idle the clock network takes 2.88 mW of the 4.03 mW,
-  and 660 clock gates of the register block hang on the clock root with no gate above them.
+- The mutants and the equivalence proof were last run on the frozen RTL `5540b98`, before the register
+  block's gating change.
 - The design is a third over the planned 50,000 cells at every legal lane count (specification, Sizes).
 - Five reads in the RTL can pass the end of a vector (synthesis warning SV-276), so equivalence is proved with
   the RTL's unknown values free.
