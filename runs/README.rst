@@ -66,7 +66,7 @@ Layout picture
 --------------
 
 ``layout.png`` is written by ``make picture`` (``flow/layout_image.py``) from the final DEF of
-the frozen RTL (commit ``5540b98``) and copied here. It shows the placed cells without wires or
+RTL commit ``bbb8141`` and copied here. It shows the placed cells without wires or
 supply straps: the SRAMs in grey, logic that synthesis named after no unit in dark grey, clock
 buffers and gates in red, and the registers and named cells of each unit in their own colour
 (lanes orange, sample window light blue, code generator pink, energy accumulator green,
