@@ -18,8 +18,8 @@ first_route             route       8.3      0          10.0         0         2
 second_route            route       14.2     0          3.5          0         0      14,634
 lanes_12                route       36.9     0          4.9          0         0      13,387
 port_buffers            ECO         28.9     0          11.5         0         0      13,655
-frozen_final            final       38.9     0          13.3         0         n/a    n/a
-regs_gating             final       20.6     0          11.0         0         n/a    n/a
+frozen_final            final       38.9     0          13.3         0         0      13,611
+regs_gating             final       20.6     0          11.0         0         0      13,638
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 
 The routed rows give global-route slack for ``first_route``, which stopped with two router
@@ -45,6 +45,8 @@ Records
 - ``lanes_12.rst``: the routed layout at 12 lanes.
 - ``port_buffers.rst``: the sign-off's port buffer fault, buffers at every switching port, and the
   post-route ECO that restores the hold margin on extracted wires.
+- ``frozen_rtl.rst``: the flow on the frozen RTL, and the sign-off run on it that stopped when
+  the register block changed.
 - ``equivalence.rst``: the equivalence check of the placed netlist, not yet passing.
 - ``cells_check.rst``: the SLVT share and gated-flop check passing on the placed database
   and failing on a spoiled copy.
