@@ -61,6 +61,8 @@ Records
 - ``drc_markers.rst``: the DRC deck's markers of rules outside the stock set, traced to the
   window cut, the deck's blank rule name, the SRAMs' own pins and the SRAM grid's via stacks,
   and the deck run on windows of the rebuilt layout.
+- ``signoff_bbb8141.rst``: the whole sign-off run on the layout of RTL ``bbb8141``, as far as it had
+  gone.
 - ``regs_gating.rst``: the reason for the RTL change after the freeze that puts the register
   block's 660 clock gates behind three parent gates, and the checks on it.
 

@@ -1,0 +1,48 @@
+Whole sign-off run on the layout of RTL bbb8141
+================================================
+
+``signoff run signoff/rake.toml -j 4 --out build/signoff/rake --record`` started at 04:14 UTC on the
+database that the flow built from RTL and flow commit ``bbb8141`` (the register block's parent gates and
+the SRAM grid's two-row via stacks), with the testbench of that commit. The run was still going when this
+record was written, so it gives no verdict and wrote no ``runs/signoff.csv``. The lines it had printed:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 115 s
+    PASS  placement    4 of 4 items passed, 117 s
+    PASS  design       14 of 14 items passed, 118 s
+    PASS  structure    7 of 7 items passed, 136 s
+    PASS  grid         7 of 7 items passed, 171 s
+    PASS  crossings    9 of 9 items passed, 442 s
+    PASS  lvs          7 of 7 items passed, 692 s
+    PASS  equiv        6 of 6 items passed, 985 s
+    PASS  electrical   13 of 13 items passed, 1729 s
+    PASS  parasitics   3 of 3 items passed, 1732 s
+    PASS  slack        36 of 36 items passed, 1738 s
+    PASS  corners      11 of 11 items passed, 1738 s
+    PASS  coverage     7 of 7 items passed, 1775 s
+    PASS  macros       11 of 11 items passed, 2128 s
+    PASS  bench        15 of 15 items passed, 2231 s
+    PASS  rtl          7 of 7 items passed, 2389 s
+    PASS  routing      6 of 6 items passed, 3013 s
+    PASS  power        4 of 4 items passed, 3498 s
+    PASS  exceptions   3 of 3 items passed, 3524 s
+    PASS  constrained  19 of 19 items passed, 3524 s
+    PASS  clocks       16 of 16 items passed, 3525 s
+    PASS  sdc          21 of 21 items passed, 3525 s
+    PASS  gatesim      22 of 22 items passed, 3793 s
+    PASS  ir           2 of 2 items passed, 3819 s
+    PASS  drc          3 of 3 items passed, 4657 s
+
+Checks not finished when this record was written: mutants, levels, goals, faults, record.
+
+
+The drc item passed: every marker that the deck left inside a window belongs to a stock rule. The
+static drop at the run's own power was 0.48% on VDD and 0.52% on VSS (ir item).
+
+An earlier whole run on the frozen RTL's layout was stopped when the RTL changed under it, because its rtl
+item had read the newer RTL. Its other items passed as they do here.

@@ -11,21 +11,23 @@ clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and sc
 
 The design is **not signed off**. The RTL is frozen at commit `5540b98` (specification, RTL freeze), with one
 later change, `bbb8141`, that puts the register block's clock gates behind parent gates for the power
-targets. The layout of that RTL routes with no router fault, meets timing in both modes at SS and FF in the
-flow's own timer, and passes every own check. A whole sign-off run on it was still going when this table was
-written. Open items stand in `signoff/pending` with their figures.
+targets. A whole sign-off run on the layout of `bbb8141` passed every check that it had finished when this
+was written (lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions); mutants, goals and record had not finished, so it gave no verdict (runs record
+`signoff_bbb8141`). Open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +20.6 ps at SS, hold +11.0 ps at FF, both modes, extracted | flow and RTL at `bbb8141`, final report (runs table row `regs_gating`) |
+| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +20.6 ps at SS, hold +11.0 ps at FF, both modes, extracted; sign-off slack 36 of 36 items | flow and RTL at `bbb8141`, final report (runs table row `regs_gating`); runs record `signoff_bbb8141` |
 | fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met, setup slack over 1.5 ns | same run |
 | port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival; port registers within 10.8 ps of the mean | same run |
 | modes | functional, and scan shift at 100 MHz on 16 chains | both timed; 15 chains of 1,059 to 1,060 core flops and one of 94 fabric flops shift through | `make check-scan`, runs record `scan_shift` |
 | floorplan | 3:2 at 53% starting utilization | 251.91 x 167.94 um, 53.05% | same run |
 | pins | streams south in the backbone's order, AHB-Lite and clocks west | held by the floorplan check | `make check-targets`, CI |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power straps on M8 and M9 | runs record `lanes_12` |
+| routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power straps on M8 and M9; sign-off routing item passes | runs records `lanes_12` and `signoff_bbb8141` |
 | SLVT share | at most 32% of cells | 4.08% | `make check-cells` on the same run, runs record `power_loads` |
-| static IR drop | under 2.5% per rail | VDD 1.44%, VSS 1.06% at 62.3 mW | `make ir` on the final layout of the frozen RTL (flow `b4ba753`); not yet rerun on `bbb8141` |
+| static IR drop | under 2.5% per rail | VDD 0.48%, VSS 0.52% at the workload's power; 1.44% and 1.06% at the flow's 62.3 mW estimate | sign-off ir item on `bbb8141`; `make ir` on the frozen RTL's layout |
 | idle power | at most 15% of full load | 12.3% (2.160 of 17.512 mW), 20.4% before `bbb8141` | `make check-power` on the same run, runs record `power_loads` |
 | quarter-duty power | at most 40% of full load | 35.0% (6.133 mW), 40.9% before `bbb8141` | same run |
 | clock gating | at least 90% of flops behind gates | 98.44% | `make check-cells` on the same run |
@@ -33,12 +35,12 @@ written. Open items stand in `signoff/pending` with their figures.
 | context switch | next visit five cycles after the last | 5 cycles in every measured gap | testbench `workload` and `mixed` runs |
 | size | about 50,000 cells | **67,079 cells** at 12 lanes (78,696 at 16) | synthesis at `bbb8141`, runs record `first_placement` and the specification's Sizes |
 | testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass; 99.62% lines, 98.57% branches; 27 of 30 and 18 of 20 (RTL `5540b98`) | runs record `testbench_signoff` |
-| equivalence | netlist equal to the RTL | proved, 60 to 78 s | `make equivalence`, runs record `equivalence` |
+| equivalence | netlist equal to the RTL | proved on the placed netlist of `bbb8141`; sign-off equiv and rtl items pass | `make equivalence`, runs records `equivalence` and `signoff_bbb8141` |
 
 Known weaknesses, not yet mended:
 
-- The mutants and the equivalence proof were last run on the frozen RTL `5540b98`, before the register
-  block's gating change.
+- The mutants were last judged on the frozen RTL `5540b98`, before the register block's gating change.
+- The DRC and LVS checks pass, but the SRAMs are black boxes drawn from their LEF pins.
 - The design is a third over the planned 50,000 cells at every legal lane count (specification, Sizes).
 - Five reads in the RTL can pass the end of a vector (synthesis warning SV-276), so equivalence is proved with
   the RTL's unknown values free.
