@@ -3,8 +3,8 @@ Whole sign-off run on the layout of RTL bbb8141
 
 ``signoff run signoff/rake.toml -j 4 --out build/signoff/rake --record`` started at 04:14 UTC on the
 database that the flow built from RTL and flow commit ``bbb8141`` (the register block's parent gates and
-the SRAM grid's two-row via stacks), with the testbench of that commit. The run was still going when this
-record was written, so it gives no verdict and wrote no ``runs/signoff.csv``. The lines it had printed:
+the SRAM grid's two-row via stacks), with the testbench of that commit. It took 84 minutes and ended with
+SIGNOFF PASS, and it wrote ``runs/signoff.csv``. Its lines:
 
 ::
 
@@ -37,12 +37,20 @@ record was written, so it gives no verdict and wrote no ``runs/signoff.csv``. Th
     PASS  gatesim      22 of 22 items passed, 3793 s
     PASS  ir           2 of 2 items passed, 3819 s
     PASS  drc          3 of 3 items passed, 4657 s
-
-Checks not finished when this record was written: mutants, levels, goals, faults, record.
-
+    PASS  mutants      2 of 2 items passed, 5035 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rake: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The drc item passed: every marker that the deck left inside a window belongs to a stock rule. The
-static drop at the run's own power was 0.48% on VDD and 0.52% on VSS (ir item).
+static drop at the run's own power (30.9 mW in all) was 0.48% on VDD and 0.52% on VSS. Setup slack was
+34.1 ps and hold slack 10.5 ps, at the worst corner of each.
+
+The project's own checks ran on the same database (``power_loads.rst``): 4.08% SLVT, 98.44% of flops behind
+a clock gate, idle at 12.3% and quarter duty at 35.0% of full load, every scan chain, and no unknown control
+output after reset. The cell count, 67,079 against the planned 50,000, stays open in ``signoff/pending``.
 
 An earlier whole run on the frozen RTL's layout was stopped when the RTL changed under it, because its rtl
 item had read the newer RTL. Its other items passed as they do here.

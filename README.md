@@ -9,17 +9,15 @@ clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and sc
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `5540b98` (specification, RTL freeze), with one
-later change, `bbb8141`, that puts the register block's clock gates behind parent gates for the power
-targets. A whole sign-off run on the layout of `bbb8141` passed every check that it had finished when this
-was written (lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions); mutants, goals and record had not finished, so it gave no verdict (runs record
-`signoff_bbb8141`). Open items stand in `signoff/pending` with their figures.
+A whole sign-off run on the layout of RTL and flow commit `bbb8141` ends with **SIGNOFF PASS** (runs record
+`signoff_bbb8141`, figures in `runs/signoff.csv`), and the project's own checks pass on the same database.
+One target stays open: the design has 67,079 cells against the planned 50,000 (`signoff/pending`). The RTL is
+frozen at commit `5540b98` (specification, RTL freeze), with one later change, `bbb8141`, that puts the
+register block's clock gates behind parent gates for the power targets.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +20.6 ps at SS, hold +11.0 ps at FF, both modes, extracted; sign-off slack 36 of 36 items | flow and RTL at `bbb8141`, final report (runs table row `regs_gating`); runs record `signoff_bbb8141` |
+| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +34.1 ps, hold +10.5 ps at the worst corners in sign-off (36 of 36 slack items); +20.6 and +11.0 ps in the flow's own timer | flow and RTL at `bbb8141`, final report (runs table row `regs_gating`); runs record `signoff_bbb8141` |
 | fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met, setup slack over 1.5 ns | same run |
 | port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival; port registers within 10.8 ps of the mean | same run |
 | modes | functional, and scan shift at 100 MHz on 16 chains | both timed; 15 chains of 1,059 to 1,060 core flops and one of 94 fabric flops shift through | `make check-scan`, runs record `scan_shift` |
@@ -34,12 +32,13 @@ exceptions); mutants, goals and record had not finished, so it gave no verdict (
 | throughput | 43.2 correlations a cycle, 3.6 a lane-cycle | 45.05, 3.754 | testbench `workload` run |
 | context switch | next visit five cycles after the last | 5 cycles in every measured gap | testbench `workload` and `mixed` runs |
 | size | about 50,000 cells | **67,079 cells** at 12 lanes (78,696 at 16) | synthesis at `bbb8141`, runs record `first_placement` and the specification's Sizes |
-| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass; 99.62% lines, 98.57% branches; 27 of 30 and 18 of 20 (RTL `5540b98`) | runs record `testbench_signoff` |
+| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass; 99.62% lines, 98.57% branches; 27 of 30 and 18 of 20 on `5540b98`; the mutants item passes on `bbb8141` | runs record `testbench_signoff` |
 | equivalence | netlist equal to the RTL | proved on the placed netlist of `bbb8141`; sign-off equiv and rtl items pass | `make equivalence`, runs records `equivalence` and `signoff_bbb8141` |
 
 Known weaknesses, not yet mended:
 
-- The mutants were last judged on the frozen RTL `5540b98`, before the register block's gating change.
+- `make signoff` as one command from a clean checkout was not run in this form: the flow, the sign-off run and the
+  own checks ran one after the other on the same database.
 - The DRC and LVS checks pass, but the SRAMs are black boxes drawn from their LEF pins.
 - The design is a third over the planned 50,000 cells at every legal lane count (specification, Sizes).
 - Five reads in the RTL can pass the end of a vector (synthesis warning SV-276), so equivalence is proved with
