@@ -54,3 +54,14 @@ output after reset. The cell count, 67,079 against the planned 50,000, stays ope
 
 An earlier whole run on the frozen RTL's layout was stopped when the RTL changed under it, because its rtl
 item had read the newer RTL. Its other items passed as they do here.
+
+Synthesized netlist
+-------------------
+
+One minute after the run started, ``make equivalence`` was run in the same build folder with another thread
+count, which the flow's stamps count as an input. It synthesized the same RTL again and rewrote
+``1_synth.v`` (04:15), while the final DEF and GDS (03:48 and 03:50) stayed those of the first synthesis.
+The run's size, equiv and gatesim items therefore read the second synthesis (67,070 cells against 67,079).
+Its equiv item proved the final netlist equal to that netlist, and its rtl item the final netlist equal to
+the RTL, so the verdict rests on a pair that was proved, but not on the netlist that the layout was made from.
+Runs of the flow and of the checks in one build folder must not overlap, and the thread count is best fixed.

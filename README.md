@@ -40,6 +40,8 @@ Known weaknesses, not yet mended:
 - `make signoff` as one command from a clean checkout was not run in this form: the flow, the sign-off run and the
   own checks ran one after the other on the same database.
 - The DRC and LVS checks pass, but the SRAMs are black boxes drawn from their LEF pins.
+- The passing sign-off run read a second synthesis of the same RTL (67,070 cells), written during the run;
+  its equiv and rtl items proved the final netlist equal to it and to the RTL (runs record `signoff_bbb8141`).
 - The design is a third over the planned 50,000 cells at every legal lane count (specification, Sizes).
 - Five reads in the RTL can pass the end of a vector (synthesis warning SV-276), so equivalence is proved with
   the RTL's unknown values free.
