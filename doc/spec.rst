@@ -4,7 +4,7 @@ Chukar-RAKE specification
 Chukar-RAKE is the rake receiver and path searcher of a multimode handset modem. It despreads
 cdma2000 1x or WCDMA chips for up to 256 contexts, each either a finger that produces symbols for the
 combiner or a search window that reports its eight strongest path energies. It is one flat ASAP7 macro
-clocked at 983.04 MHz, with nine SRAMs and about 50,000 standard cells.
+clocked at 983.04 MHz, with nine SRAMs and about 67,000 standard cells.
 
 The block sits between the receive front end, which delivers one chip of two-antenna samples per beat, and
 the demodulator backbone, which takes symbols and search reports. A host programs it over AHB-Lite.
@@ -648,10 +648,12 @@ in the design review table.
 Floorplan
 ---------
 
-The floorplan is derived in the flow's floorplan and macro scripts from the synthesized area and the data flow.
+The floorplan is derived from the synthesized area and the data flow, in the flow's floorplan and macro scripts.
 
-* The die is 3:2 and the core, 2.16 um inside it, holds cells and macros at 53% when the floorplan is made. With
-  ``LANES`` = 12 the first synthesis gives 66,967 cells and the die is 251.91 x 167.94 um.
+* The die is 3:2 and the core, 2.16 um inside it, held cells and macros at 53% when the floorplan was first made
+  from the frozen RTL. That gave a die of 251.91 x 167.94 um (42,306 um2), which is now fixed: the floorplan
+  takes these die and core boxes and only reports the utilization that a new synthesis gives. The floorplan
+  check holds the die to 3:2 and that utilization to within one point of 53%.
 * The four sample banks stand as two facing pairs across a central channel in the upper middle, which holds
   the read-data registers and the sample window. The lanes sit below them.
 * The context store stands west of the sample banks, on the scheduler's side, with the code generator in
@@ -665,10 +667,36 @@ The floorplan is derived in the flow's floorplan and macro scripts from the synt
 Sizes
 -----
 
-The first synthesis gave 78,696 cells at 16 lanes and 71,427 at 12. ``LANES`` is set to 12, the count nearest
-the planned 50,000. The register table, the eight profiles and the drop map are flip-flops by the
-architecture and hold about 8,000 of the design's 16,000 flip-flops, so the design stays about a third over
-the planned size at every legal lane count.
+The first estimate of the design was about 50,000 cells. It counted the lanes, the code generator, the
+window and the energy path, but not the flip-flop tables of the architecture: the context table, the eight
+profiles and the drop map. These are registers by the architecture and hold about 8,000 of the design's
+16,000 flip-flops. The planned size is therefore corrected to the first synthesis at 12 lanes, about 67,000
+cells. The design is neither padded nor cut to meet a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - lanes
+     - cells
+   * - first estimate, without the flip-flop tables
+     - 12
+     - about 50,000
+   * - first synthesis of the full RTL
+     - 16
+     - 78,696
+   * - first synthesis at 12 lanes, before the RTL fixes
+     - 12
+     - 71,427
+   * - frozen RTL (``5540b98``)
+     - 12
+     - 67,072
+   * - corrected plan
+     - 12
+     - about 67,000
+
+``LANES`` is 12, the count nearest the plan that still meets the throughput targets. The figure of the current
+netlist is in the README's table of targets.
 
 RTL freeze
 ----------

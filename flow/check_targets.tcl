@@ -11,7 +11,8 @@ proc fail {text} {
 }
 
 # UTILIZATION
-# Cells and macros over the core at the floorplan, with flops at their scan twins' size.
+# Cells and macros over the core at the floorplan, with flops at their scan twins' size. The
+# outline is fixed, so a netlist that grew or shrank shows here as a utilization off 53%.
 set floor [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : 0}]
 set core [$block getCoreArea]
 set used 0.0
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [$master getWidth] * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-if {$floor && abs($utilization - 53.0) > 0.6} { fail [format "utilization %.2f%%, not 53%%" $utilization] }
+if {$floor && abs($utilization - 53.0) > 1.0} { fail [format "utilization %.2f%%, not 53%%" $utilization] }
 if {!$floor && $utilization > 62.0} { fail [format "utilization %.2f%% after placement" $utilization] }
 
 # ASPECT

@@ -25,17 +25,12 @@ foreach inst [$block getInsts] {
 }
 
 # DIE
-# The die is 3:2 and the core, a margin m inside it, holds cells and macros at the
-# starting utilization u. With die height H and width 1.5 H, (1.5 H - 2 m) (H - 2 m) = A / u
-# gives H = (5 m + sqrt(m^2 + 6 A / u)) / 3. H is rounded to two rows (0.54 um), which
-# keeps the width (0.81 um steps) on the site grid and the ratio exact.
-set utilization 0.53
+# The outline was fixed at the RTL freeze: 3:2, with the core 2.16 um inside the die. It was
+# sized for 53% of the core from the frozen netlist, flops at their scan twins' size, and now
+# stays put, so each synthesis only prints the utilization that it gives.
+set die_width 251.91
+set die_height 167.94
 set margin 2.16
-set core_need [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_need)) / 3}]
-set steps [expr {round($height / 0.54)}]
-set die_height [expr {$steps * 0.54}]
-set die_width [expr {$steps * 0.81}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um" \
     $cell_area $macro_area $die_width $die_height]
 
