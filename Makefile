@@ -4,7 +4,10 @@ include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_DIR ?= build/flow
-export THREADS ?= 8
+# The layout's results depend on the thread count, and the stamps below count it as an input,
+# so it is pinned here: a command line or environment that names another count is overruled.
+override THREADS := 8
+export THREADS
 export LANES ?=
 export SYNTH_EFFORT ?= 2
 export SYNTH_DIR = $(FLOW_DIR)
@@ -13,6 +16,20 @@ export SDC_SHIFT ?= constraints/shift.sdc
 export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 STAMPS := $(FLOW_DIR)/stamps
+
+# ONE RUN PER BUILD FOLDER
+# A make run holds the build folder until it ends, so that a second one cannot rewrite a stage
+# that the first is reading. A lock left by a run that died is taken over.
+RUN_LOCK = build/run.lock
+ifeq ($(MAKELEVEL),0)
+RUN_LOCK_HOLDER := $(shell mkdir -p build; \
+    if mkdir $(RUN_LOCK) 2> /dev/null || ! kill -0 $$(cat $(RUN_LOCK)/pid 2> /dev/null) 2> /dev/null; then \
+        mkdir -p $(RUN_LOCK); echo $$PPID > $(RUN_LOCK)/pid; echo "$(or $(MAKECMDGOALS),all)" > $(RUN_LOCK)/goals; \
+    else echo "$$(cat $(RUN_LOCK)/pid) ($$(cat $(RUN_LOCK)/goals))"; fi)
+ifneq ($(RUN_LOCK_HOLDER),)
+$(error the build folder is held by make run $(RUN_LOCK_HOLDER); start again when it has ended)
+endif
+endif
 SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 
 .PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds views picture signoff ci-flow check-targets early clean-flow FORCE
@@ -202,6 +219,9 @@ SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb mod
 signoff:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
 	if [ -n "$$changed" ]; then echo "signoff: sources differ from the last commit:"; echo "$$changed"; exit 1; fi
+	@here=$$(pwd -P); for pid in $$(pgrep -f "signoff run"); do \
+	    if [ "$$(readlink /proc/$$pid/cwd)" = "$$here" ]; then echo "signoff: sign-off run $$pid is using this build folder"; exit 1; fi; \
+	done
 	$(MAKE) clean-flow
 	$(MAKE) gds views finish
 	@status=0; \
