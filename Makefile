@@ -105,6 +105,13 @@ $(FLOW_DIR)/reports/%_summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl $(SD
 	REPORT_STAGE=$* $(LAYOUT_RUN) flow/report_timing.tcl > $(FLOW_DIR)/$*_report.log 2>&1 || { tail -20 $(FLOW_DIR)/$*_report.log; exit 1; }
 	@cat $@
 
+# HOLD CELLS BY CLASS
+# Each hold cell of the final database, by the paths that its chain serves, at FF.
+$(FLOW_DIR)/reports/hold_cells.txt: $(FLOW_DIR)/reports/6_final_summary.txt flow/report_hold_cells.tcl
+	HOLD_DB=$(FLOW_DIR)/6_final.odb HOLD_SPEF=$(FLOW_DIR)/6_final.spef CORNERS=fast \
+	    $(LAYOUT_RUN) flow/report_hold_cells.tcl > $(FLOW_DIR)/hold_cells.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_cells.log; exit 1; }
+	grep "^hold:" $(FLOW_DIR)/hold_cells.log | tee $@
+
 # STATIC IR DROP
 # Full-load power of the cells with the specification's SRAM figures, on the latest routed or
 # placed database.
@@ -204,7 +211,7 @@ cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_summary.txt
 global-route: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/reports/5_1_congestion.png $(FLOW_DIR)/reports/5_1_layout.png
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_2_eco.odb $(FLOW_DIR)/reports/5_route_summary.txt
-finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt
+finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt $(FLOW_DIR)/reports/hold_cells.txt
 gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:

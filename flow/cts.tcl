@@ -1,7 +1,7 @@
 # CLOCK TREE PLAN
 # clk enters on the west edge, 50 um above the south-west corner. The trunk runs from the
 # port towards the middle of the die and splits there, and every branch is balanced against
-# the others to 30 ps. Below the trunk the sinks stand in four kinds:
+# the others to 15 ps. Below the trunk the sinks stand in four kinds:
 #   the unit gate (u_gate_array), near the root, with the lane gates, the sample window,
 #   the code generator and the energy pipes behind it, so two or three gates deep
 #   the table-entry, profile and register-group gates of u_regs and the scheduler
@@ -20,7 +20,24 @@ load_stage 3_3_place
 
 # TREE
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr root_only
+    -root_buf BUFx12f_ASAP7_75t_L -max_skew 15 -apply_ndr root_only
+
+# CONTEXT STORE CLOCK
+# The context store's write data comes from the staging registers, which sit behind two
+# levels of gates and get their clock about 40 ps (FF) before the store's SRAM. With the
+# SRAM's 50 ps of input hold, that took about 480 hold cells. The store's gate is therefore
+# fed from the tree two buffers higher up. Its read data has over 400 ps to spare, and its
+# write setup about 100 ps at SS before the move.
+set store_clock [[[ord::get_db_block] findInst u_context_store.u_store.u_gate.u_icg] findITerm CLK]
+set net [$store_clock getNet]
+for {set level 0} {$level < 2} {incr level} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    set net [[$driver findITerm A] getNet]
+}
+$store_clock disconnect
+$store_clock connect $net
 
 detailed_placement
 check_placement

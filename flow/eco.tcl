@@ -13,7 +13,7 @@ puts [format "eco: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # REPAIR
-# The tree's hold margin of 10 ps is restored on extracted wires. New and resized cells alone
+# The tree's hold margin of 6 ps is restored on extracted wires. New and resized cells alone
 # may move, so that the wiring of the rest stands.
 set block [ord::get_db_block]
 set before {}
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 6
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -17,7 +17,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 6
 source flow/threshold_mix.tcl
 detailed_placement
 check_placement

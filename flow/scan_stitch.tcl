@@ -40,15 +40,51 @@ proc serpentine {flops} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Flops behind one clock gate get their clock within a few ps of each other, while branches of
+# different gates differ by up to 30 ps at FF. A chain therefore takes each gate's flops in one
+# run, and gates in order of their centre, so that few shift paths cross between branches and
+# need hold cells.
+proc clock_source {name} {
+    set net [[[$::block findInst $name] findITerm CLK] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return [[$term getInst] getName] }
+    }
+    return [$net getName]
+}
+
+proc gate_order {flops} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [clock_source [lindex $flop 0]] $flop
+    }
+    set centres {}
+    dict for {gate members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach flop $members {
+            set x [expr {$x + [lindex $flop 1]}]
+            set y [expr {$y + [lindex $flop 2]}]
+        }
+        set count [llength $members]
+        lappend centres [list $gate [expr {round($x / $count)}] [expr {round($y / $count)}]]
+    }
+    set order {}
+    foreach gate [serpentine $centres] {
+        lappend order {*}[serpentine [dict get $groups $gate]]
+    }
+    puts "scan: [llength $flops] flops behind [dict size $groups] clock gates and roots"
+    return $order
+}
+
 set chains {}
-set core_order [serpentine $core_flops]
+set core_order [gate_order $core_flops]
 set count [llength $core_order]
 for {set i 0} {$i < 15} {incr i} {
     set first [expr {$i * $count / 15}]
     set last [expr {($i + 1) * $count / 15 - 1}]
     lappend chains [lrange $core_order $first $last]
 }
-lappend chains [serpentine $fabric_flops]
+lappend chains [gate_order $fabric_flops]
 
 # A chain must not end on a synchronizer's first stage, whose output would then meet the
 # scan output port directly. The last such flop trades places with the nearest other one.
