@@ -20,6 +20,7 @@ lanes_12                route       36.9     0          4.9          0         0
 port_buffers            ECO         28.9     0          11.5         0         0      13,655
 frozen_final            final       38.9     0          13.3         0         0      13,611
 regs_gating             final       20.6     0          11.0         0         0      13,638
+hold_cells              final       32.6     0          10.0         0         0      13,164
 ======================  ==========  =======  =========  ===========  ========  =====  ==================
 
 The routed rows give global-route slack for ``first_route``, which stopped with two router
@@ -27,7 +28,7 @@ faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``
 (RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
 commit ``5540b98``). ``frozen_final`` is the final database of the frozen RTL (flow ``b4ba753``)
 and ``regs_gating`` that of RTL ``bbb8141`` (flow ``7977853``), both from the flow's final
-report. Cell areas from the tree on count taps and hold cells, not fill.
+report. ``hold_cells`` is the same RTL at flow commit ``1de4321``. Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------
@@ -63,6 +64,8 @@ Records
   and the deck run on windows of the rebuilt layout.
 - ``signoff_bbb8141.rst``: the whole sign-off run on the layout of RTL ``bbb8141``, as far as it had
   gone.
+- ``hold_cells.rst``: the hold cells of the final database by class, and the stitch order, margin and
+  context store clock that cut them from 8,143 to 3,518.
 - ``regs_gating.rst``: the reason for the RTL change after the freeze that puts the register
   block's 660 clock gates behind three parent gates, and the checks on it.
 
