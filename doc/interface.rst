@@ -307,6 +307,14 @@ bridge to the core and completes with wait states.
      - [23:0] ``T[d]``, ``d`` = 0 to 2
 
 The hypothesis word holds the energy in bits 23:0, the partial I sum in 43:24 and the partial Q sum in 63:44.
+Every energy update writes the whole word, and its partial fields take the I and Q sums of the dump, with the
+stored parts of a split period added, also when the update completes a period. After a window has completed,
+the partial fields of a surviving hypothesis therefore hold the sums of its last coherent period, and those of
+a dropped hypothesis the sums of the period whose screen dropped it.
+
+In a search profile (``SEARCH[p]`` bit 0 set) the ``LANE`` registers are stored and read back but have no
+effect, because a window uses every lane.
+
 Reads of unused register bits return zero.
 
 Write checks

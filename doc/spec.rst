@@ -203,7 +203,7 @@ Context table
      - the context takes part in scheduling
    * - lost
      - 1
-     - set by the engine when the context fell out of the buffer
+     - set by the engine when the context's position is outside the buffer
    * - antenna
      - 1
      - antenna of the samples
@@ -217,10 +217,10 @@ Context table
 Profiles
 ~~~~~~~~
 
-A profile holds, for each lane, its code number (9 bits), its spreading factor as ``log2(SF)`` from 2 to 9
-(SF 4 to 512), its tap (early, on-time, late) and its enable. For search it holds the coherent length ``Nc``
-(64 to 2,048 chips, a power of two), the number of groups ``G`` (1 to 64), the number of dwells ``D``
-(1 to 4), the number of coherent periods ``M[d]`` of each dwell (1 to 255), the thresholds ``T[d]`` of the
+A profile holds, for each lane, its code number (9 bits), its spreading factor as ``log2(SF)`` from 2 to 9 (SF 4
+to 512), its tap (early, on-time, late) and its enable, which only fingers use. For search it holds the coherent
+length ``Nc`` (64 to 2,048 chips, a power of two), the number of groups ``G`` (1 to 64), the number of dwells
+``D`` (1 to 4), the number of coherent periods ``M[d]`` of each dwell (1 to 255), the thresholds ``T[d]`` of the
 first three dwells (24 bits), and a repeat bit. The register layout is in the interface document.
 
 Codes
@@ -363,6 +363,10 @@ visit is aborted: dumps not yet in a dump register are dropped, no write-back ta
 is set and the enable cleared. If the array is held for more than 1,024 chips, every enabled context is
 marked lost in this way, since its distance can no longer be trusted.
 
+Because the distance is taken modulo 4,096, a position up to 3,079 chips ahead of the write pointer has a
+distance above 1,016. A context armed there counts as ready, is picked and is then marked lost, instead of
+waiting for its chips. The host must therefore arm every context at or behind the write pointer.
+
 Scheduling
 ~~~~~~~~~~
 
@@ -450,9 +454,11 @@ Energies
 ~~~~~~~~
 
 A dump of a part other than the first adds the partial sums that the hypothesis word holds, with saturation to
-20 bits. A dump that does not complete a period stores the partial sums. A dump that completes a period
-squares the top 12 bits of each 20-bit sum, ``e = S >>> 8``, and adds ``eI^2 + eQ^2`` to the hypothesis
-energy with saturation at ``2^24 - 1``. The first period of the first dwell loads the energy instead.
+20 bits. Every dump then writes its sums into the word's partial fields, so a dump that does not complete a
+period stores them for the next part. The interface document gives what the fields hold after a window. A dump
+that completes a period squares the top 12 bits of each 20-bit sum, ``e = S >>> 8``, and adds ``eI^2 + eQ^2`` to
+the hypothesis energy with saturation at ``2^24 - 1``. The first period of the first dwell loads the energy
+instead.
 
 Dwells and the screen
 ~~~~~~~~~~~~~~~~~~~~~
@@ -477,11 +483,18 @@ Arming and re-arming
 ~~~~~~~~~~~~~~~~~~~~
 
 The host arms a window by writing its context word with the anchor's position and code state, the base group,
-and zero group, dwell, period count and part, and then enabling it. When a window completes and its profile's
-repeat bit is set, its word is re-armed at the write-back: the anchor stays where the last step left it, and
-group, dwell, period count and part return to zero. The window is not ready again until its report has been
-read out of the hypothesis words. When the repeat bit is clear, the window's enable is cleared at the
-write-back.
+and zero group, dwell, period count and part, and then enabling it. When a window completes, its word is
+re-armed at the write-back: the anchor and its code state stay where the last step left them, the base group
+is kept, and group, dwell, period count and part return to zero. With the profile's repeat bit set the window
+runs on, but is not ready again until its report has been read out of the hypothesis words. With the repeat
+bit clear, its enable is cleared at the write-back and the word stays as re-armed.
+
+A window whose enable is cleared before it completes keeps its progress, since every visit writes back the
+progress of the next. Setting the enable again resumes the window from there, and so does committing a word
+with progress other than zero, such as one read back from a stopped window. A visit that continues a split
+period adds the partial sums that the hypothesis words hold, so the window resumes correctly only when no other
+window has used its hypotheses in between. The part must be zero when ``Nc <= Smax`` and below ``Nc / Smax``
+otherwise.
 
 Host access
 -----------
@@ -630,8 +643,7 @@ ahead of the read, so that the read-modify-write loop holds only the 24-bit satu
      - hypothesis word written
 
 The write comes one cycle after the compare, because the bank's single port is read for the next update in
-cycle u + 4. After an update the partial fields of the word hold the dump's I and Q sums (with the stored
-partial sums added), also when the update completed a period.
+cycle u + 4.
 
 A window visit that continues a split period reads its hypothesis words (one a lane) once the update pipelines are
 empty, early in the visit, and keeps their partial sums for the lanes' dumps. Such a visit lasts at least 64
@@ -640,10 +652,10 @@ cycles, and the pipelines of the previous visit empty within about 15.
 Verification
 ------------
 
-The reference model (model/) implements this document bit-exactly for symbols, energies, screens and
-reports. The self-checking testbench drives the ports only, keeps its own copy of the chips it sent, and
-checks every symbol and report beat against the model. Its runs are listed in the testbench's own notes and
-in the design review table.
+The reference model (model/) implements this document bit-exactly for symbols, hypothesis words, screens,
+reports and the words of completed windows. The self-checking testbench drives the ports only, keeps its own
+copy of the chips it sent, and checks every symbol and report beat against the model. Its runs are listed in the
+testbench's own notes and in the design review table.
 
 Floorplan
 ---------
