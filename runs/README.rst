@@ -65,6 +65,9 @@ Records
   gone.
 - ``regs_gating.rst``: the reason for the RTL change after the freeze that puts the register
   block's 660 clock gates behind three parent gates, and the checks on it.
+- ``open_points.rst``: the behaviours that the specification left open (lane enables of search
+  profiles, partial sums, a finished window's progress, windows armed mid-period and contexts armed
+  ahead of the write pointer), how the RTL behaves, where they are now stated and how they are checked.
 
 Layout picture
 --------------
