@@ -112,9 +112,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
 	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, the netlist without fill, the SDC of each mode, and Liberty and SPEF at SS,
-# TT and FF. Each corner is written in a session of its own, from the functional constraints
-# without set_driving_cell, which names a cell of the slow library.
+# GDS, abstract LEF, the netlist without fill, the SDC of each mode, Liberty and SPEF at SS, TT
+# and FF, the pin order and the scan chains. Each corner is written in a session of its own,
+# from the functional constraints without set_driving_cell, which names a cell of the slow
+# library.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_SUFFIXES = SS TT FF
 VIEW_CORNER_SS = slow
@@ -139,8 +140,18 @@ $(VIEWS_DIR)/rake.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Pins by edge with layer and position, and the scan chains with their clocks.
+$(VIEWS_DIR)/rake_pins.csv: $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/pins.tcl flow/pin_order.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/pin_order.tcl > $(VIEWS_DIR)/pins.log 2>&1 || { tail -20 $(VIEWS_DIR)/pins.log; exit 1; }
+
+$(VIEWS_DIR)/rake_scan.txt: $(FLOW_DIR)/6_final.odb $(SDC_FUNC) flow/setup.tcl flow/scan_view.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/scan_view.tcl > $(VIEWS_DIR)/scan.log 2>&1 || { tail -20 $(VIEWS_DIR)/scan.log; exit 1; }
+
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
-    $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef)
+    $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef) \
+    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt)
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
