@@ -113,9 +113,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, the netlist without fill, the SDC of each mode, Liberty and SPEF at SS, TT
-# and FF, the pin order and the scan chains. Each corner is written in a session of its own,
-# from the functional constraints without set_driving_cell, which names a cell of the slow
-# library.
+# and FF, the pin order, the scan chains and the clock insertion delay. Each corner is written
+# in a session of its own, from the functional constraints without set_driving_cell, which names
+# a cell of the slow library.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_SUFFIXES = SS TT FF
 VIEW_CORNER_SS = slow
@@ -149,9 +149,18 @@ $(VIEWS_DIR)/rake_scan.txt: $(FLOW_DIR)/6_final.odb $(SDC_FUNC) flow/setup.tcl f
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/scan_view.tcl > $(VIEWS_DIR)/scan.log 2>&1 || { tail -20 $(VIEWS_DIR)/scan.log; exit 1; }
 
+# Clock insertion delay at each corner, one session a corner, on that corner's SPEF.
+$(VIEWS_DIR)/rake_clock_%.txt: $(VIEWS_DIR)/rake_%.lib flow/clock_latency.tcl
+	CORNERS=$(VIEW_CORNER_$*) VIEW_SDC=$(VIEWS_DIR)/model.sdc LATENCY_SPEF=$(VIEWS_DIR)/rake_$*.spef LATENCY_REPORT=$@ \
+	    $(LAYOUT_RUN) flow/clock_latency.tcl > $(VIEWS_DIR)/rake_clock_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/rake_clock_$*.log; exit 1; }
+CLOCK_REPORTS = $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_clock_$(suffix).txt)
+.SECONDARY: $(CLOCK_REPORTS)
+$(VIEWS_DIR)/rake_clock.txt: $(CLOCK_REPORTS)
+	cat $^ > $@
+
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
     $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef) \
-    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt)
+    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt rake_clock.txt)
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
