@@ -112,10 +112,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
 	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, the netlist without fill, the SDC of each mode, Liberty and SPEF at SS, TT
-# and FF, the pin order, the scan chains and the clock insertion delay. Each corner is written
-# in a session of its own, from the functional constraints without set_driving_cell, which names
-# a cell of the slow library.
+# GDS, abstract LEF, the netlist without fill, the SDC of each mode, Liberty and SPEF at SS,
+# TT and FF, the pin order, the scan chains, the clock insertion delay and the power at three
+# loads. Each corner is written in a session of its own, from the functional constraints
+# without set_driving_cell, which names a cell of the slow library.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_SUFFIXES = SS TT FF
 VIEW_CORNER_SS = slow
@@ -158,9 +158,18 @@ CLOCK_REPORTS = $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_clock_$(suff
 $(VIEWS_DIR)/rake_clock.txt: $(CLOCK_REPORTS)
 	cat $^ > $@
 
+# Power at the three loads comes from the power check on the final database, which must pass.
+# The file is removed first, so that a failed check leaves no figures behind.
+$(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/6_final.odb checks/power.tcl checks/power_run.tcl checks/power_bench.sv \
+        checks/power_cells.v model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
+	@mkdir -p $(@D)
+	rm -f $@ $(POWER_DIR)/rake_power.txt
+	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/6_final.odb
+	cp $(POWER_DIR)/rake_power.txt $@
+
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
     $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef) \
-    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt rake_clock.txt)
+    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt rake_clock.txt rake_power.txt)
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 

@@ -21,12 +21,15 @@ foreach net [$block getNets] {
 }
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
+    set parasitics "extracted, $::env(POWER_SPEF)"
     puts "power: parasitics from $::env(POWER_SPEF)"
 } elseif {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted here"
     puts "power: parasitics extracted from $::env(CHECK_DB)"
 } else {
     estimate_parasitics -placement
+    set parasitics "estimated from the placement, figures are estimates"
     puts "power: parasitics estimated from the placement of $::env(CHECK_DB), figures are estimates"
 }
 
@@ -44,10 +47,18 @@ foreach load {workload idle quarter} {
     # A run that the testbench failed may not have carried its load, so its figures are
     # printed but the check does not pass.
     set passed 0
+    set run_text ""
     if {![catch {open $out_dir/$load.log} handle]} {
-        set passed [regexp -line {^BENCH PASS$} [read $handle]]
+        set run_text [read $handle]
         close $handle
+        set passed [regexp -line {^BENCH PASS$} $run_text]
     }
+    set window [dict get {workload load idle idle quarter quarter} $load]
+    set start_ns ""
+    set end_ns ""
+    regexp "FIGURE ${window}_start_ns (\[0-9.\]+)" $run_text -> start_ns
+    regexp "FIGURE ${window}_end_ns (\[0-9.\]+)" $run_text -> end_ns
+    set run($load) [list $passed $start_ns $end_ns]
     if {!$passed} {
         fail "the testbench failed the $load run, so its activity may not be that load"
     }
@@ -92,6 +103,36 @@ if {[info exists power(workload)] && $power(workload) > 0.0} {
 } else {
     fail "no full-load power to compare with"
 }
+
+# POWER VIEW
+# Written whatever the verdict, which it states. SRAM power comes from their abstract views,
+# which are typical only, so it is an estimate.
+set period_ns [expr {[get_property [get_clocks clk] period] / 1000.0}]
+set out [open $out_dir/rake_power.txt w]
+puts $out "database $::env(CHECK_DB) at SS (0.63 V, 100 C), parasitics $parasitics"
+puts $out [format "%-9s %-15s %-20s %7s %-9s %9s %9s %9s %9s" \
+    load run "window ns" cycles testbench "cells mW" "SRAMs mW" "total mW" "cells %"]
+foreach load {workload idle quarter} {
+    if {![info exists power($load)]} {
+        puts $out [format "%-9s +test=%-9s not measured" $load $load]
+        continue
+    }
+    lassign $run($load) passed start_ns end_ns
+    set cycles [expr {$start_ns ne "" && $end_ns ne "" ? round(($end_ns - $start_ns) / $period_ns) : "-"}]
+    set share [expr {[info exists power(workload)] && $power(workload) > 0.0 ? [format %.1f [expr {100.0 * $power($load) / $power(workload)}]] : "-"}]
+    puts $out [format "%-9s +test=%-9s %-20s %7s %-9s %9.3f %9.3f %9.3f %9s" $load $load "$start_ns to $end_ns" $cycles \
+        [expr {$passed ? "passed" : "failed"}] $power($load) $power($load,Macro) $power($load,Total) $share]
+}
+set sram_power {fakeram_256x128 1.5 fakeram_256x64 0.8}
+set sram_total 0.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $sram_power $master]} { set sram_total [expr {$sram_total + [dict get $sram_power $master]}] }
+}
+puts $out [format "SRAMs at the specification's 1.5 mW a 256x128 and 0.8 mW a 256x64: %.3f mW at every load" $sram_total]
+puts $out "limits: idle at most 15% and quarter duty at most 40% of full-load standard-cell power"
+puts $out [format "check: %s" [expr {$failures ? "FAIL, $failures failures" : "PASS"}]]
+close $out
 
 if {$failures} {
     puts "power: $failures failures"
