@@ -173,6 +173,25 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc ra
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
+# READ-BACK
+# The views read as an integrator would: LEF against GDS, the netlist with each corner's SPEF,
+# and each corner's Liberty, under the port budgets, against the flat block's port slacks.
+READBACK_DIR = $(FLOW_DIR)/readback
+.PHONY: views-readback
+views-readback: $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v) $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib)
+	@mkdir -p $(READBACK_DIR)
+	klayout -zz -rd lef=$(VIEWS_DIR)/rake.lef -rd gds=$(VIEWS_DIR)/rake.gds -r flow/views_readback.py > $(READBACK_DIR)/layout.log 2>&1 || { tail -20 $(READBACK_DIR)/layout.log; exit 1; }
+	@for pair in $(foreach suffix,$(VIEW_SUFFIXES),$(suffix):$(VIEW_CORNER_$(suffix))); do \
+	    suffix=$${pair%:*}; \
+	    CORNERS=$${pair#*:} VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/model.sdc READBACK_DIR=$(READBACK_DIR) \
+	        $(LAYOUT_RUN) flow/readback_flat.tcl > $(READBACK_DIR)/flat_$$suffix.log 2>&1 || { tail -20 $(READBACK_DIR)/flat_$$suffix.log; exit 1; }; \
+	    for part in model netlist; do \
+	        VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_CORNER=$$suffix READBACK_PART=$$part \
+	            sta -exit -no_init -threads $(THREADS) flow/views_readback.tcl > $(READBACK_DIR)/$${part}_$$suffix.log 2>&1 || { tail -20 $(READBACK_DIR)/$${part}_$$suffix.log; exit 1; }; \
+	    done; \
+	done
+	@grep -h "^readback:" $(READBACK_DIR)/layout.log $(foreach suffix,$(VIEW_SUFFIXES),$(READBACK_DIR)/flat_$(suffix).log $(READBACK_DIR)/model_$(suffix).log $(READBACK_DIR)/netlist_$(suffix).log) | tee $(READBACK_DIR)/readback.txt
+
 # LAYOUT PICTURE
 # Placed cells by unit, without wires or supply straps. runs/layout.png is a copy of it.
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/layout_image.py
