@@ -65,6 +65,8 @@ Records
   gone.
 - ``regs_gating.rst``: the reason for the RTL change after the freeze that puts the register
   block's 660 clock gates behind three parent gates, and the checks on it.
+- ``views_readback.rst``: the hand-off views read back on the layout of commit ``48cb53a``, the
+  LEF's M8 and M9 obstructions opened, and the Liberty views' port slacks against the flat block.
 
 Layout picture
 --------------
