@@ -1,98 +1,218 @@
 Integration notes
 =================
 
-Chukar-RAKE is delivered as one hard macro with its own clock tree, power grid and scan chains. These notes
-give what the chip integration team needs to place, power, clock and time it. Figures name the run that gave
-them in the runs record.
+Chukar-RAKE is delivered as one flat hard macro, ``rake``, of 251.91 x 167.94 um in ASAP7, with nine SRAMs,
+its own clock tree, power grid and 16 scan chains. It runs ``clk`` at 983.04 MHz and the AHB-Lite fabric
+clock ``hclk`` at 250 MHz, and all its streams are registered at the boundary.
+
+Every figure below names the run that gave it. Figures of "the layout of commit ``48cb53a``" were measured
+on the final database of the flow at that commit, whose RTL and flow are those of ``bbb8141``. They are
+kept in tables so that they can be taken again from the release run, which will be a clean run.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/flow/views``.
+``make views`` writes every view from the final database into ``build/flow/views``. None of them is
+committed.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - use
-   * - GDS
-     - the merged layout, standard cells and SRAM abstracts as the kit gives them
-   * - LEF
-     - abstract for placement and routing at the top
-   * - Liberty, SS, TT and FF
-     - timing views, each written alone with its own corner
-   * - netlist
-     - the scan-inserted netlist of the final layout
-   * - SPEF, per corner
-     - parasitics of the final layout
-   * - SDC, ``func`` and ``shift``
-     - the block's constraints by mode
+   * - file
+     - contents
+   * - ``rake.gds``
+     - the merged layout: standard cells as drawn by the kit, the SRAMs as abstracts
+   * - ``rake.lef``
+     - abstract: outline, pins, and obstructions on every layer (see Placement and pins)
+   * - ``rake.v``
+     - the scan-inserted netlist of the final layout, without fill, decap and tap cells
+   * - ``rake_SS.lib``, ``rake_TT.lib``, ``rake_FF.lib``
+     - timing models, each written in a session of its own corner
+   * - ``rake_SS.spef``, ``rake_TT.spef``, ``rake_FF.spef``
+     - parasitics of the final layout, one file a corner (the kit has one set of extraction rules)
+   * - ``rake_func.sdc``, ``rake_shift.sdc``
+     - the block's constraints by mode, written out flat for use with the netlist
+   * - ``rake_pins.csv``
+     - every signal pin: edge, index along the edge, direction, layer and the centre of its shape in um
+   * - ``rake_scan.txt``
+     - each chain's scan input and output, clock and length, then the flops of each chain from input to
+       output
+   * - ``rake_clock.txt``
+     - clock insertion delay of ``clk`` and ``hclk`` at SS, TT and FF (see Clocks)
+   * - ``rake_power.txt``
+     - power at the three loads, with the testbench run and window of each (see Power)
+
+``make views`` runs the power check on the final database (about 10 minutes, most of it the gate-level
+model's build) and fails when the check fails. ``make views-readback`` reads the views once as an
+integrator would and prints figures. Its run on the layout of commit ``48cb53a`` is the runs record
+``views_readback``: the Liberty views gave every port's slack within 1 ps of the flat block at each corner.
 
 Placement and pins
 ------------------
 
-The macro is a 3:2 rectangle. The 262 stream signals stand on the south edge in the demodulator backbone's
-order (interface document, Pin order). The AHB-Lite signals, both clocks, both resets and the scan ports
-stand on the west edge. Signals use M1 to M7 only, so the top can route over the macro on M8 and M9 where it
-keeps clear of the block's straps.
+The pins stand on two edges:
+
+=====  =====  =====  ==============================  ===============================================
+Edge   Pins   Layer  Pitch                           Order
+=====  =====  =====  ==============================  ===============================================
+south  262    M5     0.864 to 0.912 um               the demodulator backbone's order, west to east
+west   136    M4     about 1.1 um                    AHB-Lite, clocks, resets, test, north to south
+=====  =====  =====  ==============================  ===============================================
+
+The backbone's order is ``smp_ready``, ``smp_valid``, ``smp_data[0]`` to ``smp_data[127]``, ``sym_ready``,
+``sym_valid``, ``sym_data[0]`` to ``sym_data[63]``, ``rpt_ready``, ``rpt_valid``, ``rpt_data[0]`` to
+``rpt_data[63]`` (interface document, Pin order). On the west edge, from the north: ``hclk``, ``hresetn``,
+the AHB-Lite inputs and outputs, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
+``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``. Each pin is a shape 0.024 um wide and 0.2 um
+deep at the die edge, on a routing track, and both rows keep about 10 um clear of the corners. ``rake_pins.csv`` gives every position.
+
+The block routes signals on M1 to M7 only. Its LEF blocks M1 to M7 over the whole outline. On M8 it blocks
+the SRAM grid's straps and the footprint of every M9 strap, 42.1% of the outline on the layout of commit
+``48cb53a``. On M9 it has only the supply straps, which are its power pins. The top can therefore run M8
+and M9 over the block between the block's straps.
 
 Power
 -----
 
-The block has one supply net ``VDD`` and one ground net ``VSS``. Its M9 straps are its power pins, and the
-top must feed every strap. The block's own static drop at full load stays under 1.5% of the supply
-(runs record, static IR drop), so the top's grid and bumps may take at most the rest of the specification's
-2.5% at the block's pins.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.63 V at SS. Its pins are the M9 straps:
+1.6 um wide, running north to south over the core's height (y from about 2.1 to 165.8 um), with the straps
+of each net 8 um apart and VDD and VSS 2.4 um apart, 31 straps of each net. The top must feed
+every strap from above. The block's own drop was analysed with the block fed at these straps.
 
-Clocks and resets
------------------
+==========================================  ============  ========  ========  ==============================
+Load                                        Block power   VDD       VSS       Run
+==========================================  ============  ========  ========  ==============================
+full load, at the workload's power          30.9 mW       0.48%     0.52%     sign-off ir item on the layout
+                                                                              of ``bbb8141``
+                                                                              (``signoff_bbb8141``)
+full load, 20% toggle estimate, SRAMs at    62.3 mW       1.44%     1.06%     ``make ir`` on the frozen
+the specification's figures                                                   RTL's layout (``frozen_rtl``)
+==========================================  ============  ========  ========  ==============================
 
-* ``clk`` runs at 983.04 MHz and ``hclk`` at 250 MHz, asynchronous to each other. The block's clock tree adds
-  about 430 ps of insertion delay on ``clk`` (runs record, clock tree). The port budgets count from the mean
-  clock arrival at the block's registers, so the top balances its own clock to the block's pin with that
-  latency in mind.
-* ``rst_n`` is asynchronous and may be driven from any reset source. ``hresetn`` must be synchronous to
-  ``hclk``, as AHB-Lite requires.
-* Each reset acts alone. The outcomes of a reset during traffic are in the interface document.
+The specification's limit is 2.5% a rail (15.75 mV). The block takes 1.5% (9.45 mV) of it, which covers
+the estimate above, and the top keeps 1.0% (6.3 mV) for its own grid and bumps up to the block's M9
+straps. The two drops add.
+
+Power at the three loads, from ``make check-power`` on the layout of commit ``48cb53a``, at SS on the
+flow's extracted parasitics (``rake_power.txt``):
+
+============  ===============  ==================  =========  ========  ========  ==========
+Load          Testbench run    Window, ns          Cells mW   SRAMs mW  Total mW  Cells, of
+                                                                                  full load
+============  ===============  ==================  =========  ========  ========  ==========
+full load     ``workload``     6935.4 to 21330.5   17.512     13.797    31.310    100%
+idle          ``idle``         111.4 to 6412.9     2.160      1.171     3.331     12.3%
+quarter duty  ``quarter``      6677.6 to 13518.5   6.133      5.231     11.364    35.0%
+============  ===============  ==================  =========  ========  ========  ==========
+
+Idle is the sample buffer writing with no context enabled, and quarter duty runs the scheduled contexts a
+quarter of the time. The specification limits standard-cell power at idle to 15% and at quarter duty to
+40% of full load. The SRAM figures come from the SRAMs' abstract Liberty, which is typical only, so they
+are estimates. At the specification's 1.5 mW a 256x128 and 0.8 mW a 256x64 the nine SRAMs take 10.7 mW at
+any load, and ``make ir`` takes that figure.
+
+Clocks
+------
+
+``clk`` and ``hclk`` are asynchronous to each other. Each reaches the block at its west pin and has its own
+tree inside. The insertion delay is the rising-edge arrival at the register clock pins, measured from the
+pin with an ideal edge and without derates, on the layout of commit ``48cb53a`` (``rake_clock.txt``):
+
+========  ======  ================  ======  =======  ======
+Clock     Corner  Sinks             Min ps  Mean ps  Max ps
+========  ======  ================  ======  =======  ======
+``clk``   SS      15,893 registers  373.4   392.7    406.7
+``clk``   TT      15,893 registers  275.0   287.0    299.4
+``clk``   FF      15,893 registers  218.2   228.7    243.0
+``clk``   SS      9 SRAMs           383.3   389.3    397.0
+``clk``   TT      9 SRAMs           283.9   287.0    290.5
+``clk``   FF      9 SRAMs           226.5   229.8    231.8
+``hclk``  SS      94 registers      126.6   128.1    129.2
+``hclk``  TT      94 registers      92.5    93.4     96.1
+``hclk``  FF      94 registers      72.9    74.1     77.8
+========  ======  ================  ======  =======  ======
+
+The top's tree should deliver its clock to the registers that face the block at about the block's mean
+insertion delay after the block's pin, so that the port budgets below hold as written. A real driver at
+the pin adds its own delay and slew, which these figures leave out.
+
+Resets
+------
+
+* ``rst_n`` resets the core. It is asynchronous and may come from any reset source. Its release is
+  synchronized to ``clk`` inside the block.
+* ``hresetn`` resets the AHB-Lite bridge. It must be synchronous to ``hclk``, as AHB-Lite requires, and
+  it has the AHB-Lite budget below.
+* Either reset may be asserted alone, also during traffic. While ``rst_n`` is low, ``smp_ready``,
+  ``sym_valid`` and ``rpt_valid`` are low, and an AHB access completes with ERROR.
+* The first AHB access after ``rst_n`` rises gets ERROR if its address phase comes within 2 ``hclk``
+  cycles of the rise, and OKAY from 8 cycles on. The full outcomes are in the interface document
+  (Resets with traffic).
 
 Timing budgets
 --------------
 
-.. list-table::
-   :header-rows: 1
+========================================  ===========  =============================
+Ports                                     Clock        Outside delay, both ways
+========================================  ===========  =============================
+``smp_*``, ``sym_*``                      ``clk``      410 ps
+``rpt_*``                                 ``clk``      510 ps
+``h*``                                    ``hclk``     2.0 ns
+``scan_in[14:0]``, ``scan_out[14:0]``     ``clk``      40% of the period
+``scan_in[15]``, ``scan_out[15]``         ``hclk``     40% of the period
+========================================  ===========  =============================
 
-   * - ports
-     - clock
-     - outside delay, ps
-   * - ``smp_*``
-     - ``clk``
-     - 410 both ways
-   * - ``sym_*``
-     - ``clk``
-     - 410 both ways
-   * - ``rpt_*``
-     - ``clk``
-     - 510 both ways
-   * - ``h*``
-     - ``hclk``
-     - 2,000 both ways
-   * - ``scan_*``
-     - ``clk`` (chains 0 to 14), ``hclk`` (chain 15)
-     - 40% of the period both ways
+The budgets count from the mean clock arrival at the block's registers, and every input is taken as
+driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF. The port registers of ``clk`` lie
+within 10.8 ps (SS) and 15.8 ps (FF) of the mean, those of ``hclk`` within 2.2 and 4.4 ps (flow's final
+report on the layout of commit ``48cb53a``).
 
-Every input is taken as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF.
+The Liberty views hold the block's tree inside their arcs. To time with them, the top must propagate its
+clocks to the block's clock pins, because with ideal clocks the timer takes the model's insertion delay off
+again, and must apply its 5% OCV cell derates to the block, because the clock-to-output arcs are nominal.
+Input setup and hold arcs already include the block's derates. The views were written from the functional
+constraints without the driving cell, so the top's own drivers are counted once.
 
 Test
 ----
 
-Scan shift runs at 100 MHz on both clocks with ``scan_en`` high and ``test_mode`` high. Chains 0 to 14 hold the
-core's flip-flops, and chain 15 the fabric clock's. The chain lengths and order are written by the flow into
-``build/flow/scan_chains.txt``. The SRAMs are not in the chains and have no built-in self-test.
+Scan shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``hresetn`` held high, and both
+clocks at 100 MHz. ``test_mode`` makes the core reset synchronizer transparent. Capture is not a timed mode
+of the block. Every chain stays within one clock domain, so no chain needs a lockup latch, and each chain
+ends in a buffer at its ``scan_out`` pin. Every scan flop passes its inverted output on, so a bit comes
+out inverted after a chain of odd length. The chains on the layout of commit ``48cb53a``
+(``rake_scan.txt``):
+
+==============  ===========  ======================
+Chains          Clock        Flops each
+==============  ===========  ======================
+0, 2, ..., 12   ``clk``      1,059
+1, 3, ..., 13   ``clk``      1,060
+14              ``clk``      1,060
+15              ``hclk``     94
+==============  ===========  ======================
+
+The SRAMs are not in the chains and have no built-in self-test.
+
+SRAMs
+-----
+
+The block holds five ``fakeram_256x128`` (the four sample banks and the context store) and four
+``fakeram_256x64`` (the hypothesis banks) from the platform. Their Liberty is typical only (0.7 V, 25 C),
+so the flow uses it at every corner and derates SRAM arcs by 10% instead of 5%. Every path through an SRAM
+is therefore an estimate, and so is the SRAM power above. Their layouts are abstracts: the GDS draws
+them from their LEF pins, so the top's merge must put real memories in their place, or the top's DRC and
+LVS will read them as black boxes.
 
 Known limits
 ------------
 
-* The SRAM timing views are typical only, so every path through an SRAM is an estimate, derated by 10% at
-  every corner.
+* Figures of the layout of commit ``48cb53a`` come from a copy of the current layout and will be taken
+  again from the release run. So will the block's drop, which was last measured on the layout of
+  ``bbb8141``.
+* The SRAM timing views and layouts are typical-only abstracts (see SRAMs).
+* The block has 67,079 cells against the planned 50,000 (specification, Sizes).
 * The RTL supports ``LANES`` from 12 to 18. The sample window feeds search lanes up to 18, and 19 or 20 lanes
   would need a fifth window group.
+* The flat constraints give output ports a reconvergence credit of up to 30 ps that the views do not, so the
+  views are that much pessimistic against the block's own report (runs record ``views_readback``).

@@ -60,7 +60,8 @@ Known weaknesses, not yet mended:
 ## Building
 
 `make` builds the layout from synthesis to GDS, `make views` the hand-off views (GDS, LEF, Liberty, netlist,
-SPEF and SDC), `make checks` the project's own checks, and `make signoff` all of it from a clean checkout
+SPEF, SDC, pin order, scan chains, clock insertion delay and power at three loads), `make views-readback` reads
+them back against the layout, `make checks` the project's own checks, and `make signoff` all of it from a clean checkout
 followed by the sign-off command. `.ci/run` is the test command of continuous integration. The build folder
 `build/` may be a link to a cache folder.
 
