@@ -45,7 +45,8 @@ committed.
 ``make views`` runs the power check on the final database (about 10 minutes, most of it the gate-level
 model's build) and fails when the check fails. ``make views-readback`` reads the views once as an
 integrator would and prints figures. Its run on the layout of commit ``48cb53a`` is the runs record
-``views_readback``: the Liberty views gave every port's slack within 1 ps of the flat block at each corner.
+``views_readback``: timed as Timing budgets describes, the Liberty views gave every port's slack within
+1 ps of the flat block at each corner.
 
 Placement and pins
 ------------------
@@ -56,7 +57,7 @@ The pins stand on two edges:
 Edge   Pins   Layer  Pitch                           Order
 =====  =====  =====  ==============================  ===============================================
 south  262    M5     0.864 to 0.912 um               the demodulator backbone's order, west to east
-west   136    M4     about 1.1 um                    AHB-Lite, clocks, resets, test, north to south
+west   136    M4     1.056 to 1.104 um               AHB-Lite, clocks, resets, test, north to south
 =====  =====  =====  ==============================  ===============================================
 
 The backbone's order is ``smp_ready``, ``smp_valid``, ``smp_data[0]`` to ``smp_data[127]``, ``sym_ready``,
@@ -64,7 +65,8 @@ The backbone's order is ``smp_ready``, ``smp_valid``, ``smp_data[0]`` to ``smp_d
 ``rpt_data[63]`` (interface document, Pin order). On the west edge, from the north: ``hclk``, ``hresetn``,
 the AHB-Lite inputs and outputs, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
 ``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``. Each pin is a shape 0.024 um wide and 0.2 um
-deep at the die edge, on a routing track, and both rows keep about 10 um clear of the corners. ``rake_pins.csv`` gives every position.
+deep at the die edge, on a routing track, and both rows keep about 10 um clear of the corners.
+``rake_pins.csv`` gives every position.
 
 The block routes signals on M1 to M7 only. Its LEF blocks M1 to M7 over the whole outline. On M8 it blocks
 the SRAM grid's straps and the footprint of every M9 strap, 42.1% of the outline on the layout of commit
@@ -76,8 +78,8 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.63 V at SS. Its pins are the M9 straps:
 1.6 um wide, running north to south over the core's height (y from about 2.1 to 165.8 um), with the straps
-of each net 8 um apart and VDD and VSS 2.4 um apart, 31 straps of each net. The top must feed
-every strap from above. The block's own drop was analysed with the block fed at these straps.
+of each net 8 um apart and VDD and VSS 2.4 um apart, 31 straps of each net. The top must feed every
+strap from above. The block's own drop was analysed with the block fed at these straps.
 
 ==========================================  ============  ========  ========  ==============================
 Load                                        Block power   VDD       VSS       Run
@@ -132,9 +134,10 @@ Clock     Corner  Sinks             Min ps  Mean ps  Max ps
 ``hclk``  FF      94 registers      72.9    74.1     77.8
 ========  ======  ================  ======  =======  ======
 
-The top's tree should deliver its clock to the registers that face the block at about the block's mean
-insertion delay after the block's pin, so that the port budgets below hold as written. A real driver at
-the pin adds its own delay and slew, which these figures leave out.
+The port budgets below assume that the top's registers on the block's ports see the clock edge when the
+block's own registers do, that is the mean insertion delay above after the edge at the block's pin. The
+top's tree should be balanced to that. A real driver at the pin adds its own delay and slew, which these
+figures leave out.
 
 Resets
 ------
