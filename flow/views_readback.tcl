@@ -18,7 +18,10 @@ close $handle
 # NETLIST AND PARASITICS
 if {$::env(READBACK_PART) eq "netlist"} {
     foreach vt {RVT LVT SLVT} {
-        foreach file [glob $lib_dir/asap7sc7p5t_*_${vt}_${suffix}_nldm_2*.lib*] { read_liberty $file }
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_$date.lib.gz
+        }
     }
     read_liberty $lib_dir/fakeram_256x128.lib
     read_liberty $lib_dir/fakeram_256x64.lib
