@@ -1,11 +1,11 @@
 Hand-off views read back
 ========================
 
-We read the hand-off views once as the integration team would, to see that each one tells the same
-story as the layout. The database is the final database of the flow at commit ``48cb53a`` (RTL and
+We read the hand-off views once as the integration team would, to see that each one agrees with the
+layout. The database is the final database of the flow at commit ``48cb53a`` (RTL and
 flow as committed there, MD5 of ``6_final.odb`` beginning ``c0ad4a8b4d6c``), copied into a build
 folder of its own. The views were written from it by ``make views`` and read by
-``make views-readback`` with the scripts of commit ``4df5eb4``, with 4 threads. This is not the
+``make views-readback`` with the scripts of commit ``20d718f``, with 4 threads. This is not the
 release layout, which will come from a clean run, so every figure here must be taken again on it.
 
 The read-back is three scripts. ``flow/views_readback.py`` (KLayout) compares the LEF with the GDS.
