@@ -34,12 +34,23 @@ if {$::env(READBACK_PART) eq "netlist"} {
     }
     close $handle
     read_spef $views/rake_$suffix.spef
-    set annotation [with_output_to_variable _ {report_parasitic_annotation}]
-    set unannotated 0
-    regexp {unannotated\s+(\d+)} $annotation -> unannotated
-    puts [format "readback: %s netlist links with %d instances, %d ports, %d nets; SPEF holds %d nets, %s nets unannotated" \
-        $suffix [llength [get_cells *]] [llength $ports] [llength [get_nets *]] $spef_nets $unannotated]
-    puts $annotation
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        error "no annotation counts from the timer"
+    }
+    # Drivers without parasitics are counted by whether their net has a load.
+    set loaded 0
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {![string match */* $name]} continue
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ni {"" NULL} && [llength [get_pins -of_objects $net]] > 1} { incr loaded }
+    }
+    puts [format "readback: %s netlist links with %d instances, %d ports, %d nets; SPEF holds %d nets" \
+        $suffix [llength [get_cells *]] [llength $ports] [llength [get_nets *]] $spef_nets]
+    puts [format "readback: %s %d drivers unannotated, %d of them with a load, %d partially unannotated" \
+        $suffix $unannotated $loaded $partial]
     exit
 }
 
