@@ -2,11 +2,11 @@ Hand-off views read back
 ========================
 
 We read the hand-off views once as the integration team would, to see that each one agrees with the
-layout. The database is the final database of the flow at commit ``48cb53a`` (RTL and
-flow as committed there, MD5 of ``6_final.odb`` beginning ``c0ad4a8b4d6c``), copied into a build
-folder of its own. The views were written from it by ``make views`` and read by
-``make views-readback`` with the scripts of commit ``20d718f``, with 4 threads. This is not the
-release layout, which will come from a clean run, so every figure here must be taken again on it.
+layout. The database is the final database of the flow at commit ``48cb53a`` (RTL and flow as committed
+there, MD5 of ``6_final.odb`` beginning ``c0ad4a8b4d6c``), copied into a build folder of its own. The
+views were written from it by ``make views`` and read by ``make views-readback`` with the scripts of
+commit ``ad314f4``, with 4 threads. This is not the release layout, which will come from a clean run, so
+every figure here must be taken again on it.
 
 The read-back is three scripts. ``flow/views_readback.py`` (KLayout) compares the LEF with the GDS.
 ``flow/readback_flat.tcl`` writes the flat block's port slacks at one corner, and
@@ -90,11 +90,19 @@ Netlist and SPEF
 
 ::
 
-    readback: SS netlist links with 84094 instances, 30 ports, 87108 nets; SPEF holds 86910 nets, 0 nets unannotated
+    readback: SS netlist links with 84094 instances, 30 ports, 87108 nets; SPEF holds 86910 nets
+    readback: SS 305 drivers unannotated, 0 of them with a load, 0 partially unannotated
 
-The same line came at TT and FF. The 198 nets of the netlist that the SPEF lacks each have a single
-pin: 190 unused ``CON`` outputs of adder cells and 8 clock gate outputs that drive nothing. The eight
-gates were not traced further.
+The same lines came at TT and FF. The timer's annotation report lists 305 output pins without
+parasitics, and none of them drives a load: 190 ``CON`` outputs of adder cells, each alone on a net
+that the SPEF does not hold, 107 ``CON`` outputs that the netlist leaves unconnected, and 8 clock gate
+outputs, each alone on its net. Those nets are the 198 that the netlist has beyond the SPEF. The eight
+clock gates were not traced further.
+
+The first read printed "0 nets unannotated" because the script looked for a line that the timer does
+not print, and its count stayed at the default. The script now stops when it finds no counts, and it
+reports the unannotated drivers by whether they have a load. With five nets taken out of a copy of the
+SS SPEF it printed ``310 drivers unannotated, 5 of them with a load``.
 
 Not checked
 -----------
