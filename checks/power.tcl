@@ -64,9 +64,11 @@ foreach load {workload idle quarter} {
     }
     unset_power_activity -pins $all_pins
     read_saif -scope power_bench/bench/dut $saif
-    set annotation [with_output_to_variable _ {report_activity_annotation}]
-    set unannotated 0
-    regexp {unannotated\s+(\d+)} $annotation -> unannotated
+    with_output_to_variable annotation {report_activity_annotation}
+    if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+        fail "no count of unannotated pins for $load"
+        set unannotated $pin_count
+    }
     set share [expr {100.0 * ($pin_count - $unannotated) / $pin_count}]
     if {$share < 95.0} {
         fail [format "%s activity covers only %.1f%% of %d pins" $load $share $pin_count]

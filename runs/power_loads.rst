@@ -224,3 +224,37 @@ Quarter duty    8.080 (40.9%)                 6.133 (35.0%)
 The testbench windows were the same in both runs. The other own checks passed on the same
 database: 4.08% SLVT, 98.44% of flops behind a clock gate, every scan chain, and no unknown
 control output.
+
+Activity coverage and the power view
+------------------------------------
+
+The check is meant to fail a load whose activity covers under 95% of the pins. It took the count of
+unannotated pins from the return value of ``with_output_to_variable``, which is empty, so the count
+stayed at zero and every load read as covered in full. It now reads the report from the variable, and
+fails a load when the report gives no count. With an idle SAIF that holds the design's scope and no
+pins, on the layout of commit ``48cb53a``:
+
+=========================  ===============================  ===============================
+Idle activity, empty SAIF  Before                           After
+=========================  ===============================  ===============================
+coverage printed           100.0% of pins                   0.0% of 355,068 pins
+failures                   1 (idle ratio 23.3%)             2 (coverage and idle ratio)
+=========================  ===============================  ===============================
+
+With the real activity every load still covers 100.0% of the pins: the layout tool's report gives
+355,359 pins read from each SAIF and none unannotated.
+
+The check now also writes ``rake_power.txt``, which ``make views`` copies into the views. On the layout
+of commit ``48cb53a``:
+
+::
+
+    load      run             window ns             cycles testbench  cells mW  SRAMs mW  total mW   cells %
+    workload  +test=workload  6935.4 to 21330.5      14151 passed       17.512    13.797    31.310     100.0
+    idle      +test=idle      111.4 to 6412.9         6195 passed        2.160     1.171     3.331      12.3
+    quarter   +test=quarter   6677.6 to 13518.5       6725 passed        6.133     5.231    11.364      35.0
+    SRAMs at the specification's 1.5 mW a 256x128 and 0.8 mW a 256x64: 10.700 mW at every load
+
+The figures equal those of the run on the layout of ``bbb8141`` above, whose RTL and flow are the same.
+The SRAM column comes from the SRAMs' abstract Liberty, whose clock pin carries internal power, so the
+macro power is included in the total, but it is an estimate.
