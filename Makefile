@@ -136,8 +136,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
 	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, the netlist without fill, the SDC of each mode, and Liberty and SPEF at SS,
-# TT and FF. Each corner is written in a session of its own, from the functional constraints
+# GDS, abstract LEF, the netlist without fill, the SDC of each mode, Liberty and SPEF at SS,
+# TT and FF, the pin order, the scan chains, the clock insertion delay and the power at three
+# loads. Each corner is written in a session of its own, from the functional constraints
 # without set_driving_cell, which names a cell of the slow library.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_SUFFIXES = SS TT FF
@@ -163,10 +164,57 @@ $(VIEWS_DIR)/rake.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Pins by edge with layer and position, and the scan chains with their clocks.
+$(VIEWS_DIR)/rake_pins.csv: $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/pins.tcl flow/pin_order.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/pin_order.tcl > $(VIEWS_DIR)/pins.log 2>&1 || { tail -20 $(VIEWS_DIR)/pins.log; exit 1; }
+
+$(VIEWS_DIR)/rake_scan.txt: $(FLOW_DIR)/6_final.odb $(SDC_FUNC) flow/setup.tcl flow/scan_view.tcl
+	@mkdir -p $(@D)
+	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/scan_view.tcl > $(VIEWS_DIR)/scan.log 2>&1 || { tail -20 $(VIEWS_DIR)/scan.log; exit 1; }
+
+# Clock insertion delay at each corner, one session a corner, on that corner's SPEF.
+$(VIEWS_DIR)/rake_clock_%.txt: $(VIEWS_DIR)/rake_%.lib flow/clock_latency.tcl
+	CORNERS=$(VIEW_CORNER_$*) VIEW_SDC=$(VIEWS_DIR)/model.sdc LATENCY_SPEF=$(VIEWS_DIR)/rake_$*.spef LATENCY_REPORT=$@ \
+	    $(LAYOUT_RUN) flow/clock_latency.tcl > $(VIEWS_DIR)/rake_clock_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/rake_clock_$*.log; exit 1; }
+CLOCK_REPORTS = $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_clock_$(suffix).txt)
+.SECONDARY: $(CLOCK_REPORTS)
+$(VIEWS_DIR)/rake_clock.txt: $(CLOCK_REPORTS)
+	cat $^ > $@
+
+# Power at the three loads comes from the power check on the final database, which must pass.
+# The file is removed first, so that a failed check leaves no figures behind.
+$(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/6_final.odb checks/power.tcl checks/power_run.tcl checks/power_bench.sv \
+        checks/power_cells.v model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
+	@mkdir -p $(@D)
+	rm -f $@ $(POWER_DIR)/rake_power.txt
+	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/6_final.odb
+	cp $(POWER_DIR)/rake_power.txt $@
+
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
-    $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef)
+    $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef) \
+    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt rake_clock.txt rake_power.txt)
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
+
+# READ-BACK
+# The views read as an integrator would: LEF against GDS, the netlist with each corner's SPEF,
+# and each corner's Liberty, under the port budgets, against the flat block's port slacks.
+READBACK_DIR = $(FLOW_DIR)/readback
+.PHONY: views-readback
+views-readback: $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v) $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib)
+	@mkdir -p $(READBACK_DIR)
+	klayout -zz -rd lef=$(VIEWS_DIR)/rake.lef -rd gds=$(VIEWS_DIR)/rake.gds -r flow/views_readback.py > $(READBACK_DIR)/layout.log 2>&1 || { tail -20 $(READBACK_DIR)/layout.log; exit 1; }
+	@for pair in $(foreach suffix,$(VIEW_SUFFIXES),$(suffix):$(VIEW_CORNER_$(suffix))); do \
+	    suffix=$${pair%:*}; \
+	    CORNERS=$${pair#*:} VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/model.sdc READBACK_DIR=$(READBACK_DIR) \
+	        $(LAYOUT_RUN) flow/readback_flat.tcl > $(READBACK_DIR)/flat_$$suffix.log 2>&1 || { tail -20 $(READBACK_DIR)/flat_$$suffix.log; exit 1; }; \
+	    for part in model netlist; do \
+	        VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_CORNER=$$suffix READBACK_PART=$$part \
+	            sta -exit -no_init -threads $(THREADS) flow/views_readback.tcl > $(READBACK_DIR)/$${part}_$$suffix.log 2>&1 || { tail -20 $(READBACK_DIR)/$${part}_$$suffix.log; exit 1; }; \
+	    done; \
+	done
+	@grep -h "^readback:" $(READBACK_DIR)/layout.log $(foreach suffix,$(VIEW_SUFFIXES),$(READBACK_DIR)/flat_$(suffix).log $(READBACK_DIR)/model_$(suffix).log $(READBACK_DIR)/netlist_$(suffix).log) | tee $(READBACK_DIR)/readback.txt
 
 # LAYOUT PICTURE
 # Placed cells by unit, without wires or supply straps. runs/layout.png is a copy of it.

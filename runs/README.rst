@@ -8,10 +8,8 @@ modes are timed, hold is the worst of SS and FF, and routed rows use extracted p
 Overflow counts gcell edges over their real capacity. The records below the table give the
 reports and the decisions.
 
-======================  ==========  =======  =========  ===========  ========  =====  ==================
-Run                     Stage       WNS ps   TNS ps     Hold WNS ps  Overflow  DRC    Cell area um2
-======================  ==========  =======  =========  ===========  ========  =====  ==================
-first_synthesis         synthesis   -272     n/a        n/a          n/a       n/a    12,342 (82,183 cells)
+======================  ==========  =======  =========  ===========  ========  =====  ===========Run                     Stage       WNS ps   TNS ps     Hold WNS ps  Overflow  DRC    Cell area um2
+======================  ==========  =======  =========  ===========  ========  =====  ===========first_synthesis         synthesis   -272     n/a        n/a          n/a       n/a    12,342 (82,183 cells)
 first_placement         placement   -115.2   -5,750.9   -4.0         n/a       n/a    13,441 at floorplan
 clock_tree              clock tree  -104.9   -8,180.9   1.1          n/a       n/a    15,422
 first_route             route       8.3      0          10.0         0         2      n/a
@@ -21,8 +19,7 @@ port_buffers            ECO         28.9     0          11.5         0         0
 frozen_final            final       38.9     0          13.3         0         0      13,611
 regs_gating             final       20.6     0          11.0         0         0      13,638
 hold_cells              final       32.6     0          10.0         0         0      13,164
-======================  ==========  =======  =========  ===========  ========  =====  ==================
-
+======================  ==========  =======  =========  ===========  ========  =====  ===========
 The routed rows give global-route slack for ``first_route``, which stopped with two router
 faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
 (RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
@@ -71,6 +68,8 @@ Records
 - ``open_points.rst``: the behaviours that the specification left open (lane enables of search
   profiles, partial sums, a finished window's progress, windows armed mid-period and contexts armed
   ahead of the write pointer), how the RTL behaves, where they are now stated and how they are checked.
+- ``views_readback.rst``: the hand-off views read back on the layout of commit ``48cb53a``, the
+  LEF's M8 and M9 obstructions opened, and the Liberty views' port slacks against the flat block.
 
 Layout picture
 --------------
