@@ -274,7 +274,7 @@ SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb mod
 signoff:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
 	if [ -n "$$changed" ]; then echo "signoff: sources differ from the last commit:"; echo "$$changed"; exit 1; fi
-	@here=$$(pwd -P); for pid in $$(pgrep -f "signoff run"); do \
+	@here=$$(pwd -P); for pid in $$(pgrep -f "[s]ignoff run"); do \
 	    if [ "$$(readlink /proc/$$pid/cwd)" = "$$here" ]; then echo "signoff: sign-off run $$pid is using this build folder"; exit 1; fi; \
 	done
 	$(MAKE) clean-flow
