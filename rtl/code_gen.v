@@ -60,11 +60,13 @@ module code_gen #(
   function [1:0] gold_chip;
     input [21:0] x;
     input [21:0] y;
-    input [4:0]  j;
+    input [1:0]  j;
+    reg   [4:0]  k;
     begin
-      gold_chip[0] = x[j] ^ y[j];
-      gold_chip[1] = x[j + 4] ^ x[j + 6] ^ x[j + 15] ^ y[j + 5] ^ y[j + 6] ^ y[j + 8] ^ y[j + 9]
-                   ^ y[j + 10] ^ y[j + 11] ^ y[j + 12] ^ y[j + 13] ^ y[j + 14] ^ y[j + 15];
+      k = {3'd0, j};
+      gold_chip[0] = x[k] ^ y[k];
+      gold_chip[1] = x[k + 4] ^ x[k + 6] ^ x[k + 15] ^ y[k + 5] ^ y[k + 6] ^ y[k + 8] ^ y[k + 9]
+                   ^ y[k + 10] ^ y[k + 11] ^ y[k + 12] ^ y[k + 13] ^ y[k + 14] ^ y[k + 15];
     end
   endfunction
 
@@ -84,16 +86,17 @@ module code_gen #(
   reg  [17:0] gold_y_next;
   reg  [15:0] frame_next;
   reg  [1:0]  gold_bits;
-  reg  [4:0]  position;
+  reg  [2:0]  position;
   integer     chip;
 
   always @(*) begin
     for (chip = 0; chip < 4; chip = chip + 1) begin
-      position = chip[4:0] + wrap_offset;
+      position = chip[2:0] + wrap_offset[2:0];
+      // Position is at most 6, so its low bits count the chips into the new frame.
       if (frame_wrap & position[2])
-        gold_bits = gold_chip(restart_x, restart_y, position - 5'd4);
+        gold_bits = gold_chip(restart_x, restart_y, position[1:0]);
       else
-        gold_bits = gold_chip(run_x, run_y, chip[4:0]);
+        gold_bits = gold_chip(run_x, run_y, chip[1:0]);
       gold_i[chip] = gold_bits[0];
       gold_q[chip] = gold_bits[1];
     end
@@ -256,14 +259,13 @@ module code_gen #(
     input [3:0] log2sf;
     input       reversed;
     reg   [8:0] masked;
+    reg   [8:0] flipped;
     integer     b;
     begin
       masked = number & ((9'd1 << log2sf) - 9'd1);
-      channel_key = masked;
-      if (reversed) begin
-        for (b = 0; b < 9; b = b + 1)
-          channel_key[b] = (b < {28'd0, log2sf}) ? masked[{28'd0, log2sf} - 1 - b] : 1'b0;
-      end
+      for (b = 0; b < 9; b = b + 1)
+        flipped[b] = masked[8 - b];
+      channel_key = reversed ? flipped >> (4'd9 - log2sf) : masked;
     end
   endfunction
 

@@ -350,6 +350,9 @@ module scheduler #(
   wire [7:0]  c0_done_sum = c0_done + (c0_part_end ? c0_count : 8'd0);
 
   // Survivors of each global group, turned to the window's own groups.
+  // The reads below cover every group that a 7-bit base and group can
+  // name. A group past the end of the map reads as dropped in every lane,
+  // so a base that breaks the map's limit still gives a defined outcome.
   wire [GROUPS_MAX-1:0] survivors;
 
   generate
@@ -358,8 +361,9 @@ module scheduler #(
     end
   endgenerate
 
-  wire [127:0] survivors_wide = {{(128 - GROUPS_MAX){1'b0}}, survivors};
-  wire [63:0]  c0_local = survivors_wide[c0_base +: 64];
+  wire [191:0] survivors_wide = {{(192 - GROUPS_MAX){1'b0}}, survivors};
+  wire [63:0]  c0_local = survivors_wide[{1'b0, c0_base} +: 64];
+  wire [LANES*128-1:0] kept_wide = {{(LANES*(128 - GROUPS_MAX)){1'b0}}, ~drop_map[LANES*GROUPS_MAX-1:0]};
 
   // Marks are final only once every load and screen of the window's
   // earlier visits has been applied. A visit that loads or screens counts
@@ -456,7 +460,7 @@ module scheduler #(
       c1_position <= c0_position;
       c1_local <= c0_local;
       c1_settled <= settled_for(pick_ctx);
-      c1_mask <= ~drop_map[LANES*c0_global_group +: LANES];
+      c1_mask <= kept_wide[LANES*c0_global_group +: LANES];
     end
   end
 
