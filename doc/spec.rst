@@ -429,7 +429,9 @@ A search window tests ``G * LANES`` half-chip hypotheses. Hypothesis ``o`` (the 
 ``g`` covers the offsets ``LANES * g`` to ``LANES * g + LANES - 1``, lane ``k`` taking offset
 ``LANES * g + k``. The window's hypotheses are the global hypotheses ``h = LANES * (base + g) + k``, where the
 base group is in the context word. Windows that run at the same time must not share hypotheses, and
-``LANES * (base + G)`` must not exceed 1,024.
+``LANES * (base + G)`` must not exceed 1,024. If a window breaks this limit, each of its groups that lies past
+the end of the drop map (``LANES * (base + g + 1) > 1,024``) reads all its marks as dropped wherever the marks
+apply.
 
 Steps, periods and parts
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,3 +688,9 @@ test, recorded in the runs record.
      - the register block's 660 clock gates take their clock from three parent gates
      - the power check measured idle at 20.4% and quarter duty at 40.9% of full load, with the clock tree to
        those gates toggling at idle (runs record, register block gating)
+   * - ``c4f73ad``
+     - the scheduler's survivor and lane-enable reads of the drop marks, the Gold chip index and the OVSF key
+       stay inside their vectors, and a group past the end of the drop map reads as dropped
+     - synthesis warned of five reads that could pass the end of their vectors, where RTL simulation,
+       gate-level simulation and synthesis may each give another value (runs record, reads past a vector's
+       end)
