@@ -13,4 +13,4 @@ verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN 
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 "$out/$name" "$@" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -q "^BENCH PASS"
+grep -v "^-" "$out/run.log" | tail -n 1 | grep -q "^BENCH PASS$"
