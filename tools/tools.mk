@@ -16,9 +16,9 @@ CHECK_SIM_RUN = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THR
 # The placed, scan-inserted netlist is proved against the RTL, with scan_en held low and the
 # scan outputs taken off both. eqcheck refuses a path through a link and inputs in its own
 # folder, so it runs in the build folder's real path, with its inputs in in/.
-# The job lets an x of the reference take any value, which the reads past an end that
-# gatesyn ref lists need. Undriven nets, z and case pragmas would pass the same way, so
-# findings of these kinds stop the check.
+# The netlist must agree whatever an x of the reference holds (golden_x: free). Findings of
+# undriven nets, z and case pragmas still stop the check, because they mark RTL that leaves
+# a value open.
 EQUIVALENCE_BUDGET ?= 300
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_LIBRARIES = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
