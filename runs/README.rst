@@ -65,6 +65,9 @@ Records
   gone.
 - ``regs_gating.rst``: the reason for the RTL change after the freeze that puts the register
   block's 660 clock gates behind three parent gates, and the checks on it.
+- ``range_reads.rst``: the five reads that could pass the end of a vector, the RTL change that
+  keeps them inside, its checks at 12, 16 and 18 lanes, and equivalence that no longer lets the
+  RTL's unknown values take any value.
 
 Layout picture
 --------------

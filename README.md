@@ -12,8 +12,9 @@ clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and sc
 A whole sign-off run on the layout of RTL and flow commit `bbb8141` ends with **SIGNOFF PASS** (runs record
 `signoff_bbb8141`, figures in `runs/signoff.csv`), and the project's own checks pass on the same database.
 One target stays open: the design has 67,079 cells against the planned 50,000 (`signoff/pending`). The RTL is
-frozen at commit `5540b98` (specification, RTL freeze), with one later change, `bbb8141`, that puts the
-register block's clock gates behind parent gates for the power targets.
+frozen at commit `5540b98` (specification, RTL freeze). Two changes came later. `bbb8141` puts the register
+block's clock gates behind parent gates for the power targets, and `c4f73ad` keeps inside their vectors five
+reads that synthesis had warned of. The layout and sign-off figures below are those of `bbb8141`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -33,7 +34,7 @@ register block's clock gates behind parent gates for the power targets.
 | context switch | next visit five cycles after the last | 5 cycles in every measured gap | testbench `workload` and `mixed` runs |
 | size | about 50,000 cells | **67,079 cells** at 12 lanes (78,696 at 16) | synthesis at `bbb8141`, runs record `first_placement` and the specification's Sizes |
 | testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass; 99.62% lines, 98.57% branches; 27 of 30 and 18 of 20 on `5540b98`; the mutants item passes on `bbb8141` | runs record `testbench_signoff` |
-| equivalence | netlist equal to the RTL | proved on the placed netlist of `bbb8141`; sign-off equiv and rtl items pass | `make equivalence`, runs records `equivalence` and `signoff_bbb8141` |
+| equivalence | netlist equal to the RTL | proved on the placed netlist of `bbb8141`; sign-off equiv and rtl items pass; on `c4f73ad` proved without letting unknown values of the RTL take any value | `make equivalence`, runs records `equivalence`, `signoff_bbb8141` and `range_reads` |
 
 Known weaknesses, not yet mended:
 
@@ -43,8 +44,10 @@ Known weaknesses, not yet mended:
 - The passing sign-off run read a second synthesis of the same RTL (67,070 cells), written during the run;
   its equiv and rtl items proved the final netlist equal to it and to the RTL (runs record `signoff_bbb8141`).
 - The design is a third over the planned 50,000 cells at every legal lane count (specification, Sizes).
-- Five reads in the RTL can pass the end of a vector (synthesis warning SV-276), so equivalence is proved with
-  the RTL's unknown values free.
+- No read in the RTL passes the end of its vector since `c4f73ad`, and equivalence of its placed netlist is
+  proved without letting the RTL's unknown values take any value. Its testbench, coverage, mutants and unit
+  testbenches pass, but its layout, gate-level simulation and whole sign-off have not been run (runs record
+  `range_reads`).
 - The RTL supports 12 to 18 lanes, not 20.
 - The SRAM timing views are typical only, so every SRAM path is an estimate.
 
