@@ -19,8 +19,7 @@ port_buffers            ECO         28.9     0          11.5         0         0
 frozen_final            final       38.9     0          13.3         0         0      13,611
 regs_gating             final       20.6     0          11.0         0         0      13,638
 hold_cells              final       32.6     0          10.0         0         0      13,164
-======================  ==========  =======  =========  ===========  ========  =====  ===========
-The routed rows give global-route slack for ``first_route``, which stopped with two router
+======================  ==========  =======  =========  ===========  ========  =====  ====The routed rows give global-route slack for ``first_route``, which stopped with two router
 faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
 (RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
 commit ``5540b98``). ``frozen_final`` is the final database of the frozen RTL (flow ``b4ba753``)
@@ -70,6 +69,9 @@ Records
   ahead of the write pointer), how the RTL behaves, where they are now stated and how they are checked.
 - ``views_readback.rst``: the hand-off views read back on the layout of commit ``48cb53a``, the
   LEF's M8 and M9 obstructions opened, and the Liberty views' port slacks against the flat block.
+- ``range_reads.rst``: the five reads that could pass the end of a vector, the RTL change that
+  keeps them inside, its checks at 12, 16 and 18 lanes, and equivalence that no longer lets the
+  RTL's unknown values take any value.
 
 Layout picture
 --------------
