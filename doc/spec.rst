@@ -557,7 +557,9 @@ gated flip-flop sees the clock while in reset, and ``scan_en`` opens every gate 
 Test
 ----
 
-``scan_en`` selects scan shift on 16 chains, stitched by location after placement. ``test_mode`` makes the
+``scan_en`` selects scan shift on 16 chains, stitched after placement. A chain takes the flops of each clock
+gate in one run, and the gates in order of their place, so that few shift paths cross between gate branches
+and need hold cells. ``test_mode`` makes the
 core reset synchronizer transparent to ``rst_n``. A chain crosses between clock domains only through a
 lockup latch. ``scan_out`` is tied low in the RTL until scan insertion.
 
