@@ -60,6 +60,7 @@ Records
   and the deck run on windows of the rebuilt layout.
 - ``signoff_bbb8141.rst``: the whole sign-off run on the layout of RTL ``bbb8141``, as far as it had
   gone.
+- ``build_folder.rst``: the pinned thread count and the build folder's lock, each seen refusing.
 - ``hold_cells.rst``: the hold cells of the final database by class, and the stitch order, margin and
   context store clock that cut them from 8,143 to 3,518.
 - ``regs_gating.rst``: the reason for the RTL change after the freeze that puts the register
