@@ -270,6 +270,8 @@ clean-flow:
 # own checks run. Either failing fails the target.
 SIGNOFF_OUT ?= build/signoff/rake
 SIGNOFF_JOBS ?= 4
+# A release run: nothing may stand open, and the figures go to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release --record
 SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb model checks
 signoff:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
@@ -280,7 +282,7 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds views finish
 	@status=0; \
-	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; exit $$status
 
