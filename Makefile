@@ -32,7 +32,7 @@ endif
 endif
 SETTINGS = LANES=$(LANES) THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LEAK_PRICE=$(LEAK_PRICE) DONT_USE=$(DONT_USE) $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 
-.PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds views picture signoff ci-flow check-targets early clean-flow FORCE
+.PHONY: all synth floorplan place cts global-route route eco finish equivalence ir gds views picture signoff signoff-release ci-flow check-targets early clean-flow FORCE
 all: gds views
 
 # CONTENT STAMPS
@@ -270,8 +270,9 @@ clean-flow:
 # own checks run. Either failing fails the target.
 SIGNOFF_OUT ?= build/signoff/rake
 SIGNOFF_JOBS ?= 4
-# A release run: nothing may stand open, and the figures go to runs/signoff.csv.
-SIGNOFF_FLAGS ?= --release --record
+# The run writes its figures to runs/signoff.csv. The release bars compare a later run's figures
+# with that record, so they run on their own, once the record is committed (signoff-release).
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb model checks
 signoff:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
@@ -285,6 +286,12 @@ signoff:
 	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; exit $$status
+
+# The release bars on the layout that make signoff built: nothing may stand open.
+signoff-release:
+	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES) runs/signoff.csv); \
+	if [ -n "$$changed" ]; then echo "signoff: sources or record differ from the last commit:"; echo "$$changed"; exit 1; fi
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure. They read the flow's latest database,
