@@ -183,12 +183,13 @@ $(VIEWS_DIR)/rake_clock.txt: $(CLOCK_REPORTS)
 	cat $^ > $@
 
 # Power at the three loads comes from the power check on the final database, which must pass.
-# The file is removed first, so that a failed check leaves no figures behind.
-$(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/6_final.odb checks/power.tcl checks/power_run.tcl checks/power_bench.sv \
+# The file is removed first, so that a failed check leaves no figures behind. The flow's SPEF is
+# named here, because in a make run that builds the flow it did not exist when make started.
+$(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt checks/power.tcl checks/power_run.tcl checks/power_bench.sv \
         checks/power_cells.v model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
 	@mkdir -p $(@D)
 	rm -f $@ $(POWER_DIR)/rake_power.txt
-	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/6_final.odb POWER_SPEF=$(FLOW_DIR)/6_final.spef
 	cp $(POWER_DIR)/rake_power.txt $@
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
