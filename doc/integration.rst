@@ -5,9 +5,9 @@ Chukar-RAKE is delivered as one flat hard macro, ``rake``, of 251.91 x 167.94 um
 its own clock tree, power grid and 16 scan chains. It runs ``clk`` at 983.04 MHz and the AHB-Lite fabric
 clock ``hclk`` at 250 MHz, and all its streams are registered at the boundary.
 
-Every figure below names the run that gave it. Figures of "the layout of commit ``48cb53a``" were measured
-on the final database of the flow at that commit, whose RTL and flow are those of ``bbb8141``. They are
-kept in tables so that they can be taken again from the release run, which will be a clean run.
+Every figure below names the run that gave it. Figures of "the release layout" were measured on the
+final database of the clean sign-off run at commit ``c6d903f`` (runs record ``signoff_c6d903f``), from
+which release 1.0 is made.
 
 Hand-off views
 --------------
@@ -44,9 +44,10 @@ committed.
 
 ``make views`` runs the power check on the final database (about 10 minutes, most of it the gate-level
 model's build) and fails when the check fails. ``make views-readback`` reads the views once as an
-integrator would and prints figures. Its run on the layout of commit ``48cb53a`` is the runs record
-``views_readback``: timed as Timing budgets describes, the Liberty views gave every port's slack within
-1 ps of the flat block at each corner.
+integrator would and prints figures. Its run on the release layout is the runs record ``views_readback``.
+Timed as Timing budgets describes, the Liberty views gave every port's hold slack within 0.6 ps of the
+flat block at each corner, and every port's setup slack within 0.8 ps on the pessimistic side and up to
+10.5 ps on the optimistic side (``sym_ready`` at SS).
 
 Placement and pins
 ------------------
@@ -69,8 +70,7 @@ deep at the die edge, on a routing track, and both rows keep about 10 um clear o
 ``rake_pins.csv`` gives every position.
 
 The block routes signals on M1 to M7 only. Its LEF blocks M1 to M7 over the whole outline. On M8 it blocks
-the SRAM grid's straps and the footprint of every M9 strap, 42.1% of the outline on the layout of commit
-``48cb53a``. On M9 it has only the supply straps, which are its power pins. The top can therefore run M8
+the SRAM grid's straps and the footprint of every M9 strap, 42.1% of the outline on the release layout. On M9 it has only the supply straps, which are its power pins. The top can therefore run M8
 and M9 over the block between the block's straps.
 
 Power
@@ -84,9 +84,9 @@ strap from above. The block's own drop was analysed with the block fed at these 
 ==========================================  ============  ========  ========  ==============================
 Load                                        Block power   VDD       VSS       Run
 ==========================================  ============  ========  ========  ==============================
-full load, at the workload's power          30.9 mW       0.48%     0.52%     sign-off ir item on the layout
-                                                                              of ``bbb8141``
-                                                                              (``signoff_bbb8141``)
+full load, at the workload's power          30.85 mW      0.650%    0.445%    sign-off ir item on the
+                                                                              release layout
+                                                                              (``signoff_c6d903f``)
 full load, 20% toggle estimate, SRAMs at    62.3 mW       1.44%     1.06%     ``make ir`` on the frozen
 the specification's figures                                                   RTL's layout (``frozen_rtl``)
 ==========================================  ============  ========  ========  ==============================
@@ -95,16 +95,16 @@ The specification's limit is 2.5% a rail (15.75 mV). The block takes 1.5% (9.45 
 the estimate above, and the top keeps 1.0% (6.3 mV) for its own grid and bumps up to the block's M9
 straps. The two drops add.
 
-Power at the three loads, from ``make check-power`` on the layout of commit ``48cb53a``, at SS on the
-flow's extracted parasitics (``rake_power.txt``):
+Power at the three loads, from ``make check-power`` on the release layout, at SS on the flow's extracted
+parasitics (``rake_power.txt``):
 
 ============  ===============  ==================  =========  ========  ========  ==========
 Load          Testbench run    Window, ns          Cells mW   SRAMs mW  Total mW  Cells, of
                                                                                   full load
 ============  ===============  ==================  =========  ========  ========  ==========
-full load     ``workload``     6935.4 to 21330.5   17.512     13.797    31.310    100%
-idle          ``idle``         111.4 to 6412.9     2.160      1.171     3.331     12.3%
-quarter duty  ``quarter``      6677.6 to 13518.5   6.133      5.231     11.364    35.0%
+full load     ``workload``     6935.4 to 21330.5   17.338     13.949    31.287    100%
+idle          ``idle``         111.4 to 6412.9     1.961      1.171     3.132     11.3%
+quarter duty  ``quarter``      6677.6 to 13518.5   5.943      5.276     11.219    34.3%
 ============  ===============  ==================  =========  ========  ========  ==========
 
 Idle is the sample buffer writing with no context enabled, and quarter duty runs the scheduled contexts a
@@ -118,20 +118,20 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous to each other. Each reaches the block at its west pin and has its own
 tree inside. The insertion delay is the rising-edge arrival at the register clock pins, measured from the
-pin with an ideal edge and without derates, on the layout of commit ``48cb53a`` (``rake_clock.txt``):
+pin with an ideal edge and without derates, on the release layout (``rake_clock.txt``):
 
 ========  ======  ================  ======  =======  ======
 Clock     Corner  Sinks             Min ps  Mean ps  Max ps
 ========  ======  ================  ======  =======  ======
-``clk``   SS      15,893 registers  373.4   392.7    406.7
-``clk``   TT      15,893 registers  275.0   287.0    299.4
-``clk``   FF      15,893 registers  218.2   228.7    243.0
-``clk``   SS      9 SRAMs           383.3   389.3    397.0
-``clk``   TT      9 SRAMs           283.9   287.0    290.5
-``clk``   FF      9 SRAMs           226.5   229.8    231.8
-``hclk``  SS      94 registers      126.6   128.1    129.2
-``hclk``  TT      94 registers      92.5    93.4     96.1
-``hclk``  FF      94 registers      72.9    74.1     77.8
+``clk``   SS      15,893 registers  403.1   420.0    439.8
+``clk``   TT      15,893 registers  299.1   308.7    322.7
+``clk``   FF      15,893 registers  237.6   246.7    257.7
+``clk``   SS      9 SRAMs           383.4   418.3    427.6
+``clk``   TT      9 SRAMs           284.9   309.3    315.5
+``clk``   FF      9 SRAMs           229.1   247.6    253.1
+``hclk``  SS      94 registers      163.7   166.0    168.2
+``hclk``  TT      94 registers      121.7   123.2    127.0
+``hclk``  FF      94 registers      97.7    99.2     104.0
 ========  ======  ================  ======  =======  ======
 
 The port budgets below assume that the top's registers on the block's ports see the clock edge when the
@@ -167,8 +167,8 @@ Ports                                     Clock        Outside delay, both ways
 
 The budgets count from the mean clock arrival at the block's registers, and every input is taken as
 driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF. The port registers of ``clk`` lie
-within 10.8 ps (SS) and 15.8 ps (FF) of the mean, those of ``hclk`` within 2.2 and 4.4 ps (flow's final
-report on the layout of commit ``48cb53a``).
+within 11.1 ps (SS) and 11.8 ps (FF) of the mean, those of ``hclk`` within 3.4 and 5.8 ps (sign-off clocks
+item on the release layout).
 
 The Liberty views hold the block's tree inside their arcs. To time with them, the top must propagate its
 clocks to the block's clock pins, because with ideal clocks the timer takes the model's insertion delay off
@@ -183,8 +183,7 @@ Scan shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` and ``hresetn
 clocks at 100 MHz. ``test_mode`` makes the core reset synchronizer transparent. Capture is not a timed mode
 of the block. Every chain stays within one clock domain, so no chain needs a lockup latch, and each chain
 ends in a buffer at its ``scan_out`` pin. Every scan flop passes its inverted output on, so a bit comes
-out inverted after a chain of odd length. The chains on the layout of commit ``48cb53a``
-(``rake_scan.txt``):
+out inverted after a chain of odd length. The chains on the release layout (``rake_scan.txt``):
 
 ==============  ===========  ======================
 Chains          Clock        Flops each
@@ -210,11 +209,11 @@ LVS will read them as black boxes.
 Known limits
 ------------
 
-* Figures of the layout of commit ``48cb53a`` come from a copy of the current layout and will be taken
-  again from the release run. So will the block's drop, which was last measured on the layout of
-  ``bbb8141``.
 * The SRAM timing views and layouts are typical-only abstracts (see SRAMs).
-* The block has 67,079 cells against the planned 50,000 (specification, Sizes).
+* The block has 66,903 cells after synthesis, against a planned size of about 67,000 (specification,
+  Sizes).
+* The Liberty views give ``sym_ready`` up to 10.5 ps more setup slack than the flat block (SS), so the
+  top should keep that margin on the ``sym_ready`` path.
 * The RTL supports ``LANES`` from 12 to 18. The sample window feeds search lanes up to 18, and 19 or 20 lanes
   would need a fifth window group.
 * The flat constraints give output ports a reconvergence credit of up to 30 ps that the views do not, so the

@@ -19,12 +19,14 @@ port_buffers            ECO         28.9     0          11.5         0         0
 frozen_final            final       38.9     0          13.3         0         0      13,611
 regs_gating             final       20.6     0          11.0         0         0      13,638
 hold_cells              final       32.6     0          10.0         0         0      13,164
+release                 final       24.6     0          8.9          0         0      13,267
 ======================  ==========  =======  =========  ===========  ========  =====  ====The routed rows give global-route slack for ``first_route``, which stopped with two router
 faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
 (RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
 commit ``5540b98``). ``frozen_final`` is the final database of the frozen RTL (flow ``b4ba753``)
 and ``regs_gating`` that of RTL ``bbb8141`` (flow ``7977853``), both from the flow's final
-report. ``hold_cells`` is the same RTL at flow commit ``1de4321``. Cell areas from the tree on count taps and hold cells, not fill.
+report. ``hold_cells`` is the same RTL at flow commit ``1de4321``, and ``release`` the final
+database of the clean sign-off run at commit ``c6d903f`` (RTL ``c4f73ad``). Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------
@@ -60,6 +62,8 @@ Records
   and the deck run on windows of the rebuilt layout.
 - ``signoff_bbb8141.rst``: the whole sign-off run on the layout of RTL ``bbb8141``, as far as it had
   gone.
+- ``signoff_c6d903f.rst``: the clean ``make signoff`` in a fresh clone, which ended with SIGNOFF PASS
+  and every own check passing, and the first attempt that stopped at the sign-off command's options.
 - ``build_folder.rst``: the pinned thread count and the build folder's lock, each seen refusing.
 - ``hold_cells.rst``: the hold cells of the final database by class, and the stitch order, margin and
   context store clock that cut them from 8,143 to 3,518.
@@ -77,8 +81,8 @@ Records
 Layout picture
 --------------
 
-``layout.png`` is written by ``make picture`` (``flow/layout_image.py``) from the final DEF of
-RTL commit ``bbb8141`` and copied here. It shows the placed cells without wires or
+``layout.png`` is written by ``make picture`` (``flow/layout_image.py``) from the final DEF of the
+clean sign-off run at commit ``c6d903f`` and copied here. It shows the placed cells without wires or
 supply straps: the SRAMs in grey, logic that synthesis named after no unit in dark grey, clock
 buffers and gates in red, and the registers and named cells of each unit in their own colour
 (lanes orange, sample window light blue, code generator pink, energy accumulator green,

@@ -80,3 +80,12 @@ changes alone (3,725 hold cells, setup +26.1 ps).
 ``signoff run signoff/rake.toml -j 2 --only slack,electrical,corners,macros,structure,crossings`` on the
 layout of ``1de4321`` passed all six: setup +35.7 ps at SS and hold +9.7 ps at FF, both modes. The
 clean sign-off run has its own record.
+
+Release layout
+--------------
+
+The RTL change ``c4f73ad`` came after these runs and changed the netlist. The release layout of the clean
+run at ``c6d903f`` has 3,901 hold cells: 705 on scan shift paths, 683 at SRAM inputs (178 of them at the
+context store), 2,096 on functional paths, 416 at input ports and one on ``scan_en``. Its hold slack in
+sign-off is +8.6 ps at FF, at the input ``hwdata[28]``, and +11.9 ps on the worst register-to-register
+path at FF (runs record ``signoff_c6d903f``).

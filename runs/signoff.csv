@@ -16,17 +16,17 @@ rake,bench_quarter_start_ns,6677.6
 rake,bench_visit_gap_average,6.92
 rake,bench_visit_gap_cycles,5
 rake,bench_visit_gap_pair_cycles,5
-rake,cell_area_um2,13442.9
+rake,cell_area_um2,13072.5
 rake,core_area_um2,40510.7
 rake,correlations_per_lane_cycle,3.75417
 rake,die_area_um2,42305.8
 rake,excepted_endpoints,17688
 rake,exceptions,15
-rake,hold_slack_ns,0.010548
+rake,hold_slack_ns,0.00862
 rake,max_delays_ns,15
 rake,period_ns,1.01725
-rake,power_mw,30.9216
-rake,setup_slack_ns,0.034147
-rake,synth_cells,67070
+rake,power_mw,30.8464
+rake,setup_slack_ns,0.027906
+rake,synth_cells,66894
 rake,timed_endpoints,87529
-rake,wire_length_um,746657
+rake,wire_length_um,755955

@@ -2,11 +2,11 @@ Hand-off views read back
 ========================
 
 We read the hand-off views once as the integration team would, to see that each one agrees with the
-layout. The database is the final database of the flow at commit ``48cb53a`` (RTL and flow as committed
-there, MD5 of ``6_final.odb`` beginning ``c0ad4a8b4d6c``), copied into a build folder of its own. The
-views were written from it by ``make views`` and read by ``make views-readback`` with the scripts of
-commit ``ad314f4``, with 4 threads. This is not the release layout, which will come from a clean run, so
-every figure here must be taken again on it.
+layout. The scripts were written and first run on the final database of the flow at commit ``48cb53a``.
+The figures below are those of the release layout: ``make signoff`` at commit ``696fc42`` built it in a
+fresh clone, and ``make views-readback`` then ran there with the scripts of that commit. The clean run at
+``c6d903f`` built the same layout again (the same ``6_final.def`` and ``1_synth.v``, by MD5), so these
+are its figures too. The earlier figures on ``48cb53a`` are kept where they differ.
 
 The read-back is three scripts. ``flow/views_readback.py`` (KLayout) compares the LEF with the GDS.
 ``flow/readback_flat.tcl`` writes the flat block's port slacks at one corner, and
@@ -61,15 +61,19 @@ and the constraints that the views were written from:
 
 ::
 
-    readback: SS setup 366 ports, model minus flat from -0.8 to 0.4 ps, largest at sym_data[26] (flat 240.3, model 239.5); flat credit up to 25.0 ps
-    readback: SS hold 366 ports, model minus flat from -0.6 to 0.0 ps, largest at scan_out[10] (flat 102.9, model 102.3); flat credit up to 25.0 ps
-    readback: TT setup 366 ports, model minus flat from -0.7 to 0.1 ps, largest at sym_data[30] (flat 373.7, model 372.9); flat credit up to 21.5 ps
-    readback: TT hold 366 ports, model minus flat from -0.4 to 0.0 ps, largest at scan_out[6] (flat 117.3, model 116.9); flat credit up to 21.5 ps
-    readback: FF setup 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[48] (flat 441.6, model 441.0); flat credit up to 30.1 ps
-    readback: FF hold 366 ports, model minus flat from -0.3 to 0.0 ps, largest at smp_ready (flat 59.4, model 59.1); flat credit up to 30.1 ps
+    readback: SS setup 366 ports, model minus flat from -0.8 to 10.5 ps, largest at sym_ready (flat 103.7, model 114.1); flat credit up to 31.7 ps
+    readback: SS hold 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[12] (flat 146.1, model 145.5); flat credit up to 31.7 ps
+    readback: TT setup 366 ports, model minus flat from -0.8 to 6.4 ps, largest at sym_ready (flat 258.0, model 264.4); flat credit up to 22.6 ps
+    readback: TT hold 366 ports, model minus flat from -0.5 to 0.0 ps, largest at scan_out[5] (flat 115.4, model 114.9); flat credit up to 22.6 ps
+    readback: FF setup 366 ports, model minus flat from -0.6 to 5.1 ps, largest at sym_ready (flat 338.6, model 343.7); flat credit up to 20.5 ps
+    readback: FF hold 366 ports, model minus flat from -0.3 to 0.0 ps, largest at scan_out[10] (flat 60.9, model 60.6); flat credit up to 20.5 ps
 
-The Liberty views agree with the flat block within 1 ps at every corner. Two things had to be set
-before they did:
+Hold agrees within 0.6 ps at every corner. Setup agrees within 0.8 ps on the pessimistic side, but the
+model gives ``sym_ready`` up to 10.5 ps more setup slack than the flat block (SS, 6.4 at TT and 5.1 at
+FF). On the layout of ``48cb53a`` every port had agreed within 1 ps, ``sym_ready`` included. The cause on
+the release layout was not traced, and the number of ports beyond 1 ps was not counted. The integration
+notes ask the top to keep that margin on ``sym_ready``. Two things had to be set before the views agreed
+as well as this:
 
 - With ideal clocks the timer takes the model's insertion delay back off its clock pin, which made
   ``smp_valid`` fail setup by 238 ps. The clocks at the block's pins must be propagated.
@@ -80,7 +84,7 @@ before they did:
 
 The flat constraints count output delays from a register inside the block, which shares part of the
 tree with the port registers, so the flat slack of an output takes a reconvergence credit of up to
-25.0 ps (SS) that no outside register gets. The comparison is made against the flat slack without it,
+31.7 ps (SS) that no outside register gets. The comparison is made against the flat slack without it,
 and the views are pessimistic by that credit against the flat block's own report. The 27 ports left
 out have no timed path in either (``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]`` and the constant
 ``rpt_data[63:46]``), and ``rst_n``, ``scan_en`` and ``test_mode`` were not compared.
@@ -90,14 +94,13 @@ Netlist and SPEF
 
 ::
 
-    readback: SS netlist links with 84094 instances, 30 ports, 87108 nets; SPEF holds 86910 nets
-    readback: SS 305 drivers unannotated, 0 of them with a load, 0 partially unannotated
+    readback: SS netlist links with 79559 instances, 30 ports, 82700 nets; SPEF holds 82493 nets
+    readback: SS 207 drivers unannotated, 0 of them with a load, 0 partially unannotated
 
-The same lines came at TT and FF. The timer's annotation report lists 305 output pins without
-parasitics, and none of them drives a load: 190 ``CON`` outputs of adder cells, each alone on a net
-that the SPEF does not hold, 107 ``CON`` outputs that the netlist leaves unconnected, and 8 clock gate
-outputs, each alone on its net. Those nets are the 198 that the netlist has beyond the SPEF. The eight
-clock gates were not traced further.
+The same lines came at TT and FF. No driver with a load lacks parasitics. On the layout of ``48cb53a``
+the 305 such drivers were 190 ``CON`` outputs of adder cells alone on a net, 107 unconnected ``CON``
+outputs and 8 clock gate outputs alone on their nets. The 207 of the release layout were not sorted
+again, and the clock gates were not traced further.
 
 The first read printed "0 nets unannotated" because the script looked for a line that the timer does
 not print, and its count stayed at the default. The script now stops when it finds no counts, and it

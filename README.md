@@ -9,47 +9,50 @@ clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and sc
 
 ## Status
 
-A whole sign-off run on the layout of RTL and flow commit `bbb8141` ends with **SIGNOFF PASS** (runs record
-`signoff_bbb8141`, figures in `runs/signoff.csv`), and the project's own checks pass on the same database.
-The planned size is now about 67,000 cells (specification, Sizes). The RTL is frozen at commit `5540b98`
-(specification, RTL freeze). Two changes came later. `bbb8141` puts the register block's clock gates behind
-parent gates for the power targets, and `c4f73ad` keeps inside their vectors five reads that synthesis had
-warned of. The layout and sign-off figures below are those of `bbb8141`, before the hold cell work of
-`1de4321` (runs record `hold_cells`).
+The design is signed off. `make signoff`, run as one command in a fresh clone of commit `c6d903f` with an
+empty build folder, rebuilt everything from synthesis to the hand-off views and ended with **SIGNOFF PASS**
+at `rake` (27 checks passed, none open), with every own check passing (runs record `signoff_c6d903f`,
+figures in `runs/signoff.csv`). `signoff/pending` has no rows. The RTL is frozen at commit `5540b98`
+(specification, RTL freeze), with two later changes: `bbb8141` puts the register block's clock gates
+behind parent gates for the power targets, and `c4f73ad` keeps inside their vectors five reads that
+synthesis had warned of. Every figure below is from that run unless the source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +34.1 ps, hold +10.5 ps at the worst corners in sign-off (36 of 36 slack items); +20.6 and +11.0 ps in the flow's own timer | flow and RTL at `bbb8141`, final report (runs table row `regs_gating`); runs record `signoff_bbb8141` |
-| fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met, setup slack over 1.5 ns | same run |
-| port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival; port registers within 10.8 ps of the mean | same run |
-| modes | functional, and scan shift at 100 MHz on 16 chains | both timed; 15 chains of 1,059 to 1,060 core flops and one of 94 fabric flops shift through | `make check-scan`, runs record `scan_shift` |
-| floorplan | 3:2 at 53% starting utilization | 251.91 x 167.94 um, 53.05% | same run |
-| pins | streams south in the backbone's order, AHB-Lite and clocks west | held by the floorplan check | `make check-targets`, CI |
-| routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power straps on M8 and M9; sign-off routing item passes | runs records `lanes_12` and `signoff_bbb8141` |
-| SLVT share | at most 32% of cells | 4.08% | `make check-cells` on the same run, runs record `power_loads` |
-| static IR drop | under 2.5% per rail | VDD 0.48%, VSS 0.52% at the workload's power; 1.44% and 1.06% at the flow's 62.3 mW estimate | sign-off ir item on `bbb8141`; `make ir` on the frozen RTL's layout |
-| idle power | at most 15% of full load | 12.3% (2.160 of 17.512 mW), 20.4% before `bbb8141` | `make check-power` on the same run, runs record `power_loads` |
-| quarter-duty power | at most 40% of full load | 35.0% (6.133 mW), 40.9% before `bbb8141` | same run |
-| clock gating | at least 90% of flops behind gates | 98.44% | `make check-cells` on the same run |
-| throughput | 43.2 correlations a cycle, 3.6 a lane-cycle | 45.05, 3.754 | testbench `workload` run |
-| context switch | next visit five cycles after the last | 5 cycles in every measured gap | testbench `workload` and `mixed` runs |
-| size | about 67,000 cells, the first synthesis at 12 lanes (first estimate 50,000, which left out the context table, profiles and drop map) | 67,079 cells at 12 lanes (78,696 at 16) | synthesis at `bbb8141`, runs record `first_placement` and the specification's Sizes |
-| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass; 99.62% lines, 98.57% branches; 27 of 30 and 18 of 20 on `5540b98`; the mutants item passes on `bbb8141` | runs record `testbench_signoff` |
-| equivalence | netlist equal to the RTL | proved on the placed netlist of `bbb8141`; sign-off equiv and rtl items pass; on `c4f73ad` proved without letting unknown values of the RTL take any value | `make equivalence`, runs records `equivalence`, `signoff_bbb8141` and `range_reads` |
+| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +27.9 ps at SS, hold +8.6 ps at FF (36 of 36 slack items) | sign-off slack item |
+| fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met; worst hold is the `hwdata[28]` input at +8.6 ps | sign-off slack item |
+| port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival; port registers within 11.8 ps of the mean (limit 50.9) | sign-off clocks item |
+| modes | functional, and scan shift at 100 MHz on 16 chains | both timed; 15 chains of 1,059 to 1,060 core flops and one of 94 `hclk` flops shift through | sign-off slack item, `make check-scan` |
+| outline | 3:2 at 53% starting utilization, die at most 42,306 um2 | 251.91 x 167.94 um (42,305.8 um2), 53.01% at the floorplan | sign-off goals item, floorplan log |
+| pins | streams south in the backbone's order, AHB-Lite and clocks west | held by the floorplan check; `rake_pins.csv` in the views | `make check-targets`, CI |
+| routing layers | M1 to M7 signals, M8 and M9 power | no net above M7, supply on M8 and M9; 0 opens, shorts or rule faults | sign-off routing and drc items |
+| SLVT share | at most 32% of cells | 4.87% | `make check-cells` |
+| clock gating | at least 90% of flops behind gates | 98.44% | `make check-cells` |
+| static IR drop | under 2.5% per rail | VDD 0.650%, VSS 0.445% at the workload's power | sign-off ir item |
+| idle power | at most 15% of full load | 11.3% (1.961 of 17.338 mW, standard cells at SS) | `make check-power` |
+| quarter-duty power | at most 40% of full load | 34.3% (5.943 mW) | `make check-power` |
+| throughput | 43.2 correlations a cycle, 3.6 a lane-cycle | 45.05, 3.754 | sign-off bench and goals items |
+| context switch | next visit five cycles after the last | 5 cycles in every measured gap | sign-off bench item |
+| size | about 67,000 cells, the first synthesis at 12 lanes (the first estimate of 50,000 left out the context table, profiles and drop map) | 66,903 cells after synthesis, 15,987 registers | synthesis log, specification's Sizes |
+| hold repair | hold met at FF, repaired to 6 ps over the uncertainty | 3,901 hold cells (8,143 before the mend), hold +8.6 ps at FF | `reports/hold_cells.txt`, runs record `hold_cells` |
+| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
+| equivalence | netlist equal to the RTL | sign-off equiv and rtl items pass; `make equivalence` proves the placed netlist without letting the RTL's unknown values take any value | sign-off; runs record `range_reads` |
 
-Known weaknesses, not yet mended:
+Continuous integration (`.ci/run`) passed in a clean clone with an empty HOME in 8 minutes 48 seconds on
+commit `6e03660`, whose sources the sign-off run's commit changes only in the Makefile's sign-off and power
+view targets.
 
-- `make signoff` as one command from a clean checkout was not run in this form: the flow, the sign-off run and the
-  own checks ran one after the other on the same database.
-- The DRC and LVS checks pass, but the SRAMs are black boxes drawn from their LEF pins.
-- The passing sign-off run read a second synthesis of the same RTL (67,070 cells), written during the run;
-  its equiv and rtl items proved the final netlist equal to it and to the RTL (runs record `signoff_bbb8141`).
-- No read in the RTL passes the end of its vector since `c4f73ad`, and equivalence of its placed netlist is
-  proved without letting the RTL's unknown values take any value. Its testbench, coverage, mutants and unit
-  testbenches pass, but its layout, gate-level simulation and whole sign-off have not been run (runs record
-  `range_reads`).
+Known limits and weaknesses:
+
+- The DRC and LVS checks pass, but the SRAMs are black boxes drawn from their LEF pins, and their timing
+  views are typical only, so every SRAM path is an estimate.
+- The Liberty views give `sym_ready` up to 10.5 ps more setup slack than the flat block (runs record
+  `views_readback`). The cause was not traced.
+- The power check's own extraction of the final database gives 14% less standard-cell power than the
+  flow's SPEF, which every power figure reads. The cause was not found (runs record `signoff_c6d903f`).
 - The RTL supports 12 to 18 lanes, not 20.
-- The SRAM timing views are typical only, so every SRAM path is an estimate.
+- A window armed ahead of the write pointer is marked lost rather than waiting (specification, readiness
+  and loss).
 
 ## Documents
 
@@ -65,7 +68,8 @@ Known weaknesses, not yet mended:
 `make` builds the layout from synthesis to GDS, `make views` the hand-off views (GDS, LEF, Liberty, netlist,
 SPEF, SDC, pin order, scan chains, clock insertion delay and power at three loads), `make views-readback` reads
 them back against the layout, `make checks` the project's own checks, and `make signoff` all of it from a clean checkout
-followed by the sign-off command. `.ci/run` is the test command of continuous integration. The build folder
+followed by the sign-off command, which records its figures in `runs/signoff.csv`. `make signoff-release`
+then applies the release bars to the same layout. `.ci/run` is the test command of continuous integration. The build folder
 `build/` may be a link to a cache folder.
 
 ## Tools
