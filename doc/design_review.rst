@@ -86,7 +86,7 @@ First review
        lanes, and groups with no survivors are skipped.
      - ``workload`` run with 128-chip coherence and a two-dwell screen, reporting correlations per cycle
    * - R10
-     - The size check of the sign-off limits allows up to 150,000 cells, three times the planned size.
+     - The size check of the sign-off limits allows up to 150,000 cells, three times the first estimate of the size.
      - low
      - None in the limits, which guard against gross error. The size is held by choosing ``LANES`` from the
        first synthesis and by the cell count in the README.

@@ -70,8 +70,9 @@ deep at the die edge, on a routing track, and both rows keep about 10 um clear o
 ``rake_pins.csv`` gives every position.
 
 The block routes signals on M1 to M7 only. Its LEF blocks M1 to M7 over the whole outline. On M8 it blocks
-the SRAM grid's straps and the footprint of every M9 strap, 42.1% of the outline on the release layout. On M9 it has only the supply straps, which are its power pins. The top can therefore run M8
-and M9 over the block between the block's straps.
+the SRAM grid's straps and the footprint of every M9 strap, 42.1% of the outline on the release layout. On
+M9 it has only the supply straps, which are its power pins. The top can therefore run M8 and M9 over the
+block between the block's straps.
 
 Power
 -----
