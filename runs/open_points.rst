@@ -73,11 +73,11 @@ Each new comparison was run once against a changed model, to see that it fails:
 Sign-off
 --------
 
-``signoff run signoff/rake.toml -j 4 --only lock,design,bench,coverage,mutants`` on commit ``c09e999``:
+``signoff run signoff/rake.toml -j 4 --only lock,design,bench,coverage,mutants`` on commit ``c09e999``. The lock item,
+not applicable in a checkout without the locked copy beside it, is left out of the lines below.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 9 s
     PASS  bench        15 of 15 items passed, 102 s
     PASS  coverage     7 of 7 items passed, 124 s

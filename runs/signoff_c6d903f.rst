@@ -15,7 +15,7 @@ Sign-off lines
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 41 s
     PASS  size         2 of 2 items passed, 49 s
@@ -125,6 +125,25 @@ The worst hold path between registers is the scan shift path from ``u_scheduler.
 ``u_scheduler.check_word[123]`` (+11.9 ps at FF, +17.3 ps at TT). At SS it is ``u_peak_sorter.beat[37]``
 to ``u_peak_sorter.beat[28]`` (+30.2 ps).
 
+Release bars
+------------
+
+Once the record was committed (``0ddd75b``, whose sources equal ``c6d903f``'s), ``make signoff-release``
+ran ``signoff run signoff/rake.toml -j 4 --release`` on the same layout in the same clone. It took 56
+minutes, compared 33 figures with the record and ended with SIGNOFF PASS. The other 27 checks passed as
+in the run above. Its lines other than those:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
+    N/A   antenna      the kit has no antenna rules
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS rake: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Before this run
 ---------------
 
@@ -134,9 +153,11 @@ given together: a release run compares figures with the record, which must come 
 ``make signoff`` now records, and ``make signoff-release`` applies the release bars afterwards. In the
 same run the power view's check had extracted its own parasitics, because the flow's SPEF did not exist
 when make started, and gave 14.946 mW at full load where ``make checks`` read 17.338 mW from the flow's
-SPEF. The view now names the SPEF. The two extractions of one database differ by 14% in standard-cell
-power, and the cause of that difference was not found. Every power figure in the records comes from the
-flow's SPEF, which the timing reports read.
+SPEF. The view now names the SPEF. On the release layout, a SPEF written from the check's own extraction
+holds the same resistances and capacitances as the flow's, coupling capacitors included, and differs only
+in the numbering of some internal nodes. So the 14% lies in how the power analysis uses parasitics
+extracted in its own session, perhaps without the coupling capacitance. That was not confirmed. Every
+power figure in the records comes from the flow's SPEF, which the timing reports read too.
 
 No step of the run pointed at the kit. The kit's SRAM-threshold GDS, which an earlier flow fault
 overwrote on the development machine, is not read by the flow.

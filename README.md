@@ -12,7 +12,8 @@ clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and sc
 The design is signed off. `make signoff`, run as one command in a fresh clone of commit `c6d903f` with an
 empty build folder, rebuilt everything from synthesis to the hand-off views and ended with **SIGNOFF PASS**
 at `rake` (27 checks passed, none open), with every own check passing (runs record `signoff_c6d903f`,
-figures in `runs/signoff.csv`). `signoff/pending` has no rows. The RTL is frozen at commit `5540b98`
+figures in `runs/signoff.csv`). The release bars (`make signoff-release`) then passed on the same layout,
+with all 33 recorded figures compared. `signoff/pending` has no rows. The RTL is frozen at commit `5540b98`
 (specification, RTL freeze), with two later changes: `bbb8141` puts the register block's clock gates
 behind parent gates for the power targets, and `c4f73ad` keeps inside their vectors five reads that
 synthesis had warned of. Every figure below is from that run unless the source says otherwise.
@@ -38,9 +39,8 @@ synthesis had warned of. Every figure below is from that run unless the source s
 | testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
 | equivalence | netlist equal to the RTL | sign-off equiv and rtl items pass; `make equivalence` proves the placed netlist without letting the RTL's unknown values take any value | sign-off; runs record `range_reads` |
 
-Continuous integration (`.ci/run`) passed in a clean clone with an empty HOME in 8 minutes 48 seconds on
-commit `6e03660`, whose sources the sign-off run's commit changes only in the Makefile's sign-off and power
-view targets.
+Continuous integration (`.ci/run`) passed in a clean clone with an empty HOME on commit `0ddd75b`, whose
+sources are those of `c6d903f`: 5 passed, 0 failed, in 10 minutes 38 seconds beside the release bars run.
 
 Known limits and weaknesses:
 
@@ -48,11 +48,29 @@ Known limits and weaknesses:
   views are typical only, so every SRAM path is an estimate.
 - The Liberty views give `sym_ready` up to 10.5 ps more setup slack than the flat block (runs record
   `views_readback`). The cause was not traced.
-- The power check's own extraction of the final database gives 14% less standard-cell power than the
-  flow's SPEF, which every power figure reads. The cause was not found (runs record `signoff_c6d903f`).
+- Power analysed on parasitics extracted in the same session gives 14% less standard-cell power than on
+  the flow's SPEF, although both hold the same values. Every power figure reads the SPEF. The cause was not
+  confirmed (runs record `signoff_c6d903f`).
 - The RTL supports 12 to 18 lanes, not 20.
 - A window armed ahead of the write pointer is marked lost rather than waiting (specification, readiness
   and loss).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, which adds this section. Its RTL, testbench, model, constraints,
+flow, tools, checks and sign-off configuration are those of commit `c6d903f`, whose clean `make signoff`
+ended with SIGNOFF PASS and whose release bars passed. Later commits of the release change only documents
+and run records.
+
+- It holds the RTL at 12 lanes, the self-checking testbench and its reference model, the constraints of the
+  functional and shift modes, the flow from synthesis to GDS, the project's own checks, the sign-off
+  configuration, the documents and the run records.
+- The hand-off views are built, not committed. `make signoff` rebuilds everything from a clean checkout and
+  signs it off (about 65 minutes on 15 cores), `make views` writes the views into `build/flow/views`,
+  `make views-readback` reads them back against the layout, and `make signoff-release` applies the release
+  bars once the record is committed.
+- Its known limits are those listed above and in the integration notes.
+- `signoff/pending` has no rows.
 
 ## Documents
 
