@@ -57,10 +57,10 @@ Known limits and weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds this section. Its RTL, testbench, model, constraints,
-flow, tools, checks and sign-off configuration are those of commit `c6d903f`, whose clean `make signoff`
-ended with SIGNOFF PASS and whose release bars passed. Later commits of the release change only documents
-and run records.
+Release 1.0 is commit `5f31537`, tagged `v1.0`, which added this section. Its RTL, testbench, model,
+constraints, flow, tools, checks and sign-off configuration are those of commit `c6d903f`, whose clean
+`make signoff` ended with SIGNOFF PASS and whose release bars passed. The commits between them, and any
+after it, change only documents and run records.
 
 - It holds the RTL at 12 lanes, the self-checking testbench and its reference model, the constraints of the
   functional and shift modes, the flow from synthesis to GDS, the project's own checks, the sign-off
