@@ -46,8 +46,10 @@ committed.
 model's build) and fails when the check fails. ``make views-readback`` reads the views once as an
 integrator would and prints figures. Its run on the release layout is the runs record ``views_readback``.
 Timed as Timing budgets describes, the Liberty views gave every port's hold slack within 0.6 ps of the
-flat block at each corner, and every port's setup slack within 0.8 ps on the pessimistic side and up to
-10.5 ps on the optimistic side (``sym_ready`` at SS).
+flat block at each corner, and every port's setup slack within 0.8 ps on the pessimistic side and 0.5 ps on
+the optimistic side. The model writer leaves out the adders' arc from ``CON`` to ``SN``, which lies on the
+worst path from ``sym_ready``, so the view script raises that port's setup constraint by the slack that the
+arc takes (13.06 ps at SS, 8.14 at TT and 5.96 at FF).
 
 Placement and pins
 ------------------
@@ -213,8 +215,9 @@ Known limits
 * The SRAM timing views and layouts are typical-only abstracts (see SRAMs).
 * The block has 66,903 cells after synthesis, against a planned size of about 67,000 (specification,
   Sizes).
-* The Liberty views give ``sym_ready`` up to 10.5 ps more setup slack than the flat block (SS), so the
-  top should keep that margin on the ``sym_ready`` path.
+* The Liberty views of release 1.0 were written before the view script raised the setup constraint of
+  ``sym_ready`` (see Hand-off views). They give that port up to 10.5 ps more setup slack than the flat block
+  (SS), so a top that uses them should keep that margin on the ``sym_ready`` path.
 * The RTL supports ``LANES`` from 12 to 18. The sample window feeds search lanes up to 18, and 19 or 20 lanes
   would need a fifth window group.
 * The flat constraints give output ports a reconvergence credit of up to 30 ps that the views do not, so the

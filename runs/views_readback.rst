@@ -70,10 +70,9 @@ and the constraints that the views were written from:
 
 Hold agrees within 0.6 ps at every corner. Setup agrees within 0.8 ps on the pessimistic side, but the
 model gives ``sym_ready`` up to 10.5 ps more setup slack than the flat block (SS, 6.4 at TT and 5.1 at
-FF). On the layout of ``48cb53a`` every port had agreed within 1 ps, ``sym_ready`` included. The cause on
-the release layout was not traced, and the number of ports beyond 1 ps was not counted. The integration
-notes ask the top to keep that margin on ``sym_ready``. Two things had to be set before the views agreed
-as well as this:
+FF). No other port was beyond 1 ps. On the layout of ``48cb53a`` every port had agreed within 1 ps,
+``sym_ready`` included. The section on ``sym_ready`` below traces the gap to the model writer and gives the
+fix. Two things had to be set before the views agreed as well as this:
 
 - With ideal clocks the timer takes the model's insertion delay back off its clock pin, which made
   ``smp_valid`` fail setup by 238 ps. The clocks at the block's pins must be propagated.
@@ -115,3 +114,104 @@ Not checked
 - The pin, scan, clock and power views were written and checked against the database by their own
   scripts, but no second reader used them.
 - No DRC or LVS ran on the views' GDS here, and the SRAMs in it are abstracts.
+
+sym_ready
+---------
+
+The setup gap at ``sym_ready`` is a timing arc that the model writer leaves out. The kit's full adder
+(``FAx1``) has an arc from its ``CON`` output to its ``SN`` output. The half adder (``HAxp5``, not used in
+the block) has the same arc, and no other cell of the kit has an arc that starts at an output pin. The
+worst path from ``sym_ready`` runs through the carries of three adders in the logic of the symbol
+buffer's fill count (``u_symbol_out.fill``) and then from ``CON`` to ``SN`` of the last one. The flat block
+at SS, on the read-back's constraints and SPEF:
+
+::
+
+                        410.00  852.74 v input external delay
+     1    0.83    0.00    0.00  852.74 v sym_ready (in)
+     1    1.73   90.45   54.38  976.93 ^ _084950_/CON (FAx1_ASAP7_75t_R)
+     1    1.73   60.69   53.85 1030.85 v _084951_/CON (FAx1_ASAP7_75t_R)
+     1    1.81   86.00   61.20 1092.12 ^ _084952_/CON (FAx1_ASAP7_75t_R)
+     1    1.08   58.75   38.95 1131.08 v _084952_/SN (FAx1_ASAP7_75t_R)
+                 10.60    0.03 1218.62 ^ u_symbol_out.fill[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                        369.19 1386.44   clock network delay (propagated)
+                        -34.15 1322.29   library setup time
+                                103.67   slack (MET)
+
+With ``set_disable_timing -from CON -to SN`` on the adder cells, the same session takes the adder's own
+``A`` to ``SN`` arc instead:
+
+::
+
+   1.08   58.75   87.16 1118.01 v _084952_/SN (FAx1_ASAP7_75t_R)
+                         116.73   slack (MET)
+
+A rising ``sym_ready`` then has 114.13 ps and a falling one 116.73 ps. These are exactly the slacks of the
+SS model's setup arc in the wrapper, whose constraints at zero slews are 20.38 ps (rise) and 17.78 ps
+(fall) against 24.13 and 30.84 ps in the flat block. A model written in a session with the arc disabled
+gave ``sym_ready`` the same tables to the digit, and no other arc moved by more than 0.03 ps (two output
+tables came out on other load points). The whole gap is therefore this arc, and the input slew, the pin
+capacitance, the capture clock and the derates add nothing to it. The gap did not change with the input transition either (3.75 and 13.06 ps from 0 to
+318 ps at SS). The static timer, on the netlist and the SS SPEF, takes the same path through ``CON``
+(104.44 ps). Its own model writer keeps the arc, but its scalar constraints lie about 37 ps below the flat
+block's at both edges, about what the block's derates add, so it was not used.
+
+We timed every port at each corner with and without the arc to bound the error. Only the setup of
+``sym_ready`` loses slack to it, by the figures below. No hold slack and no output moves:
+
+=======  ==========================  ==========================
+Corner   Rising ``sym_ready`` (ps)   Falling ``sym_ready`` (ps)
+=======  ==========================  ==========================
+SS       3.75                        13.06
+TT       0.00                        8.14
+FF       0.00                        5.96
+=======  ==========================  ==========================
+
+``flow/timing_view.tcl`` now times every port with and without the arc before it writes the model, and
+raises each input's setup and hold constraint tables by the slack that the port loses, at every entry.
+A clock-to-output arc that loses slack stops the view, because the script does not correct those, and
+so does a constraint that it cannot find in the model. The model is written to a file of its own first,
+so that a failed correction leaves no Liberty behind. Both stops were seen on spoiled copies of the
+script (the output check applied to the inputs, and a table name that does not match), each ending with
+exit 1 and no Liberty. On the release layout the sessions printed:
+
+::
+
+    timing view: sym_ready setup rise constraint raised by 3.75 ps
+    timing view: sym_ready setup fall constraint raised by 13.06 ps
+    timing view: sym_ready setup fall constraint raised by 8.14 ps
+    timing view: sym_ready setup fall constraint raised by 5.96 ps
+
+The first two lines are SS, the others TT and FF. The new Liberty differs from the release's only in those
+tables. The read-back of the three new views on the release layout:
+
+::
+
+    readback: SS setup 366 ports, model minus flat from -0.8 to 0.5 ps, largest at sym_data[56] (flat 333.7, model 333.0); flat credit up to 31.7 ps
+    readback: SS hold 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[12] (flat 146.1, model 145.5); flat credit up to 31.7 ps
+    readback: TT setup 366 ports, model minus flat from -0.8 to 0.0 ps, largest at sym_data[16] (flat 393.2, model 392.4); flat credit up to 22.6 ps
+    readback: TT hold 366 ports, model minus flat from -0.5 to 0.0 ps, largest at scan_out[5] (flat 115.4, model 114.9); flat credit up to 22.6 ps
+    readback: FF setup 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[54] (flat 458.7, model 458.1); flat credit up to 20.5 ps
+    readback: FF hold 366 ports, model minus flat from -0.3 to 0.0 ps, largest at scan_out[10] (flat 60.9, model 60.6); flat credit up to 20.5 ps
+
+The setup slack of ``sym_ready``, and the range of model minus flat over all 366 ports, before and after:
+
+=======  ==========  ============  ===========  ==================  ==================
+Corner   Flat (ps)   Model before  Model after  All ports before    All ports after
+=======  ==========  ============  ===========  ==================  ==================
+SS       103.67      114.13        103.67       -0.8 to 10.5        -0.8 to 0.5
+TT       258.04      264.44        258.04       -0.8 to 6.4         -0.8 to 0.0
+FF       338.58      343.66        338.58       -0.6 to 5.1         -0.6 to 0.0
+=======  ==========  ============  ===========  ==================  ==================
+
+Hold is the same as before at every corner (-0.6 to 0.0 ps at SS). The largest optimistic setup gap left
+is 0.46 ps at ``scan_out[5]`` (SS), which was there before the change.
+
+Not checked:
+
+- The views were written with the scripts and the variables of the Makefile's recipe in a copy of the
+  release build folder, not through ``make views``.
+- The views of release 1.0 were written before this fix and still give ``sym_ready`` up to 10.5 ps too
+  much setup slack.
+- Why the layout of ``48cb53a`` did not show the gap, and the 0.46 ps at ``scan_out[5]``, were not traced.
+- The gap was checked over the input transition at SS only.
