@@ -46,8 +46,10 @@ Known limits and weaknesses:
 
 - The DRC and LVS checks pass, but the SRAMs are black boxes drawn from their LEF pins, and their timing
   views are typical only, so every SRAM path is an estimate.
-- The Liberty views give `sym_ready` up to 10.5 ps more setup slack than the flat block (runs record
-  `views_readback`). The cause was not traced.
+- The Liberty views of release 1.0 give `sym_ready` up to 10.5 ps more setup slack than the flat block,
+  because the model writer leaves out an adder arc on that port's worst path. The view script now raises
+  the port's setup constraint by what the arc takes, and its views agree with the flat block within 1 ps
+  (runs record `views_readback`).
 - Power analysed on parasitics extracted in the same session gives 14% less standard-cell power than on
   the flow's SPEF, although both hold the same values. Every power figure reads the SPEF. The cause was not
   confirmed (runs record `signoff_c6d903f`).
@@ -59,8 +61,9 @@ Known limits and weaknesses:
 
 Release 1.0 is commit `5f31537`, tagged `v1.0`, which added this section. Its RTL, testbench, model,
 constraints, flow, tools, checks and sign-off configuration are those of commit `c6d903f`, whose clean
-`make signoff` ended with SIGNOFF PASS and whose release bars passed. The commits between them, and any
-after it, change only documents and run records.
+`make signoff` ended with SIGNOFF PASS and whose release bars passed. The commits between them change
+only documents and run records. After the release, the view script corrects the setup constraint of
+`sym_ready` in the Liberty views (see Known limits).
 
 - It holds the RTL at 12 lanes, the self-checking testbench and its reference model, the constraints of the
   functional and shift modes, the flow from synthesis to GDS, the project's own checks, the sign-off
