@@ -36,3 +36,16 @@ cd $$(realpath $(FLOW_DIR)/equivalence) && eqcheck --config job.yaml > run.log 2
 endef
 comma := ,
 space := $(subst ,, )
+
+# ECO PROOF
+# Each round of the functional ECO proves its netlist against the patched synthesis, register by
+# register, with the scan outputs off both and scan_en low. Exit 1 names the differing points
+# in report.json and leaves a trace of one difference, which tools/eco_points.py turns into a
+# list of endpoints for the next round.
+ECO_PROOF_BUDGET ?= 900
+define ECO_PROOF_RUN
+(cd $$(realpath $(ECO_FLOW)/proof) && rm -f report.json diff.vcd && eqcheck in/golden.v in/candidate.v --top rake \
+    $(foreach lib,$(EQUIVALENCE_LIBRARIES),--lib $(lib)) --paired --clock clk --clock hclk --const scan_en=0 \
+    --threads $(THREADS) --report report.json --trace diff.vcd --wall $(ECO_PROOF_BUDGET) > run.log 2>&1)
+endef
+ECO_POINTS = python3 tools/eco_points.py $(ECO_FLOW)/proof/report.json
