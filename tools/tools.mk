@@ -39,13 +39,16 @@ space := $(subst ,, )
 
 # ECO PROOF
 # Each round of the functional ECO proves its netlist against the patched synthesis, register by
-# register, with the scan outputs off both and scan_en low. Exit 1 names the differing points
+# register, with the scan outputs off both and scan_en low (eco_proof.yaml). As in the
+# equivalence job, control_rule is off: the copied cone of a clock gate's enable reads the
+# registers that the golden's does, yet the rule takes a second reader of a synchronizer's
+# first stage for a pulse hazard, and stops with no answer. Exit 1 names the differing points
 # in report.json and leaves a trace of one difference, which tools/eco_points.py turns into a
 # list of endpoints for the next round.
 ECO_PROOF_BUDGET ?= 900
 define ECO_PROOF_RUN
-(cd $$(realpath $(ECO_FLOW)/proof) && rm -f report.json diff.vcd && eqcheck in/golden.v in/candidate.v --top rake \
-    $(foreach lib,$(EQUIVALENCE_LIBRARIES),--lib $(lib)) --paired --clock clk --clock hclk --const scan_en=0 \
-    --threads $(THREADS) --report report.json --trace diff.vcd --wall $(ECO_PROOF_BUDGET) > run.log 2>&1)
+(sed -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBRARIES)))|" -e "s|@BUDGET@|$(ECO_PROOF_BUDGET)|" \
+    -e "s|@THREADS@|$(THREADS)|" tools/eco_proof.yaml > $(ECO_FLOW)/proof/job.yaml && \
+    cd $$(realpath $(ECO_FLOW)/proof) && rm -f report.json diff.vcd && eqcheck --config job.yaml > run.log 2>&1)
 endef
 ECO_POINTS = python3 tools/eco_points.py $(ECO_FLOW)/proof/report.json
