@@ -14,6 +14,11 @@ export SYNTH_DIR = $(FLOW_DIR)
 export SDC_FUNC ?= constraints/func.sdc
 export SDC_SHIFT ?= constraints/shift.sdc
 export RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+# The database that the views, the picture and the checks read: the flow's own or the ECO's.
+export FINAL_STAGE ?= 6_final
+# The bench that drives the power runs: the working tree's, or the patched copy of an ECO.
+SOURCE_ROOT ?=
+BENCH_SOURCES = $(SOURCE_ROOT)model/rake_model_pkg.sv $(SOURCE_ROOT)tb/rake_tb.sv $(wildcard $(SOURCE_ROOT)tb/*.svh)
 
 STAMPS := $(FLOW_DIR)/stamps
 
@@ -107,8 +112,8 @@ $(FLOW_DIR)/reports/%_summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl $(SD
 
 # HOLD CELLS BY CLASS
 # Each hold cell of the final database, by the paths that its chain serves, at FF.
-$(FLOW_DIR)/reports/hold_cells.txt: $(FLOW_DIR)/reports/6_final_summary.txt flow/report_hold_cells.tcl
-	HOLD_DB=$(FLOW_DIR)/6_final.odb HOLD_SPEF=$(FLOW_DIR)/6_final.spef CORNERS=fast \
+$(FLOW_DIR)/reports/hold_cells.txt: $(FLOW_DIR)/reports/$(FINAL_STAGE)_summary.txt flow/report_hold_cells.tcl
+	HOLD_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb HOLD_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef CORNERS=fast \
 	    $(LAYOUT_RUN) flow/report_hold_cells.tcl > $(FLOW_DIR)/hold_cells.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_cells.log; exit 1; }
 	grep "^hold:" $(FLOW_DIR)/hold_cells.log | tee $@
 
@@ -130,9 +135,9 @@ $(FLOW_DIR)/reports/5_1_layout.png: $(FLOW_DIR)/5_1_global_route.odb flow/image.
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/5_1_global_route.def IMAGE=$@ openroad -exit -no_init -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/5_1_image.log 2>&1 || { tail -20 $(FLOW_DIR)/5_1_image.log; exit 1; }
 
 # GDS
-$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/def_to_gds.py
-	klayout -zz -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+$(FLOW_DIR)/$(FINAL_STAGE).def: $(FLOW_DIR)/$(FINAL_STAGE).odb
+$(FLOW_DIR)/$(FINAL_STAGE).gds: $(FLOW_DIR)/$(FINAL_STAGE).def flow/def_to_gds.py
+	klayout -zz -rd def=$(FLOW_DIR)/$(FINAL_STAGE).def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
@@ -150,26 +155,26 @@ $(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/rake_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/model.sdc flow/setup.tcl flow/timing_view.tcl
+$(VIEWS_DIR)/rake_%.lib: $(FLOW_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/model.sdc flow/setup.tcl flow/timing_view.tcl
 	CORNERS=$(VIEW_CORNER_$*) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/model.sdc \
 	    $(LAYOUT_RUN) flow/timing_view.tcl > $(VIEWS_DIR)/rake_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/rake_$*.log; exit 1; }
 $(VIEWS_DIR)/rake_%.spef: $(VIEWS_DIR)/rake_%.lib ;
 
-$(VIEWS_DIR)/rake.lef: $(FLOW_DIR)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/views.tcl
+$(VIEWS_DIR)/rake.lef: $(FLOW_DIR)/$(FINAL_STAGE).odb $(SDC_FUNC) $(SDC_SHIFT) flow/setup.tcl flow/views.tcl
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 $(VIEWS_DIR)/rake.v $(VIEWS_DIR)/rake_func.sdc $(VIEWS_DIR)/rake_shift.sdc: $(VIEWS_DIR)/rake.lef ;
 
-$(VIEWS_DIR)/rake.gds: $(FLOW_DIR)/6_final.gds
+$(VIEWS_DIR)/rake.gds: $(FLOW_DIR)/$(FINAL_STAGE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Pins by edge with layer and position, and the scan chains with their clocks.
-$(VIEWS_DIR)/rake_pins.csv: $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/pins.tcl flow/pin_order.tcl
+$(VIEWS_DIR)/rake_pins.csv: $(FLOW_DIR)/$(FINAL_STAGE).odb flow/setup.tcl flow/pins.tcl flow/pin_order.tcl
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/pin_order.tcl > $(VIEWS_DIR)/pins.log 2>&1 || { tail -20 $(VIEWS_DIR)/pins.log; exit 1; }
 
-$(VIEWS_DIR)/rake_scan.txt: $(FLOW_DIR)/6_final.odb $(SDC_FUNC) flow/setup.tcl flow/scan_view.tcl
+$(VIEWS_DIR)/rake_scan.txt: $(FLOW_DIR)/$(FINAL_STAGE).odb $(SDC_FUNC) flow/setup.tcl flow/scan_view.tcl
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/scan_view.tcl > $(VIEWS_DIR)/scan.log 2>&1 || { tail -20 $(VIEWS_DIR)/scan.log; exit 1; }
 
@@ -185,11 +190,11 @@ $(VIEWS_DIR)/rake_clock.txt: $(CLOCK_REPORTS)
 # Power at the three loads comes from the power check on the final database, which must pass.
 # The file is removed first, so that a failed check leaves no figures behind. The flow's SPEF is
 # named here, because in a make run that builds the flow it did not exist when make started.
-$(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt checks/power.tcl checks/power_run.tcl checks/power_bench.sv \
-        checks/power_cells.v model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
+$(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/reports/$(FINAL_STAGE)_summary.txt checks/power.tcl checks/power_run.tcl checks/power_bench.sv \
+        checks/power_cells.v $(BENCH_SOURCES)
 	@mkdir -p $(@D)
 	rm -f $@ $(POWER_DIR)/rake_power.txt
-	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/6_final.odb POWER_SPEF=$(FLOW_DIR)/6_final.spef
+	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb POWER_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef
 	cp $(POWER_DIR)/rake_power.txt $@
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
@@ -219,8 +224,8 @@ views-readback: $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v) $(foreach su
 
 # LAYOUT PICTURE
 # Placed cells by unit, without wires or supply straps. runs/layout.png is a copy of it.
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_final.def flow/layout_image.py
-	python3 flow/layout_image.py $(FLOW_DIR)/6_final.def $(FLOW_HOME)/platforms/asap7 $@
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/$(FINAL_STAGE).def flow/layout_image.py
+	python3 flow/layout_image.py $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_HOME)/platforms/asap7 $@
 picture: $(FLOW_DIR)/layout.png
 
 # CI CHECKS
@@ -264,17 +269,142 @@ finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt $(FLOW_D
 gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) build/eco
+
+# ECO
+# Release 1.1 is the 1.0 layout changed by the patches in eco/. The patched RTL, model and
+# bench are a copy in build/eco/source; the flow above still builds 1.0 from the tree.
+BASE_FLOW ?= build/flow
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/source
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(addprefix $(ECO_SOURCE)/rtl/,$(notdir $(RTL_FILES)))
+ECO_STAMPS = $(ECO_FLOW)/stamps
+ECO_ROUNDS ?= 10
+ECO_LATE = 7_2_place 7_3_route 7_4_repair 7_final
+
+define eco_stamp
+$(ECO_STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo "$$(SETTINGS)" | md5sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+.PHONY: eco-layout eco-source eco-synth eco-logic eco-views eco-checks eco-readback
+eco-layout: $(ECO_FLOW)/7_final.gds $(ECO_FLOW)/reports/7_final_summary.txt
+
+$(eval $(call eco_stamp,source,$(ECO_PATCHES) $(RTL_FILES) model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh) $(wildcard tb/models/*.v)))
+$(ECO_SOURCE)/patched: $(ECO_STAMPS)/source.sum
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl model tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+eco-source: $(ECO_SOURCE)/patched
+
+# The patched copy goes through the same synthesis script as 1.0.
+$(eval $(call eco_stamp,1_synth,tools/synth.tcl $(SDC_FUNC) $(ECO_PATCHES) $(RTL_FILES)))
+$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/1_synth.sum $(ECO_SOURCE)/patched
+	RTL_FILES="$(ECO_RTL)" FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_FLOW) $(SYNTHESIS_RUN) > $(ECO_FLOW)/1_synth.log 2>&1 || { tail -40 $(ECO_FLOW)/1_synth.log; exit 1; }
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+# CONES
+# Each round copies the fan-in cones of the registers, clock gates and macro inputs whose next
+# state differs into the 1.0 database, sweeps what drives nothing, and proves the result equal
+# to the patched synthesis, register by register. A round that is not equal names the
+# endpoints that differ, and its trace gives the next round's first test values.
+$(ECO_FLOW)/proof/in/golden.v: $(ECO_FLOW)/1_synth.v flow/eco_golden.tcl
+	@mkdir -p $(@D)
+	ECO_SYNTH=$< ECO_GOLDEN=$@ FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_golden.tcl > $(ECO_FLOW)/proof/golden.log 2>&1 || { tail -20 $(ECO_FLOW)/proof/golden.log; exit 1; }
+
+$(eval $(call eco_stamp,edits,$(BASE_FLOW)/6_final.odb $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/proof/in/golden.v \
+    flow/eco_cones.py flow/eco_edits.tcl flow/eco_logic.tcl flow/equivalence_netlist.tcl tools/eco_points.py tools/eco_proof.yaml))
+$(ECO_FLOW)/eco_edits.tcl: $(ECO_STAMPS)/edits.sum
+	rm -rf $(ECO_FLOW)/rounds $@ && mkdir -p $(ECO_FLOW)/rounds
+	printf '%s\n' $(EQUIVALENCE_LIBRARIES) > $(ECO_FLOW)/rounds/liberty.txt
+	@named=""; round=1; \
+	while true; do \
+	    echo "eco: round $$round"; \
+	    python3 flow/eco_cones.py $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/rounds/liberty.txt \
+	        $(ECO_FLOW)/rounds/edits_$$round.tcl $(ECO_FLOW)/rounds/cones_$$round.txt $$named > $(ECO_FLOW)/rounds/cones_$$round.log 2>&1 \
+	        || { tail -5 $(ECO_FLOW)/rounds/cones_$$round.log; exit 1; }; \
+	    grep "cells copied" $(ECO_FLOW)/rounds/cones_$$round.log; \
+	    ECO_START_DB=$(BASE_FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/rounds/edits_$$round.tcl FLOW_DIR=$(ECO_FLOW) \
+	        $(LAYOUT_RUN) flow/eco_logic.tcl > $(ECO_FLOW)/rounds/logic_$$round.log 2>&1 || { tail -20 $(ECO_FLOW)/rounds/logic_$$round.log; exit 1; }; \
+	    NETLIST_DB=$(ECO_FLOW)/7_1_logic.odb NETLIST_OUT=$(ECO_FLOW)/proof/in/candidate.v FLOW_DIR=$(ECO_FLOW) \
+	        $(LAYOUT_RUN) flow/equivalence_netlist.tcl > $(ECO_FLOW)/rounds/netlist_$$round.log 2>&1 || { tail -20 $(ECO_FLOW)/rounds/netlist_$$round.log; exit 1; }; \
+	    $(ECO_PROOF_RUN); status=$$?; \
+	    cp $(ECO_FLOW)/proof/run.log $(ECO_FLOW)/rounds/proof_$$round.log; \
+	    if [ $$status -eq 0 ]; then echo "eco: round $$round is equal to the patched synthesis"; break; fi; \
+	    if [ $$status -ne 1 ]; then echo "eco: FAIL, the proof of round $$round ended without an answer"; tail -5 $(ECO_FLOW)/proof/run.log; exit 1; fi; \
+	    [ $$round -lt $(ECO_ROUNDS) ] || { echo "eco: FAIL, no equal netlist after $(ECO_ROUNDS) rounds"; exit 1; }; \
+	    $(ECO_POINTS) $(ECO_FLOW)/rounds/points_$$round.txt || exit 1; \
+	    named="$$named $(ECO_FLOW)/rounds/points_$$round.txt"; \
+	    if [ -s $(ECO_FLOW)/proof/diff.vcd ]; then cp $(ECO_FLOW)/proof/diff.vcd $(ECO_FLOW)/rounds/trace_$$round.vcd; named="$$named $(ECO_FLOW)/rounds/trace_$$round.vcd"; fi; \
+	    round=$$((round + 1)); \
+	done; \
+	cp $(ECO_FLOW)/rounds/edits_$$round.tcl $@; cp $(ECO_FLOW)/rounds/cones_$$round.txt $(ECO_FLOW)/reports_cones.txt
+eco-logic: $(ECO_FLOW)/eco_edits.tcl
+
+# PLACEMENT AND ROUTING
+# The edits are made again on the 1.0 database inside an incremental global route. New cells
+# are placed with every start cell locked, and only the nets whose pins change are routed.
+$(foreach name,$(ECO_LATE),$(ECO_FLOW)/$(name).odb): export CORNERS = slow fast
+$(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(BASE_FLOW)/6_final.odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(ECO_FLOW)/7_2_place.odb: $(ECO_STAMPS)/7_2_place.sum
+	ECO_START_DB=$(BASE_FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl FLOW_DIR=$(ECO_FLOW) \
+	    $(LAYOUT_RUN) flow/eco_place.tcl > $(ECO_FLOW)/7_2_place.log 2>&1 || { tail -40 $(ECO_FLOW)/7_2_place.log; exit 1; }
+	@grep "^eco:" $(ECO_FLOW)/7_2_place.log
+
+$(eval $(call eco_stamp,7_3_route,flow/setup.tcl flow/eco_route.tcl $(ECO_FLOW)/7_2_place.odb $(SDC_FUNC) $(SDC_SHIFT)))
+$(ECO_FLOW)/7_3_route.odb: $(ECO_STAMPS)/7_3_route.sum
+	FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_route.tcl > $(ECO_FLOW)/7_3_route.log 2>&1 || { tail -40 $(ECO_FLOW)/7_3_route.log; exit 1; }
+
+# Timing is repaired on the extracted wires of the routed patch, on new cells alone.
+$(ECO_FLOW)/7_3_route.spef: $(ECO_FLOW)/reports/7_3_route_summary.txt ;
+$(eval $(call eco_stamp,7_4_repair,flow/setup.tcl flow/eco_edits.tcl flow/eco_repair.tcl $(BASE_FLOW)/6_final.odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(SDC_FUNC) $(SDC_SHIFT)))
+$(ECO_FLOW)/7_4_repair.odb: $(ECO_STAMPS)/7_4_repair.sum
+	ECO_START_DB=$(BASE_FLOW)/6_final.odb FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_repair.tcl > $(ECO_FLOW)/7_4_repair.log 2>&1 || { tail -40 $(ECO_FLOW)/7_4_repair.log; exit 1; }
+	@grep "^eco:" $(ECO_FLOW)/7_4_repair.log
+
+# The scan chains keep their flops and order, so the ECO database takes the 1.0 list.
+$(eval $(call eco_stamp,7_final,flow/setup.tcl flow/eco_finish.tcl $(ECO_FLOW)/7_4_repair.odb $(SDC_FUNC) $(SDC_SHIFT)))
+$(ECO_FLOW)/7_final.odb: $(ECO_STAMPS)/7_final.sum
+	FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_finish.tcl > $(ECO_FLOW)/7_final.log 2>&1 || { tail -40 $(ECO_FLOW)/7_final.log; exit 1; }
+	cp $(BASE_FLOW)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
+$(ECO_FLOW)/7_final.def $(ECO_FLOW)/7_final.v: $(ECO_FLOW)/7_final.odb ;
+
+$(ECO_FLOW)/reports/%_summary.txt: export CORNERS = slow fast
+$(ECO_FLOW)/reports/%_summary.txt: export REPORT_WIRES = extracted
+$(ECO_FLOW)/reports/%_summary.txt: $(ECO_FLOW)/%.odb flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	REPORT_STAGE=$* FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/report_timing.tcl > $(ECO_FLOW)/$*_report.log 2>&1 || { tail -20 $(ECO_FLOW)/$*_report.log; exit 1; }
+	@cat $@
+
+$(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.def flow/def_to_gds.py
+	klayout -zz -rd def=$(ECO_FLOW)/7_final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -r flow/def_to_gds.py > $(ECO_FLOW)/7_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/7_gds.log; exit 1; }
+
+# Views, picture, read-back and own checks of the ECO database, by the rules of 1.0.
+ECO_SETTINGS = FLOW_DIR=$(ECO_FLOW) FINAL_STAGE=7_final CHECK_DIR=$(ECO_DIR)/checks SOURCE_ROOT=$(ECO_SOURCE)/ \
+    XPROP_RTL="$(ECO_RTL)"
+eco-views: eco-layout
+	$(MAKE) --no-print-directory $(ECO_SETTINGS) views picture $(ECO_FLOW)/reports/hold_cells.txt
+eco-readback: eco-views
+	$(MAKE) --no-print-directory $(ECO_SETTINGS) views-readback
+eco-checks: eco-layout
+	$(MAKE) --no-print-directory $(ECO_SETTINGS) checks
 
 # SIGN-OFF
-# Every result is built again from the committed sources, then the sign-off command and the
-# own checks run. Either failing fails the target.
+# Every result is built again from the committed sources, 1.0 and its ECO, then the sign-off
+# command runs on both layouts side by side and the own checks on each. Anything failing fails
+# the target. The second run starts a few minutes later, so that the two never write the
+# record at once.
 SIGNOFF_OUT ?= build/signoff/rake
+SIGNOFF_ECO_OUT ?= build/signoff/rake_eco
 SIGNOFF_JOBS ?= 4
 # The run writes its figures to runs/signoff.csv. The release bars compare a later run's figures
 # with that record, so they run on their own, once the record is committed (signoff-release).
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb model checks
+SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb model checks eco
 signoff:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
 	if [ -n "$$changed" ]; then echo "signoff: sources differ from the last commit:"; echo "$$changed"; exit 1; fi
@@ -283,24 +413,34 @@ signoff:
 	done
 	$(MAKE) clean-flow
 	$(MAKE) gds views finish
+	$(MAKE) eco-views
 	@status=0; \
-	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_rake.log 2>&1 & base=$$!; \
+	sleep 300; \
+	signoff run signoff/rake_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) > build/signoff_rake_eco.log 2>&1 & patched=$$!; \
+	wait $$base || status=1; \
+	wait $$patched || status=1; \
+	tail -3 build/signoff_rake.log build/signoff_rake_eco.log; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; exit $$status
 
 # The release bars on the layout that make signoff built: nothing may stand open.
 signoff-release:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES) runs/signoff.csv); \
 	if [ -n "$$changed" ]; then echo "signoff: sources or record differ from the last commit:"; echo "$$changed"; exit 1; fi
-	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+	@status=0; \
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release || status=1; \
+	signoff run signoff/rake_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco || status=1; \
+	exit $$status
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure. They read the flow's latest database,
 # or the one that CHECK_DB names.
 
-CHECK_DIR = build/checks
+CHECK_DIR ?= build/checks
 CHECK_THREADS ?= 4
-CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/3_3_place.odb))
+CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/3_3_place.odb))
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_NETLIST ?= $(CHECK_DIR)/netlist.v
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -339,7 +479,6 @@ check-cells: $(CHECK_DIR)/database.sum
 POWER_DIR ?= $(CHECK_DIR)/power
 POWER_MODEL = $(CHECK_DIR)/power_model/power_bench
 POWER_SPEF ?= $(wildcard $(basename $(CHECK_DB)).spef)
-BENCH_SOURCES = model/rake_model_pkg.sv tb/rake_tb.sv $(wildcard tb/*.svh)
 
 # The sequential cells of checks/power_cells.v come ahead of the kit's, and Verilator keeps the
 # first module of a name. A register or clock gate of the netlist that has no model there stops
@@ -353,8 +492,8 @@ $(POWER_MODEL): $(CHECK_NETLIST) $(CHECK_DIR)/cells/models.f checks/power_cells.
 	@touch $(@D)/build.start
 	verilator --binary --timing --trace-saif --trace-underscore -j $(CHECK_THREADS) --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MODDUP --x-assign unique --x-initial unique \
-	    --top-module power_bench -Itb checks/power_cells.v -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(CHECK_NETLIST) \
-	    model/rake_model_pkg.sv tb/rake_tb.sv checks/power_bench.sv --Mdir $(@D) -o power_bench \
+	    --top-module power_bench -I$(SOURCE_ROOT)tb checks/power_cells.v -f $(CHECK_DIR)/cells/models.f $(SRAM_MODELS) $(CHECK_NETLIST) \
+	    $(SOURCE_ROOT)model/rake_model_pkg.sv $(SOURCE_ROOT)tb/rake_tb.sv checks/power_bench.sv --Mdir $(@D) -o power_bench \
 	    > $(@D)/build.log 2>&1 || { grep -m 20 "%Error" $(@D)/build.log; tail -5 $(@D)/build.log; exit 1; }
 	@touch -r $(@D)/build.start $@
 

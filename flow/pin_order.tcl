@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $flow_dir/6_final.odb
+read_db $flow_dir/$::env(FINAL_STAGE).odb
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_db $flow_dir/6_final.odb
+read_db $flow_dir/$::env(FINAL_STAGE).odb
 read_sdc $::env(SDC_FUNC)
 
 set block [ord::get_db_block]

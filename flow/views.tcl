@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_db $flow_dir/6_final.odb
+read_db $flow_dir/$::env(FINAL_STAGE).odb
 set views $::env(VIEWS_DIR)
 file mkdir $views
 

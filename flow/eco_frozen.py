@@ -1,0 +1,40 @@
+#!/usr/bin/env python3
+"""Rewrites the [frozen] except list of an ECO's sign-off configuration.
+
+Usage: eco_frozen.py REMOVED.txt CONFIG.toml
+
+REMOVED.txt is the ECO's list of removed cells, a line each: instance and master.
+The list in CONFIG.toml runs from the line 'except = [' to the line ']'.
+"""
+
+import re
+import sys
+
+FILL = "FILLER_*"
+
+
+def main():
+    removed_path, config_path = sys.argv[1:3]
+    names = []
+    with open(removed_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2:
+                sys.exit("eco_frozen: FAIL, unread line in %s: %s" % (removed_path, line.strip()))
+            names.append(words[0])
+    if not names:
+        sys.exit("eco_frozen: FAIL, no removed cells in %s" % removed_path)
+    with open(config_path) as handle:
+        text = handle.read()
+    entries = ["    \"%s\"," % FILL] + ["    \"%s\"," % name.replace("\\", "\\\\").replace("\"", "\\\"") for name in sorted(names)]
+    block = "except = [\n" + "\n".join(entries) + "\n]"
+    text, count = re.subn(r"(?ms)^except = \[\n.*?^\]", lambda match: block, text)
+    if count != 1:
+        sys.exit("eco_frozen: FAIL, %s has %d except lists, not one" % (config_path, count))
+    with open(config_path, "w") as handle:
+        handle.write(text)
+    print("eco_frozen: %d removed cells and the fill listed" % len(names))
+
+
+if __name__ == "__main__":
+    main()
