@@ -77,23 +77,46 @@ index 4230ef3..2283517 100644
                         & ~context_busy(walk3_ctx);
  
 diff --git a/tb/rake_tb.sv b/tb/rake_tb.sv
-index 6b31391..9dd6880 100644
+index 6b31391..eb0b878 100644
 --- a/tb/rake_tb.sv
 +++ b/tb/rake_tb.sv
-@@ -240,6 +240,8 @@ module rake_tb;
+@@ -240,6 +240,12 @@ module rake_tb;
        "saturation": bench.run_saturation();
        "mixed": bench.run_mixed();
        "backpressure": bench.run_backpressure();
-+      "ahead": bench.run_ahead();
++      "ahead": begin
++        bench.run_ahead();
++        bench.restart();
++        bench.run_report_wait();
++      end
 +      "report_wait": bench.run_report_wait();
        "resets": bench.run_resets();
        "registers": bench.run_registers();
        default: bench.fail($sformatf("no run named %s", test));
 diff --git a/tb/rake_tb_runs.svh b/tb/rake_tb_runs.svh
-index 807198b..bec17df 100644
+index 807198b..7282b16 100644
 --- a/tb/rake_tb_runs.svh
 +++ b/tb/rake_tb_runs.svh
-@@ -1006,19 +1006,11 @@ task automatic run_backpressure();
+@@ -36,6 +36,18 @@ task automatic power_on();
+   read_lanes();
+ endtask
+ 
++// A second run inside one bench run starts from both resets, as at power-on. The seed is kept, so that it sees
++// the same chips as when it runs alone.
++task automatic restart();
++  stream_stop = 0;
++  chips_accepted = 0;
++  reset_profiles();
++  forget_contexts();
++  reset_shadows();
++  @(negedge hclk);
++  power_on();
++endtask
++
+ // Core reset alone, asserted and released between clock edges.
+ task automatic core_reset(int low_cycles);
+   @(posedge clk);
+@@ -1006,19 +1018,11 @@ task automatic run_backpressure();
    context_on[16] = 0;
    wait_quiet();
  
@@ -115,7 +138,7 @@ index 807198b..bec17df 100644
  
    stream(chips_accepted + 1, 1);
    wait_chips(stream_stop);
-@@ -1028,7 +1020,14 @@ task automatic run_backpressure();
+@@ -1028,7 +1032,14 @@ task automatic run_backpressure();
    wait_quiet();
    check_contexts(0);
    if (finger_visits[16] != 0) fail("a finger 1,017 chips behind ran");
@@ -131,7 +154,7 @@ index 807198b..bec17df 100644
    scenario_end();
  
    scenario_begin("lost context rewritten and run again");
-@@ -1043,6 +1042,397 @@ task automatic run_backpressure();
+@@ -1043,6 +1054,397 @@ task automatic run_backpressure();
    scenario_end();
  endtask
  

@@ -69,7 +69,6 @@
    "+test=mixed +hclk_ns=1.3",
    "+test=backpressure +hclk_ns=1.3",
    "+test=ahead +hclk_ns=1.3",
-   "+test=report_wait +hclk_ns=1.3",
    "+test=resets",
    "+test=registers +hclk_ns=1.3"
   ]

@@ -10,8 +10,6 @@ The list in CONFIG.toml runs from the line 'except = [' to the line ']'.
 import re
 import sys
 
-FILL = "FILLER_*"
-
 
 def main():
     removed_path, config_path = sys.argv[1:3]
@@ -26,14 +24,14 @@ def main():
         sys.exit("eco_frozen: FAIL, no removed cells in %s" % removed_path)
     with open(config_path) as handle:
         text = handle.read()
-    entries = ["    \"%s\"," % FILL] + ["    \"%s\"," % name.replace("\\", "\\\\").replace("\"", "\\\"") for name in sorted(names)]
+    entries = ["    \"%s\"," % name.replace("\\", "\\\\").replace("\"", "\\\"") for name in sorted(names)]
     block = "except = [\n" + "\n".join(entries) + "\n]"
     text, count = re.subn(r"(?ms)^except = \[\n.*?^\]", lambda match: block, text)
     if count != 1:
         sys.exit("eco_frozen: FAIL, %s has %d except lists, not one" % (config_path, count))
     with open(config_path, "w") as handle:
         handle.write(text)
-    print("eco_frozen: %d removed cells and the fill listed" % len(names))
+    print("eco_frozen: %d removed cells listed" % len(names))
 
 
 if __name__ == "__main__":

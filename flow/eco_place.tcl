@@ -68,24 +68,19 @@ foreach inst [$block getInsts] {
 puts "eco: $cleared fill cells removed"
 
 # PLACES
-# Every cell of the start layout is locked, so that only new cells move. The global placer
+# Every cell of the start layout is locked until the repair below is done, so that only new
+# cells move: the repair's buffers push their neighbours aside otherwise. The global placer
 # spreads the new cells from their first places into the free room near them, and the
 # detailed placer puts them on rows.
-proc lock_start_cells {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    return $locked
 }
-
-set locked [lock_start_cells]
 global_placement -incremental -keep_resize_below_overflow 0
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # TIMING REPAIR
@@ -111,7 +106,6 @@ repair_timing -setup -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_
 repair_timing -hold -hold_margin 6 -skip_cell_moves -skip_placing_again
 foreach inst $held { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
-set locked [lock_start_cells]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement

@@ -34,6 +34,16 @@ foreach net [$block getNets] {
     lappend held_nets $net
 }
 
+# Cells of the start layout are locked too, since the repair's buffers push their neighbours
+# aside otherwise.
+set locked {}
+foreach inst $held {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
 # REPAIR
 # The patch's paths are brought to 20 ps of setup slack, near what the rest of the block keeps
 # at the slow corner, so that they do not set the block's margin.
@@ -43,8 +53,8 @@ repair_timing -hold -hold_margin 6 -skip_cell_moves -skip_placing_again
 foreach inst $held { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 
-# Cells that kept their size and place are locked, so that only new and resized cells move.
-set locked {}
+# The patch's cells that kept their size and place are locked as well, so that only new and
+# resized cells move.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue

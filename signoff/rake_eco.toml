@@ -99,19 +99,44 @@ scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_error"]
 reason = "held from before the acknowledge rises until the request falls, and taken once the synchronized acknowledge is seen"
 
+# ECO SIZE
+# Bounds set from the patch before its sign-off run: 4,548 gates copied from the patched
+# synthesis and up to 400 buffers of the timing repair added, the 2,573 gates of the replaced
+# cones removed, no cell of the 1.0 layout moved or resized, and the touched nets rerouted with
+# the neighbours that the router moves to fit them.
+
+[[goal]]
+figure = "cells_added"
+max = 5200
+
+[[goal]]
+figure = "cells_removed"
+max = 2573
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11000
+
 # ECO ON THE 1.0 LAYOUT
 # The layout keeps the 1.0 ports, pins, outline and clock tree, and every 1.0 cell stays where
-# it was. Excepted from placement: the fill and decap cells (FILLER_*), which make room for the
-# new cells and are placed again after routing, and the gates of the replaced cones that drive
-# nothing after the patch and are removed. The list is written by flow/eco_frozen.py from the
-# ECO's list of removed cells (build/eco/flow/eco_removed.txt).
+# it was. Excepted from placement are the gates of the replaced cones, which drive nothing after
+# the patch and are removed. The fill is removed and placed again around the new cells, which
+# the placement check does not count. The list is written by flow/eco_frozen.py from the ECO's
+# list of removed cells (build/eco/flow/eco_removed.txt).
 
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "fill is removed and placed again around the new cells, and the gates of the old cones that no longer drive anything are removed"
+reason = "the gates of the replaced cones drive nothing after the patch and are removed"
 except = [
-    "FILLER_*",
     "_069750_",
     "_069811_",
     "_069812_",
