@@ -150,3 +150,159 @@ Second review
        and every part after the first adds the stored partial sums.
      - ``search`` run with 1,024- and 512-chip periods in parts; ``saturation`` run with 2,048-chip periods
        in four parts; both against the model
+
+Release 1.1 review
+------------------
+
+Release 1.1 changes one behaviour on the 1.0 layout: a context whose visit position lies 1 to 1,024 chips
+ahead of the write pointer waits for its chips instead of being marked lost. The walker leaves such a context
+waiting (commit ``7dad2c7``), and it also reads a window that waits for its report (commit ``f3343a4``). The
+proposed change was reviewed on paper against the requirements and the specification's sections on
+readiness and loss, scheduling and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A context that is cleared and later enabled again without a new word can alias, because its stored
+       position is read modulo 4,096. Cleared at a distance ``d_c`` of at most 1,016, it reads as ahead from
+       ``3,072 - d_c`` chips after the clear (2,056 at the least), where release 1.0 reads it as behind again
+       only from ``4,096 - d_c`` (3,080 at the least).
+     - high
+     - Host rule in the specification (Host rules) and the interface: the enable is set again without a new
+       word only within 2,048 chips of the clear, and a lost context only with a new word. A fresh bit per
+       context in hardware was not taken, because it adds 256 flip-flops and a change of the clock tree to
+       the frozen layout.
+     - No run. The rule is the host's.
+   * - E2
+     - Under the first form of the patch, a window that waits a long time for its report drifts into the ahead
+       range and waits instead of being lost, because the walker skips it during the wait.
+     - high
+     - The walker reads a window that waits for its report (``f3343a4``). It sets the window's ready bit while
+       the distance is in range, and the window's next pick marks it lost.
+     - The ``report_wait`` scenarios, which end the ``ahead`` run: ``rpt_ready`` low for about 2,600 chips while
+       a window waits for its report. The window must end lost, as the model says. The run fails on the patch
+       without ``f3343a4``.
+   * - E3
+     - After the host clears an enable, a stale ready bit or a walker result in flight could let the context
+       run from its old word once it is rewritten and enabled again. Present in release 1.0.
+     - high
+     - None needed in the RTL, which already masks the ready bits with the enables, sets a bit from the walker
+       only for an enabled context, and discards walker results in flight when the word is committed. The
+       specification now says so (Scheduling).
+     - ``registers`` run: a finger cleared, rewritten and run from its new word; ``backpressure`` run: a lost
+       finger rewritten and run again. No run puts a walker result in flight across the clear.
+   * - E4
+     - A running context that is picked again and then lost while it runs could have its next visit started
+       from a word that was never written back. Present in release 1.0.
+     - medium
+     - None needed in the RTL for the cases read: the abort cancels the lost visit's remaining reads, and a
+       next visit of the same context in the slot that takes its word from the lost visit is dropped. The
+       specification now says so (Readiness and loss). A next visit whose reads have begun is not dropped
+       (open weaknesses below).
+     - ``backpressure`` run: a lone finger picked again while it runs and lost while held in mid-visit, its
+       word kept as before the lost visit
+   * - E5
+     - In the first 1,024 chips after a core reset the buffer still holds chips from before the reset, and a
+       position before chip 0 reads as ready on them. Present in release 1.0.
+     - high, narrow
+     - Host rule in the specification and the interface: after a core reset only positions at or after chip 0
+       are armed (chip 1 for a finger with an early tap at phase 0 or 1).
+     - No run arms a position before chip 0. The ``resets`` run arms its contexts after the core reset on
+       chips written since it.
+   * - E6
+     - The proposal stated the limit for the anchor of a window. It applies to each visit's position, the
+       anchor plus ``2 * LANES * g`` phases for group ``g``.
+     - low
+     - Specification text (Readiness and loss).
+     - ``ahead`` run: a window with its groups on both sides of chip 0
+   * - E7
+     - A worked example of the proposal was wrong. With ``W = 4,090`` a context at chip 5 has ``d = 4,085``,
+       which is 11 chips ahead.
+     - low
+     - Corrected examples in the specification (Readiness and loss).
+     - ``ahead`` run at a write pointer of 4,090
+   * - E8
+     - The proposal did not say whether the walker runs during holds, or how late a ready bit can be.
+     - low
+     - Specification text (Scheduling): the walker runs during holds, and a sweep over 256 contexts takes at
+       most about 272 cycles with the store otherwise idle, counted from the RTL.
+     - ``ahead`` run: contexts armed ahead at the start of a hold and 500 chips into it wait through it and run
+       afterwards. No run measures the sweep.
+
+Cases worked through
+~~~~~~~~~~~~~~~~~~~~
+
+The following cases were also worked through the scheduler's RTL of release 1.1. Each entry says what the
+RTL does and which testbench run covers it.
+
+* The walker and the prefetch of a waiting context. The walker reads a context that is enabled, has no ready
+  bit and is not in the pick, check, slot, read, despread or write-back stage. Three cycles after the read it
+  sets the ready bit when the distance is at least ``L + 9`` and the two top bits of the distance are not
+  both set. It drops the result when the word was written or the context picked after the read, or when the
+  context is disabled or busy by then. A waiting context has no ready bit, so it is never a candidate and
+  never prefetched. The ahead test sits in the walker alone, and the check after a prefetch tests only
+  ``d > 1016``. Covered by the ``ahead`` run, in which contexts waiting ahead stay enabled, not lost and not
+  busy, and a finger one chip ahead still waits at ``d = L + 8`` and runs at ``L + 9``.
+* A context that becomes ready while it is prefetched. From the pick until its visit starts, a context counts
+  as busy: the walker skips it, and a walker result in flight for it is dropped. Its ready bit is cleared one
+  cycle after the pick. At the start of its visit the bit is set again from the word after the visit and the
+  write pointer. A deferred window keeps its bit without a distance test and is checked again at its next
+  pick. Covered by the ``wcdma_fingers`` run (lone and paired lagging fingers picked while they run), the
+  ``mixed`` run and the ``search`` run (windows deferred behind a busy report engine).
+* The five-cycle switch with waiting contexts in the round robin. The pick searches only candidates (enabled,
+  ready and not waiting for a report), by groups of 16, so waiting contexts cost it no cycle, whatever their
+  distance. The walker gets the store only in cycles that the prefetch, the write-back and the host leave
+  free, so it never delays a prefetch. Covered by the ``mixed`` run, in which 200 fingers wait behind the
+  write pointer among 16 lagging fingers and every switch takes five cycles. No run measures the switch with
+  contexts waiting ahead, which differ only in a distance that the pick does not see. The scheduler's switch
+  assertion is active in the ``ahead`` run.
+* A running visit's loss check. The read side and the despread side compare the distance of the visit in
+  flight with 1,016 in every cycle, as in release 1.0. A running visit starts at ``d >= L + 9`` and its
+  distance only grows, so it is lost at 1,017 long before it could reach the ahead range. The abort and what
+  it cancels are as in E4. Covered by the ``backpressure`` run (visits lost while held in mid-visit) and the
+  ``ahead`` run (a held finger lost by its distance while contexts wait ahead).
+* A hold of more than 1,024 chips with waiting contexts. The scheduler counts the chips written while the
+  array is held. At 1,024 it marks every enabled context lost, waiting ones included, clears every ready bit
+  and restarts the pick. The held visit is lost by its distance no more than 944 chips into the hold, and its
+  abort ends the hold. In the ``ahead`` run the symbol stream stops for 1,060 chips, the hold ends before
+  1,024 chips, and the contexts that wait ahead stay armed and run once the stream is released. No run
+  reaches the 1,024-chip rule.
+* The position arithmetic at the wrap. Every distance is the 12-bit difference of the write pointer and the
+  chip count of the position, so it is taken modulo 4,096 by construction, and a group position is added in
+  the same width. Covered by the ``ahead`` run, which stops the write pointer at 4,090, arms fingers and
+  windows at chips 4,093 to 5, one window with its groups on both sides of chip 0, and takes the split again
+  at chips 1,018 and 1,019.
+
+Open weaknesses
+~~~~~~~~~~~~~~~
+
+These were found by testbench work and by reading the RTL, and are not fixed. The first four are present in
+release 1.0 as well.
+
+* The rule that a hold of more than 1,024 chips marks every enabled context lost can never apply. A held
+  visit is lost by its distance at most 944 chips into the hold, and the hold ends with it.
+* A ready context that is not picked for more than 4,096 chips, behind a chain of held visits, runs on
+  overwritten chips, because the pick tests only ``d > 1016`` and a ready bit is cleared only by a pick, a
+  cleared enable or the hold rule. Reading the RTL, the same applies to a window that waits for its report
+  with its ready bit set until its distance passes 4,095, which the ``report_wait`` run, at about 2,600
+  chips, does not reach.
+* Two fingers with SF 4 that take turns gave symbols rotated by ``-j`` in a testbench experiment. This is not
+  diagnosed, and no run in the bench list covers it.
+* A lone finger that is picked again while it runs, with the array held in its visit's last despread cycle
+  after the reads of its next visit have begun, and then lost while held: the abort cancels neither that next
+  visit nor its reads, and the next visit takes its code state from a write-back register that the lost visit
+  never loaded. In a testbench experiment outside the bench list (a finger of one to three SF 4 lanes 900
+  chips behind, the symbol stream stopped 0 to 40 cycles after its first visit), 11 of 123 trials hit this
+  case on the 1.1 RTL, and three of those settings hit it on the 1.0 RTL as well. Each of them stopped on the
+  scheduler's switch assertion (a switch of one cycle). In one of them, with the assertion turned into a
+  message, 16 symbols of the lost finger came out with wrong values.
+* When a visit starts, the scheduler sets the context's ready bit from its own test of the distance, which has
+  no ahead test. Reading the RTL, this can matter only for a window word committed at dwell 1 or later close
+  to the write pointer. No run covers it, and it was not tried in a testbench experiment.

@@ -209,6 +209,33 @@ is therefore an estimate, and so is the SRAM power above. Their layouts are abst
 them from their LEF pins, so the top's merge must put real memories in their place, or the top's DRC and
 LVS will read them as black boxes.
 
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 layout changed by one functional ECO: a context armed up to 1,024 chips ahead
+of the write pointer waits for its chips instead of being marked lost (specification, Readiness and loss).
+The change reaches the base layers. The 1.0 layout has no spare cells, so the new logic is placed as new
+standard cells among the cells of 1.0, and the router rewires only the nets whose pins change. The patch
+adds and changes no port, so the outline and the pins are those of release 1.0.
+
+The hand-off views of release 1.1 are rebuilt from the ECO database, the same set as for release 1.0
+(Hand-off views). Its timing, power at the three loads, clock insertion delay, IR drop and cell count are in
+the runs record ``eco_ahead``. Every figure elsewhere in these notes is that of the release 1.0 layout.
+
+The host's software must follow three rules in release 1.1 (interface document, Contexts and the write
+pointer):
+
+* A context is armed at most 1,024 chips ahead of the write pointer.
+* A context that the host cleared is enabled again without a new word only within 2,048 chips of the
+  clear, and a lost context only with a new word.
+* After a core reset, while fewer than 1,024 chips have been written, only positions at or after chip 0
+  are armed.
+
+Software written for release 1.0, which arms every context at or behind the write pointer, runs unchanged
+if it keeps the last two rules. The re-enable limit is the one that tightens: release 1.0 reads a cleared
+context as behind again only from 3,080 chips after the clear. The ``ID`` register reads version 1 in both
+releases, so the software cannot tell them apart from it.
+
 Known limits
 ------------
 

@@ -341,6 +341,45 @@ Write checks
 A write to ``CONTEXT[c]`` that is accepted clears the context's lost flag. The staging register keeps its
 contents after a commit. A refused ``WORD3`` write leaves staging bits 127:96 unchanged.
 
+Contexts and the write pointer
+------------------------------
+
+The host reads the write pointer ``W`` from ``WRITE_POINTER`` and arms a context by committing its word and
+setting its enable. The outcome of the word's position is given by the specification (Readiness and loss).
+At the registers it looks as follows, with the distance taken for each visit's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position of the visit
+     - what the host reads
+   * - 1 to 1,024 chips ahead of ``W``, or less than ``L + 9`` chips behind it
+     - The context waits: enable 1, lost 0, busy 0. Its visits start once its chips are written, and it then
+       shows busy during each of them.
+   * - ``L + 9`` to 1,016 chips behind ``W``
+     - The context runs when the round robin reaches it.
+   * - 1,017 to 3,071 chips behind ``W`` (1,025 to 3,079 ahead)
+     - The context is lost: lost 1 and enable 0, within a sweep of the walker and one pick.
+
+A context that waits is enabled, so a commit of its word or a write to its ``CONTEXT`` register, and a write
+to ``CONTROL`` or to a profile register, are answered with ERROR until its enable is cleared (Write checks).
+
+The host must keep to three rules, whose reasons are in the specification (Host rules):
+
+* It arms a context at most 1,024 chips ahead of ``W``.
+* It sets the enable of a context that it cleared, without committing a new word, only within 2,048 chips
+  of the clear. A context that the engine marked lost is enabled again only with a new word.
+* After ``rst_n``, while fewer than 1,024 chips have been written, it arms only positions at or after chip 0,
+  that is at most ``W`` chips behind the write pointer or ahead of it, and a finger with an early tap at phase
+  0 or 1 at chip 1 or later.
+
+If it breaks one of them, the context can wait when it should be lost, or run on chips that are not its own,
+with no flag.
+
+In release 1.0 a context armed ahead of ``W`` reads lost 1 and enable 0 after its pick, like one more than
+1,016 chips behind, so the host of release 1.0 arms every context at or behind ``W``. The other two rules
+keep release 1.0 safe as well. ``ID`` reads version 1 in both releases.
+
 Requests that meet
 ------------------
 
@@ -392,6 +431,9 @@ Resets with traffic
      - The access completes with ERROR, also when the core reset lasts only a few ``clk`` cycles.
    * - ``rst_n`` during a visit
      - The visit stops without a write-back. All context state except the SRAM contents returns to reset.
+   * - contexts armed in the first 1,024 chips after ``rst_n``
+     - A position before chip 0 can read as ready and run on samples from before the reset. The host must not
+       arm such positions (Contexts and the write pointer).
    * - first AHB access after ``rst_n`` rises
      - ERROR when its address phase comes within 2 ``hclk`` cycles of the rise, OKAY from 8 ``hclk`` cycles
        on, either in between.

@@ -10,7 +10,8 @@ The block sits between the receive front end, which delivers one chip of two-ant
 the demodulator backbone, which takes symbols and search reports. A host programs it over AHB-Lite.
 
 Ports, registers, beat formats and the outcome of colliding requests are in the interface document
-(Chukar-RAKE interface). This document gives the function, the pipeline, clocking and the floorplan.
+(Chukar-RAKE interface). This document gives the function, the pipeline, clocking and the floorplan. It
+describes release 1.1, and a note says where release 1.0 behaves otherwise.
 
 Overview
 --------
@@ -351,21 +352,71 @@ cycles). Four chips are despread each cycle.
 Readiness and loss
 ~~~~~~~~~~~~~~~~~~
 
+Readiness and loss are decided on the visit's sample position ``P`` of the table above, not on the context's
+own position alone. For a finger that is its position. For group ``g`` of a window it is the anchor plus
+``2 * LANES * g`` phases, so the groups of one window can lie almost 512 chips apart, and each group waits,
+runs or is lost on its own position.
+
 A visit reads chips ``chip(P) - 4`` to ``chip(P) + L + 8``, the early tap and the window's look-ahead
 included. With ``d`` the distance of ``P`` from the write pointer:
 
-* a context is ready when ``d >= L + 9``, so every chip that the visit reads has been written;
-* a context is lost when ``d > 1016``, so that its oldest chip is at most four chips from being overwritten.
+.. list-table:: Outcome by distance
+   :header-rows: 1
 
-A context that is lost when its visit would start is not run. Its lost flag is set and its enable cleared.
-A running visit is checked every cycle. If it becomes lost (only possible while the array is held), the
-visit is aborted: dumps not yet in a dump register are dropped, no write-back takes place, and the lost flag
-is set and the enable cleared. If the array is held for more than 1,024 chips, every enabled context is
-marked lost in this way, since its distance can no longer be trusted.
+   * - distance ``d``
+     - position
+     - outcome
+   * - 0 to ``L + 8``
+     - up to ``L + 8`` chips behind the write pointer
+     - waits, because not every chip that the visit reads has been written
+   * - ``L + 9`` to 1,016
+     - behind
+     - ready
+   * - 1,017 to 3,071
+     - 1,017 to 3,071 chips behind
+     - lost, because its oldest chip is at most four chips from being overwritten, or already overwritten
+   * - 3,072 to 4,095
+     - 1 to 1,024 chips ahead of the write pointer
+     - waits for its chips
 
-Because the distance is taken modulo 4,096, a position up to 3,079 chips ahead of the write pointer has a
-distance above 1,016. A context armed there counts as ready, is picked and is then marked lost, instead of
-waiting for its chips. The host must therefore arm every context at or behind the write pointer.
+The split at 3,072 is the position modulus less the buffer, 4,096 - 1,024: a position that lies less than one
+buffer ahead of the write pointer is taken as ahead, and everything further is taken as behind. In the
+scheduler it is the case in which both top bits of the 12-bit distance are set. A context that waits ahead
+is read by the walker like any other waiting context. As chips are written its distance runs on through
+4,095 and 0, and it becomes ready at ``d = L + 9`` like any other context.
+
+Some cases at the limits:
+
+* A context 1,024 chips ahead (``d = 3,072``) waits. One 1,025 chips ahead has ``d = 3,071`` and is lost.
+* The wrap of the chip count changes nothing, because ``d`` is taken modulo 4,096. With ``W = 4,090``, a
+  context at chip 5 has ``d = 4,085`` and is 11 chips ahead, one at chip 1,018 has ``d = 3,072`` and waits,
+  and one at chip 1,019 has ``d = 3,071`` and is lost. Group positions are formed modulo 4,096 as well, so the
+  groups of one window can lie on both sides of chip 0.
+* The distance of an enabled context that does not run grows by one with every chip written. A context that
+  waits ahead therefore never crosses the split: it passes from 4,095 to 0. A context behind must pass
+  through the lost range before it can reach 3,072. While it is there, the walker sets its ready bit within
+  one sweep, and the pick marks it lost. If its ready bit was set earlier and it has not been picked since,
+  for example because the array is held, it is still marked lost at its pick, also beyond the split, because
+  the pick tests only ``d > 1016``. Only a context whose ready bit stays set without a pick until its distance
+  passes 4,095 reads as behind again (design review, release 1.1, open weaknesses).
+
+A context that is lost when it is picked (``d > 1016``) is not run. Its lost flag is set and its enable
+cleared. A running visit is checked every cycle against the same limit. If it becomes lost (only possible
+while the array is held), the visit is aborted: dumps not yet in a dump register are dropped, no write-back
+takes place, and the lost flag is set and the enable cleared. The abort also cancels the sample reads that
+the visit has still to make. If the same context was picked again while the visit ran, its next visit takes
+its word from the lost visit, so it is dropped from the slot, and the context is not run again from a word
+that was never written back. A next visit whose sample reads have already begun when the loss is found is
+not dropped (design review, release 1.1, open weaknesses).
+
+If the array is held for more than 1,024 chips, every enabled context is marked lost in this way, waiting
+contexts included, since no distance can be trusted any more. The held visit itself passes ``d = 1,016`` at
+most 944 chips into a hold, because it started at ``d >= 73``, and its abort ends the hold. No hold therefore
+lasts 1,024 chips, and this rule is never reached (design review, release 1.1, open weaknesses).
+
+Release 1.0 has no ahead range. It marks every distance from 1,017 to 4,095 lost, so a context armed ahead of
+the write pointer is picked and marked lost instead of waiting, and the host of release 1.0 must arm every
+context at or behind the write pointer.
 
 Scheduling
 ~~~~~~~~~~
@@ -392,13 +443,31 @@ write pointer only grows, so the bit can only be late. The running context can t
 Its next word is then taken from the write-back register, not from the store, which still holds the old word
 until the write-back.
 
-A walker reads, in the store's free cycles, the words of contexts that are enabled, not ready, not running,
-not prefetched and not waiting for a report, one context number after the other. It sets a context's ready
-bit when the word shows it ready. A walker result is discarded if the context's word was written, or the
-context was picked, after the walker read it. So a ready bit is at most one sweep of the store late, and only
-ever late.
+A walker reads, in the store's free cycles, the words of contexts that are enabled, not ready, not running
+and not prefetched, one context number after the other. It sets a context's ready bit when the word shows a
+distance of at least ``L + 9`` and below 3,072, so a context ahead of the write pointer keeps waiting. A
+distance from 1,017 to 3,071 also sets the bit, and the pick then marks the context lost. A walker result is
+discarded if the context's word was written, or the context was picked, after the walker read it.
 
-The ready bit of a context is cleared when it is picked and when its enable is cleared.
+The store serves the prefetch and the write-back first, the host next and the walker last. The walker issues
+at most one read a cycle, passes a group of 16 contexts with none to read in one cycle, and checks each result
+three cycles after its read. With the store otherwise idle, a sweep over all 256 contexts takes at most
+about 272 cycles (a read for each context and a cycle for each group of 16, counted from the RTL, not
+measured). Cycles in which the store serves the prefetch, the write-back or the host add to it. A ready bit
+is at most one sweep late, and only ever late.
+
+The walker goes on while the array is held, because a hold does not stop the context store. It also reads a
+window that waits for its report, which is not a candidate until the report engine is free. Such a window
+gets its ready bit once its distance reaches ``L + 9``, so a report that is held for thousands of chips ends
+in a loss at the window's next pick rather than in a distance that reads as ahead, as long as the distance
+has not passed 4,095 by then (design review, release 1.1, open weaknesses). The walker of release 1.0 skips
+a window that waits for its report.
+
+The ready bit of a context is cleared when it is picked and when its enable is cleared. The bits are masked
+with the enables in every cycle, and a walker result sets a bit only if the context is enabled at that
+moment. A commit of a context word, like every write to the store, discards the walker results in flight
+for that context. So a context that the host clears, rewrites and enables again takes its readiness from
+the new word alone.
 
 Holds
 ~~~~~
@@ -492,11 +561,11 @@ runs on, but is not ready again until its report has been read out of the hypoth
 bit clear, its enable is cleared at the write-back and the word stays as re-armed.
 
 A window whose enable is cleared before it completes keeps its progress, since every visit writes back the
-progress of the next. Setting the enable again resumes the window from there, and so does committing a word
-with progress other than zero, such as one read back from a stopped window. A visit that continues a split
-period adds the partial sums that the hypothesis words hold, so the window resumes correctly only when no other
-window has used its hypotheses in between. The part must be zero when ``Nc <= Smax`` and below ``Nc / Smax``
-otherwise.
+progress of the next. Setting the enable again resumes the window from there, within the time that Host rules
+allow, and so does committing a word with progress other than zero, such as one read back from a stopped
+window. A visit that continues a split period adds the partial sums that the hypothesis words hold, so the
+window resumes correctly only when no other window has used its hypotheses in between. The part must be
+zero when ``Nc <= Smax`` and below ``Nc / Smax`` otherwise.
 
 Host access
 -----------
@@ -511,6 +580,27 @@ or is prefetched, no energy update is pending and the report engine is free.
 Enables are set and cleared at any time through their own registers. A clear takes effect at the end of a
 visit in flight. To rewrite a context, the host clears its enable, waits until its busy bit is clear, and
 writes.
+
+Host rules
+~~~~~~~~~~
+
+* A context may be armed at a position up to 1,024 chips ahead of the write pointer, where it waits for its
+  chips (Readiness and loss).
+* A context whose enable was cleared keeps its word, and its stored position is read modulo 4,096. Cleared
+  by the host at a distance ``d_c`` of at most 1,016, it reads as ahead, and waits instead of being lost,
+  from ``3,072 - d_c`` chips after the clear (2,056 at the least), and once its distance wraps it reads as
+  ready on chips 4,096 newer than its own. The host may therefore set the enable again without committing a
+  word only within 2,048 chips of the clear. Later it must first commit a new word with a current position.
+  A context cleared by a loss can have any distance from 1,017 to 3,071, so it always needs a new word. In
+  release 1.0 the distance reads as behind again from ``4,096 - d_c`` chips after the clear (3,080 at the
+  least).
+* A core reset restarts the chip count at 0 but keeps the sample buffer, whose contents are then undefined.
+  While fewer than 1,024 chips have been written, a position ``n`` chips before chip 0 has a distance of
+  ``W + n``, which can lie between ``L + 9`` and 1,016, and it reads as ready although its chips were not
+  written since the reset. After a core reset the host must therefore arm only positions at or after
+  chip 0, that is at most ``W`` chips behind the write pointer or ahead of it, so that every sample that a
+  visit uses is written after the reset. A finger with an early tap at phase 0 or 1 uses a sample of the
+  chip before its position, so it must be armed at chip 1 or later. Release 1.0 needs the same rule.
 
 Resets
 ------
@@ -659,7 +749,8 @@ Verification
 The reference model (model/) implements this document bit-exactly for symbols, hypothesis words, screens,
 reports and the words of completed windows. The self-checking testbench drives the ports only, keeps its own
 copy of the chips it sent, and checks every symbol and report beat against the model. Its runs are listed in the
-testbench's own notes and in the design review table.
+testbench's own notes and in the design review table. The RTL, model and testbench of release 1.1 are those of
+release 1.0 with the release's patch applied, in a copy that the build makes.
 
 Floorplan
 ---------
@@ -736,3 +827,10 @@ test, recorded in the runs record.
      - synthesis warned of five reads that could pass the end of their vectors, where RTL simulation,
        gate-level simulation and synthesis may each give another value (runs record, reads past a vector's
        end)
+   * - ``7dad2c7``, ``f3343a4`` (release 1.1)
+     - the walker leaves a context waiting while its distance is 3,072 or more, and it also reads a window that
+       waits for its report; kept as a patch that the build applies to a copy of the RTL, while rtl/ stays at
+       release 1.0
+     - a context armed ahead of the write pointer was picked and marked lost instead of waiting (README, known
+       limits of release 1.0); a long report wait would have turned into a wait instead of a loss (design
+       review, release 1.1)
