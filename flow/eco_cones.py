@@ -400,6 +400,15 @@ def main():
     # macros and input ports, which the routed netlist holds under the same names. Cones of
     # several endpoints share their copied gates.
     old_leaf = {key: net for net, key in old.leaves.items()}
+
+    # Every input port of the routed layout drives one buffer, whose output the patch reads.
+    for key, net in list(old_leaf.items()):
+        if key[0] != "port":
+            continue
+        loads = old.loads.get(net, [])
+        if len(loads) == 1 and re.match(r"(BUF|HB)", old.gates[loads[0][0]][0]):
+            buffer_cell, buffer_pins = old.gates[loads[0][0]]
+            old_leaf[key] = buffer_pins[next(pin for pin in functions[buffer_cell] if pin in buffer_pins)]
     new_cells = {}
     cell_pins = {}
     outputs_of = {}
