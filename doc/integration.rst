@@ -222,6 +222,11 @@ The hand-off views of release 1.1 are rebuilt from the ECO database, the same se
 (Hand-off views). Its timing, power at the three loads, clock insertion delay, IR drop and cell count are in
 the runs record ``eco_ahead``. Every figure elsewhere in these notes is that of the release 1.0 layout.
 
+Sign-off reads the setup slack of release 1.1 at SS as +25.2 ps, on a path of the patch into the enable of the
+context store's clock gate. The flow's own timer reads the same path at +3.7 ps, and the difference was not
+traced. Both paths lie inside the block, so no view carries them. The block's margin at SS should be taken as
++3.7 ps for release 1.1 where the two timers disagree.
+
 The host's software must follow three rules in release 1.1 (interface document, Contexts and the write
 pointer):
 

@@ -20,13 +20,16 @@ frozen_final            final       38.9     0          13.3         0         0
 regs_gating             final       20.6     0          11.0         0         0      13,638
 hold_cells              final       32.6     0          10.0         0         0      13,164
 release                 final       24.6     0          8.9          0         0      13,267
+eco_ahead               ECO final   3.7      0          8.8          0         0      13,470
 ======================  ==========  =======  =========  ===========  ========  =====  ====The routed rows give global-route slack for ``first_route``, which stopped with two router
 faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
 (RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
 commit ``5540b98``). ``frozen_final`` is the final database of the frozen RTL (flow ``b4ba753``)
 and ``regs_gating`` that of RTL ``bbb8141`` (flow ``7977853``), both from the flow's final
 report. ``hold_cells`` is the same RTL at flow commit ``1de4321``, and ``release`` the final
-database of the clean sign-off run at commit ``c6d903f`` (RTL ``c4f73ad``). Cell areas from the tree on count taps and hold cells, not fill.
+database of the clean sign-off run at commit ``c6d903f`` (RTL ``c4f73ad``). ``eco_ahead`` is the
+release 1.1 database, the release layout after the functional ECO, from the clean sign-off run at commit
+``29ae116``. Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------
@@ -78,12 +81,15 @@ Records
 - ``range_reads.rst``: the five reads that could pass the end of a vector, the RTL change that
   keeps them inside, its checks at 12, 16 and 18 lanes, and equivalence that no longer lets the
   RTL's unknown values take any value.
+- ``eco_ahead.rst``: release 1.1, the functional ECO on the release layout that lets a context armed
+  ahead of the write pointer wait, with its patch, cells and nets, the figures before and after, the
+  sign-off of both layouts and what failed on the way.
 
 Layout picture
 --------------
 
-``layout.png`` is written by ``make picture`` (``flow/layout_image.py``) from the final DEF of the
-clean sign-off run at commit ``c6d903f`` and copied here. It shows the placed cells without wires or
+``layout.png`` is written by ``make picture`` (``flow/layout_image.py``, ``make eco-views`` for the ECO
+database) from the final DEF of release 1.1 in the clean sign-off run at commit ``29ae116`` and copied here. It shows the placed cells without wires or
 supply straps: the SRAMs in grey, logic that synthesis named after no unit in dark grey, clock
 buffers and gates in red, and the registers and named cells of each unit in their own colour
 (lanes orange, sample window light blue, code generator pink, energy accumulator green,
