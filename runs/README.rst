@@ -75,9 +75,10 @@ Records
 - ``open_points.rst``: the behaviours that the specification left open (lane enables of search
   profiles, partial sums, a finished window's progress, windows armed mid-period and contexts armed
   ahead of the write pointer), how the RTL behaves, where they are now stated and how they are checked.
-- ``views_readback.rst``: the hand-off views read back on the layout of commit ``48cb53a``, the
-  LEF's M8 and M9 obstructions opened, the Liberty views' port slacks against the flat block, and the
-  adder arc that the model writer left out of ``sym_ready``'s setup arc.
+- ``views_readback.rst``: the hand-off views read back on the layout of commit ``48cb53a`` and on both
+  layouts of the release 1.1 clean run, the LEF's M8 and M9 obstructions opened, the Liberty views' port
+  slacks against the flat block, and the adder arc that the model writer left out of ``sym_ready``'s
+  setup arc.
 - ``range_reads.rst``: the five reads that could pass the end of a vector, the RTL change that
   keeps them inside, its checks at 12, 16 and 18 lanes, and equivalence that no longer lets the
   RTL's unknown values take any value.

@@ -210,8 +210,49 @@ is 0.46 ps at ``scan_out[5]`` (SS), which was there before the change.
 Not checked:
 
 - The views were written with the scripts and the variables of the Makefile's recipe in a copy of the
-  release build folder, not through ``make views``.
+  release build folder, not through ``make views``. The clean run below wrote them through ``make views``.
 - The views of release 1.0 were written before this fix and still give ``sym_ready`` up to 10.5 ps too
   much setup slack.
 - Why the layout of ``48cb53a`` did not show the gap, and the 0.46 ps at ``scan_out[5]``, were not traced.
 - The gap was checked over the input transition at SS only.
+
+Release 1.1 and the rebuilt 1.0 views
+-------------------------------------
+
+The clean ``make signoff`` at commit ``29ae116`` wrote the views of both layouts through ``make views`` and
+``make eco-views``, with the corrected view script, one corner a session. ``make views-readback`` and
+``make eco-readback`` then ran in the same clone. Each view session of both layouts raised the constraint of
+``sym_ready`` as above (SS rise 3.75 ps and fall 13.06 ps for 1.0, 13.07 ps for 1.1; TT 8.14 ps and FF
+5.96 ps for both).
+
+Release 1.0, rebuilt:
+
+::
+
+    readback: SS setup 366 ports, model minus flat from -0.8 to 0.5 ps, largest at sym_data[56] (flat 333.7, model 333.0); flat credit up to 31.7 ps
+    readback: SS hold 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[12] (flat 146.1, model 145.5); flat credit up to 31.7 ps
+    readback: TT setup 366 ports, model minus flat from -0.8 to 0.0 ps, largest at sym_data[16] (flat 393.2, model 392.4); flat credit up to 22.6 ps
+    readback: FF setup 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[54] (flat 458.7, model 458.1); flat credit up to 20.5 ps
+    readback: SS netlist links with 79559 instances, 30 ports, 82700 nets; SPEF holds 82493 nets
+
+Release 1.1:
+
+::
+
+    readback: LEF size 251.910 x 167.940 um, GDS outline 251.910 x 167.940 um at (0.000, 0.000)
+    readback: 398 LEF signal pins, 398 with a GDS label on the same layer inside the pin, 398 GDS signal labels
+    readback: M8 LEF obstruction covers 42.1% of the outline, GDS metal 2798.7 um2, of it outside the LEF's obstructions and pins 0.000 um2
+    readback: SS setup 366 ports, model minus flat from -0.8 to 0.4 ps, largest at sym_data[56] (flat 335.2, model 334.4); flat credit up to 31.7 ps
+    readback: SS hold 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[12] (flat 144.6, model 144.0); flat credit up to 31.7 ps
+    readback: TT setup 366 ports, model minus flat from -0.8 to 0.0 ps, largest at sym_data[16] (flat 394.1, model 393.3); flat credit up to 22.6 ps
+    readback: TT hold 366 ports, model minus flat from -0.5 to 0.0 ps, largest at scan_out[5] (flat 115.2, model 114.7); flat credit up to 22.6 ps
+    readback: FF setup 366 ports, model minus flat from -0.6 to 0.0 ps, largest at sym_data[54] (flat 458.7, model 458.1); flat credit up to 20.5 ps
+    readback: FF hold 366 ports, model minus flat from -0.3 to 0.0 ps, largest at scan_out[10] (flat 60.4, model 60.0); flat credit up to 20.5 ps
+    readback: SS netlist links with 81914 instances, 30 ports, 85064 nets; SPEF holds 84857 nets
+    readback: SS 207 drivers unannotated, 0 of them with a load, 0 partially unannotated
+
+The LEF, pins and supply straps of release 1.1 read as those of 1.0, since the ECO keeps the outline, the pins
+and the grid. The Liberty of both layouts agrees with the flat block within 0.8 ps on the pessimistic side and
+0.5 ps on the optimistic side at every corner, in setup and hold. The same lines came for the netlist at TT
+and FF. The SRAMs' black boxes and the other limits of the first read-back apply to both.
+

@@ -65,6 +65,11 @@ Known limits and weaknesses:
   rotated by `-j` in one experiment, not diagnosed. Each is present in both releases and listed with its
   evidence in the design review (release 1.1, open weaknesses).
 - The `ID` register reads version 1 in both releases.
+- In release 1.1 the flow's own timer reads the worst path of the patch, into the enable of the context
+  store's clock gate, at +3.7 ps of setup slack at SS, where sign-off reads +25.2 ps. The difference was not
+  traced (runs record `eco_ahead`).
+- The ECO copies whole fan-in cones, so it adds 4,928 cells for a change that makes the synthesis 124 cells
+  smaller. Reusing old nets by their simulated values did not converge (runs record `eco_ahead`).
 
 ## Release 1.1
 
@@ -112,9 +117,10 @@ SPEF, SDC, pin order, scan chains, clock insertion delay and power at three load
 them back against the layout, and `make checks` runs the project's own checks. `make eco-layout`,
 `make eco-views`, `make eco-readback` and `make eco-checks` do the same for release 1.1. `make signoff` builds
 all of it from a clean checkout, runs the sign-off command on both layouts and the own checks on each, and
-records the figures of both in `runs/signoff.csv`. It took 65 to 117 minutes for release 1.0 alone and 153 minutes for both releases on 15 cores. `make signoff-release` then
-applies the release bars to both layouts. `.ci/run` is the test command of continuous integration. The build
-folder `build/` may be a link to a cache folder.
+records the figures of both in `runs/signoff.csv`. On 15 cores a clean run of both releases took 153 minutes,
+and earlier clean runs of release 1.0 alone took 65 to 117 minutes, so allow two to three hours.
+`make signoff-release` then applies the release bars to both layouts. `.ci/run` is the test command of
+continuous integration. The build folder `build/` may be a link to a cache folder.
 
 ## Tools
 
