@@ -156,7 +156,7 @@ Release 1.1 review
 
 Release 1.1 changes one behaviour on the 1.0 layout: a context whose visit position lies 1 to 1,024 chips
 ahead of the write pointer waits for its chips instead of being marked lost. The walker leaves such a context
-waiting (commit ``7dad2c7``), and it also reads a window that waits for its report (commit ``f3343a4``). The
+waiting, and it also reads a window that waits for its report. Both changes are in ``eco/ahead.patch``. The
 proposed change was reviewed on paper against the requirements and the specification's sections on
 readiness and loss, scheduling and holds.
 
@@ -184,11 +184,11 @@ readiness and loss, scheduling and holds.
      - Under the first form of the patch, a window that waits a long time for its report drifts into the ahead
        range and waits instead of being lost, because the walker skips it during the wait.
      - high
-     - The walker reads a window that waits for its report (``f3343a4``). It sets the window's ready bit while
-       the distance is in range, and the window's next pick marks it lost.
+     - The walker reads a window that waits for its report (second change of the patch). It sets the window's
+       ready bit while the distance is in range, and the window's next pick marks it lost.
      - The ``report_wait`` scenarios, which end the ``ahead`` run: ``rpt_ready`` low for about 2,600 chips while
        a window waits for its report. The window must end lost, as the model says. The run fails on the patch
-       without ``f3343a4``.
+       without that change.
    * - E3
      - After the host clears an enable, a stale ready bit or a walker result in flight could let the context
        run from its old word once it is rewritten and enabled again. Present in release 1.0.

@@ -827,7 +827,7 @@ test, recorded in the runs record.
      - synthesis warned of five reads that could pass the end of their vectors, where RTL simulation,
        gate-level simulation and synthesis may each give another value (runs record, reads past a vector's
        end)
-   * - ``7dad2c7``, ``f3343a4`` (release 1.1)
+   * - ``eco/ahead.patch`` (release 1.1)
      - the walker leaves a context waiting while its distance is 3,072 or more, and it also reads a window that
        waits for its report; kept as a patch that the build applies to a copy of the RTL, while rtl/ stays at
        release 1.0
