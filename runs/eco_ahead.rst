@@ -175,6 +175,8 @@ What failed on the way
 - **Thirteen runs.** The sign-off command accepts at most twelve runs in a bench list, so ``ahead`` ends with
   the ``report_wait`` scenarios.
 
-Not run or not checked: the release bars (``make signoff-release``) were not run on these layouts. The
+Not run or not checked: the release bars (``signoff run --release`` on both configurations, side by side) were
+started on the layouts of the clean run and stopped unfinished after 28 passed checks at each name, none
+failed, with mutants, drc, goals and record not ended. The
 ECO's views were read back (runs record ``views_readback``). No run of the bench on the ECO's netlist beyond
 sign-off's gate-level item was made.

@@ -17,8 +17,11 @@ ECO of release 1.1 on it and its views, and ended with **SIGNOFF PASS** at `rake
 `rake_eco` (29 passed, the frozen and ECO size goals among them), with every own check passing on both
 layouts (runs record `eco_ahead`, figures of both in `runs/signoff.csv`). It took 153 minutes on 15 cores.
 The 1.0 stages gave the same `6_final.def` as the 1.0 clean run, and the 1.0 figures came out unchanged.
-`signoff/pending` has no rows. The release bars (`make signoff-release`) were not run on these layouts. Every
-figure below is from that run unless the source says otherwise.
+`signoff/pending` has no rows. The release bars (`signoff run --release`, as `make signoff-release` runs them)
+were started on both layouts of that clone at commit `f2f639a`, whose sources differ from `29ae116` only in
+documents, and stopped unfinished at the end of the session: 28 checks had passed at `rake` and 28 at
+`rake_eco`, none had failed, and the mutants, drc, goals and record items had not ended. Every figure below is
+from the clean run unless the source says otherwise.
 
 | target | specification | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|
