@@ -269,25 +269,36 @@ finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt $(FLOW_D
 gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:
-	rm -rf $(FLOW_DIR) build/eco
+	rm -rf $(FLOW_DIR) build/eco build/eco2
 
 # ECO
-# Release 1.1 is the 1.0 layout changed by the patches in eco/. The patched RTL, model and
-# bench are a copy in build/eco/source; the flow above still builds 1.0 from the tree.
+# Release 1.1 is the 1.0 layout changed by eco/ahead.patch, and release 1.2 is the 1.1 layout
+# changed by eco/faults.patch on top of it. Each patched RTL, model and bench is a copy in the
+# ECO's own folder; the flow above still builds 1.0 from the tree. The variables below give
+# 1.1, and the eco2 targets further down run the same rules with those of 1.2.
 BASE_FLOW ?= build/flow
-ECO_DIR = build/eco
+ECO_DIR ?= build/eco
+ECO_PATCHES ?= eco/ahead.patch
+ECO_BASE_FLOW ?= $(BASE_FLOW)
+ECO_BASE_STAGE ?= 6_final
+ECO_BASE = $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE)
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_FLOW = $(ECO_DIR)/flow
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(addprefix $(ECO_SOURCE)/rtl/,$(notdir $(RTL_FILES)))
 ECO_STAMPS = $(ECO_FLOW)/stamps
 ECO_ROUNDS ?= 10
 ECO_LATE = 7_2_place 7_3_route 7_4_repair 7_final
+# Names of the copied cells and nets, which must differ from those of an earlier ECO.
+export ECO_PREFIX ?= eco
+# Reuse of proved-equal nets of the start layout (eco2 only).
+export ECO_REUSE ?=
+ECO_STAMP_SETTINGS = $(if $(filter-out eco,$(ECO_PREFIX)),ECO_PREFIX=$(ECO_PREFIX)) $(if $(ECO_REUSE),ECO_REUSE=$(ECO_REUSE)) \
+    $(if $(ECO_REGROUP),ECO_REGROUP=$(ECO_REGROUP))
 
 define eco_stamp
 $(ECO_STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo "$$(SETTINGS)" | md5sum; } > $$@.new
+	@{ md5sum $(2); echo "$$(SETTINGS)$$(strip $$(ECO_STAMP_SETTINGS))" | md5sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
@@ -301,10 +312,18 @@ $(ECO_SOURCE)/patched: $(ECO_STAMPS)/source.sum
 	touch $@
 eco-source: $(ECO_SOURCE)/patched
 
-# The patched copy goes through the same synthesis script as 1.0.
-$(eval $(call eco_stamp,1_synth,tools/synth.tcl $(SDC_FUNC) $(ECO_PATCHES) $(RTL_FILES)))
+# The patched copy goes through the same synthesis script as 1.0. On an ECO layout, whose
+# clock gates synthesis numbered and grouped for an earlier RTL, the gates then take the
+# routed names, and registers of one enable the routed grouping (eco_gate_names.py).
+ECO_REGROUP ?=
+$(eval $(call eco_stamp,1_synth,tools/synth.tcl $(SDC_FUNC) $(ECO_PATCHES) $(RTL_FILES) $(if $(ECO_REGROUP),flow/eco_gate_names.py flow/eco_cones.py $(ECO_BASE).v)))
 $(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/1_synth.sum $(ECO_SOURCE)/patched
 	RTL_FILES="$(ECO_RTL)" FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_FLOW) $(SYNTHESIS_RUN) > $(ECO_FLOW)/1_synth.log 2>&1 || { tail -40 $(ECO_FLOW)/1_synth.log; exit 1; }
+ifneq ($(ECO_REGROUP),)
+	cp $@ $(ECO_FLOW)/1_synth_raw.v
+	printf '%s\n' $(EQUIVALENCE_LIBRARIES) > $(ECO_FLOW)/liberty.txt
+	python3 flow/eco_gate_names.py $(ECO_BASE).v $@ $(ECO_FLOW)/liberty.txt $(ECO_FLOW)/gate_names.txt || { rm -f $@; exit 1; }
+endif
 eco-synth: $(ECO_FLOW)/1_synth.v
 
 # CONES
@@ -316,7 +335,7 @@ $(ECO_FLOW)/proof/in/golden.v: $(ECO_FLOW)/1_synth.v flow/eco_golden.tcl
 	@mkdir -p $(@D)
 	ECO_SYNTH=$< ECO_GOLDEN=$@ FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_golden.tcl > $(ECO_FLOW)/proof/golden.log 2>&1 || { tail -20 $(ECO_FLOW)/proof/golden.log; exit 1; }
 
-$(eval $(call eco_stamp,edits,$(BASE_FLOW)/6_final.odb $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/proof/in/golden.v \
+$(eval $(call eco_stamp,edits,$(ECO_BASE).odb $(ECO_BASE).v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/proof/in/golden.v \
     flow/eco_cones.py flow/eco_edits.tcl flow/eco_logic.tcl flow/equivalence_netlist.tcl tools/eco_points.py tools/eco_proof.yaml))
 $(ECO_FLOW)/eco_edits.tcl: $(ECO_STAMPS)/edits.sum
 	rm -rf $(ECO_FLOW)/rounds $@ && mkdir -p $(ECO_FLOW)/rounds
@@ -324,11 +343,11 @@ $(ECO_FLOW)/eco_edits.tcl: $(ECO_STAMPS)/edits.sum
 	@named=""; round=1; \
 	while true; do \
 	    echo "eco: round $$round"; \
-	    python3 flow/eco_cones.py $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/rounds/liberty.txt \
+	    python3 flow/eco_cones.py $(ECO_BASE).v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/rounds/liberty.txt \
 	        $(ECO_FLOW)/rounds/edits_$$round.tcl $(ECO_FLOW)/rounds/cones_$$round.txt $$named > $(ECO_FLOW)/rounds/cones_$$round.log 2>&1 \
 	        || { tail -5 $(ECO_FLOW)/rounds/cones_$$round.log; exit 1; }; \
 	    grep "cells copied" $(ECO_FLOW)/rounds/cones_$$round.log; \
-	    ECO_START_DB=$(BASE_FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/rounds/edits_$$round.tcl FLOW_DIR=$(ECO_FLOW) \
+	    ECO_START_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO_FLOW)/rounds/edits_$$round.tcl FLOW_DIR=$(ECO_FLOW) \
 	        $(LAYOUT_RUN) flow/eco_logic.tcl > $(ECO_FLOW)/rounds/logic_$$round.log 2>&1 || { tail -20 $(ECO_FLOW)/rounds/logic_$$round.log; exit 1; }; \
 	    NETLIST_DB=$(ECO_FLOW)/7_1_logic.odb NETLIST_OUT=$(ECO_FLOW)/proof/in/candidate.v FLOW_DIR=$(ECO_FLOW) \
 	        $(LAYOUT_RUN) flow/equivalence_netlist.tcl > $(ECO_FLOW)/rounds/netlist_$$round.log 2>&1 || { tail -20 $(ECO_FLOW)/rounds/netlist_$$round.log; exit 1; }; \
@@ -349,9 +368,9 @@ eco-logic: $(ECO_FLOW)/eco_edits.tcl
 # The edits are made again on the 1.0 database inside an incremental global route. New cells
 # are placed with every start cell locked, and only the nets whose pins change are routed.
 $(foreach name,$(ECO_LATE),$(ECO_FLOW)/$(name).odb): export CORNERS = slow fast
-$(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(BASE_FLOW)/6_final.odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(ECO_BASE).odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 $(ECO_FLOW)/7_2_place.odb: $(ECO_STAMPS)/7_2_place.sum
-	ECO_START_DB=$(BASE_FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl FLOW_DIR=$(ECO_FLOW) \
+	ECO_START_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl FLOW_DIR=$(ECO_FLOW) \
 	    $(LAYOUT_RUN) flow/eco_place.tcl > $(ECO_FLOW)/7_2_place.log 2>&1 || { tail -40 $(ECO_FLOW)/7_2_place.log; exit 1; }
 	@grep "^eco:" $(ECO_FLOW)/7_2_place.log
 
@@ -361,16 +380,16 @@ $(ECO_FLOW)/7_3_route.odb: $(ECO_STAMPS)/7_3_route.sum
 
 # Timing is repaired on the extracted wires of the routed patch, on new cells alone.
 $(ECO_FLOW)/7_3_route.spef: $(ECO_FLOW)/reports/7_3_route_summary.txt ;
-$(eval $(call eco_stamp,7_4_repair,flow/setup.tcl flow/eco_edits.tcl flow/eco_repair.tcl $(BASE_FLOW)/6_final.odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call eco_stamp,7_4_repair,flow/setup.tcl flow/eco_edits.tcl flow/eco_repair.tcl $(ECO_BASE).odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(SDC_FUNC) $(SDC_SHIFT)))
 $(ECO_FLOW)/7_4_repair.odb: $(ECO_STAMPS)/7_4_repair.sum
-	ECO_START_DB=$(BASE_FLOW)/6_final.odb FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_repair.tcl > $(ECO_FLOW)/7_4_repair.log 2>&1 || { tail -40 $(ECO_FLOW)/7_4_repair.log; exit 1; }
+	ECO_START_DB=$(ECO_BASE).odb FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_repair.tcl > $(ECO_FLOW)/7_4_repair.log 2>&1 || { tail -40 $(ECO_FLOW)/7_4_repair.log; exit 1; }
 	@grep "^eco:" $(ECO_FLOW)/7_4_repair.log
 
 # The scan chains keep their flops and order, so the ECO database takes the 1.0 list.
 $(eval $(call eco_stamp,7_final,flow/setup.tcl flow/eco_finish.tcl $(ECO_FLOW)/7_4_repair.odb $(SDC_FUNC) $(SDC_SHIFT)))
 $(ECO_FLOW)/7_final.odb: $(ECO_STAMPS)/7_final.sum
 	FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_finish.tcl > $(ECO_FLOW)/7_final.log 2>&1 || { tail -40 $(ECO_FLOW)/7_final.log; exit 1; }
-	cp $(BASE_FLOW)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
+	cp $(ECO_BASE_FLOW)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
 $(ECO_FLOW)/7_final.def $(ECO_FLOW)/7_final.v: $(ECO_FLOW)/7_final.odb ;
 
 $(ECO_FLOW)/reports/%_summary.txt: export CORNERS = slow fast
@@ -393,13 +412,35 @@ eco-readback: eco-views
 eco-checks: eco-layout
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) checks
 
+# RELEASE 1.2
+# The second ECO starts from the 1.1 layout and copies fewer gates: a net of the start layout
+# that is proved equal to one of the patched synthesis is read rather than copied again.
+ECO2_SETTINGS = ECO_DIR=build/eco2 ECO_PATCHES="eco/ahead.patch eco/faults.patch" ECO_BASE_FLOW=build/eco/flow \
+    ECO_BASE_STAGE=7_final ECO_PREFIX=eco2 ECO_REUSE=1 ECO_REGROUP=1
+.PHONY: eco2-source eco2-synth eco2-logic eco2-layout eco2-views eco2-readback eco2-checks
+eco2-source:
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-source
+eco2-synth: eco-layout
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-synth
+eco2-logic: eco-layout
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-logic
+eco2-layout: eco-layout
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-layout
+eco2-views: eco2-layout
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-views
+eco2-readback: eco2-layout
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-readback
+eco2-checks: eco2-layout
+	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-checks
+
 # SIGN-OFF
-# Every result is built again from the committed sources, 1.0 and its ECO, then the sign-off
-# command runs on both layouts side by side and the own checks on each. Anything failing fails
-# the target. The second run starts a few minutes later, so that the two never write the
-# record at once.
+# Every result is built again from the committed sources, 1.0 and both ECOs. Each layout's
+# sign-off run starts as soon as its views are written, beside the next ECO, and the own
+# checks of all three follow. Anything failing fails the target. The runs start at least
+# half an hour apart, so that two never write the record at once.
 SIGNOFF_OUT ?= build/signoff/rake
 SIGNOFF_ECO_OUT ?= build/signoff/rake_eco
+SIGNOFF_ECO2_OUT ?= build/signoff/rake_eco2
 SIGNOFF_JOBS ?= 4
 # The run writes its figures to runs/signoff.csv. The release bars compare a later run's figures
 # with that record, so they run on their own, once the record is committed (signoff-release).
@@ -412,26 +453,34 @@ signoff:
 	    if [ "$$(readlink /proc/$$pid/cwd)" = "$$here" ]; then echo "signoff: sign-off run $$pid is using this build folder"; exit 1; fi; \
 	done
 	$(MAKE) clean-flow
-	$(MAKE) gds views finish
-	$(MAKE) eco-views
 	@status=0; \
+	$(MAKE) gds views finish || exit 1; \
 	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_rake.log 2>&1 & base=$$!; \
-	sleep 300; \
+	$(MAKE) eco-views || { wait $$base; exit 1; }; \
 	signoff run signoff/rake_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) > build/signoff_rake_eco.log 2>&1 & patched=$$!; \
+	$(MAKE) eco2-views || { wait $$base $$patched; exit 1; }; \
+	signoff run signoff/rake_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO2_OUT) > build/signoff_rake_eco2.log 2>&1 & second=$$!; \
 	wait $$base || status=1; \
 	wait $$patched || status=1; \
-	tail -3 build/signoff_rake.log build/signoff_rake_eco.log; \
+	wait $$second || status=1; \
+	tail -3 build/signoff_rake.log build/signoff_rake_eco.log build/signoff_rake_eco2.log; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; exit $$status
 
-# The release bars on the layout that make signoff built: nothing may stand open.
+# The release bars on the layouts that make signoff built, side by side: nothing may stand open.
 signoff-release:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES) runs/signoff.csv); \
 	if [ -n "$$changed" ]; then echo "signoff: sources or record differ from the last commit:"; echo "$$changed"; exit 1; fi
 	@status=0; \
-	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release || status=1; \
-	signoff run signoff/rake_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco || status=1; \
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release > build/release_rake.log 2>&1 & base=$$!; \
+	signoff run signoff/rake_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco > build/release_rake_eco.log 2>&1 & patched=$$!; \
+	signoff run signoff/rake_eco2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco2 > build/release_rake_eco2.log 2>&1 & second=$$!; \
+	wait $$base || status=1; \
+	wait $$patched || status=1; \
+	wait $$second || status=1; \
+	tail -3 build/release_rake.log build/release_rake_eco.log build/release_rake_eco2.log; \
 	exit $$status
 
 # OWN CHECKS

@@ -12,6 +12,7 @@ database.
 """
 
 import gzip
+import os
 import random
 import re
 import sys
@@ -409,6 +410,8 @@ def main():
         if len(loads) == 1 and re.match(r"(BUF|HB)", old.gates[loads[0][0]][0]):
             buffer_cell, buffer_pins = old.gates[loads[0][0]]
             old_leaf[key] = buffer_pins[next(pin for pin in functions[buffer_cell] if pin in buffer_pins)]
+    # A later ECO names its cells apart from those of an earlier one.
+    prefix = os.environ.get("ECO_PREFIX", "eco")
     new_cells = {}
     cell_pins = {}
     outputs_of = {}
@@ -438,12 +441,12 @@ def main():
                 stack.extend(pending)
                 continue
             index = len(new_cells)
-            new_cells[source[0]] = "eco_cell_%d" % index
+            new_cells[source[0]] = "%s_cell_%d" % (prefix, index)
             cell_pins[source[0]] = {}
             order.append(source[0])
             for p, n in pins.items():
                 if p in functions[cell]:
-                    outputs_of[(source[0], p)] = "eco_net_%d_%s" % (index, p)
+                    outputs_of[(source[0], p)] = "%s_net_%d_%s" % (prefix, index, p)
                     cell_pins[source[0]][p] = outputs_of[(source[0], p)]
                     mapped[n] = outputs_of[(source[0], p)]
                 else:
@@ -467,7 +470,7 @@ def main():
         target = targets[key]
         lines.append("eco_endpoint {%s} %s {%s} {%s}" % (key[0], key[1], "" if key[2] is None else key[2], target))
     write(edits_path, lines)
-    read = {m for m in mapped.values() if not m.startswith("eco_net_")}
+    read = {m for m in mapped.values() if not m.startswith(prefix + "_net_")}
     report.append("eco: %d cells copied, %d nets added, %d nets of the routed netlist read" % (len(order), len(nets), len(read)))
     write(report_path, report)
     print("\n".join(line for line in report if "changed endpoint" not in line))
