@@ -52,3 +52,17 @@ define ECO_PROOF_RUN
     cd $$(realpath $(ECO_FLOW)/proof) && rm -f report.json diff.vcd && eqcheck --config job.yaml > run.log 2>&1)
 endef
 ECO_POINTS = python3 tools/eco_points.py $(ECO_FLOW)/proof/report.json
+
+# ECO REUSE
+# Pairs of a net of the copied cones and a net of the start netlist are proved equal as logic
+# over registers, macros and inputs, all free but scan_en (eco_reuse.yaml). The design has no
+# register, so the comparison is of outputs alone. The limit of 16 reported differences is
+# raised, since each run drops the pairs that it names and a run can stop before it has named
+# them all.
+ECO_REUSE_BUDGET ?= 900
+define ECO_REUSE_PROOF_RUN
+(sed -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBRARIES)))|" -e "s|@BUDGET@|$(ECO_REUSE_BUDGET)|" \
+    -e "s|@THREADS@|$(THREADS)|" tools/eco_reuse.yaml > $(ECO_FLOW)/reuse/job.yaml && \
+    cd $$(realpath $(ECO_FLOW)/reuse) && rm -f report.json && eqcheck --config job.yaml > run.log 2>&1)
+endef
+ECO_REUSE_POINTS = python3 tools/eco_points.py $(ECO_FLOW)/reuse/report.json
