@@ -316,18 +316,50 @@ $(ECO_FLOW)/proof/in/golden.v: $(ECO_FLOW)/1_synth.v flow/eco_golden.tcl
 	@mkdir -p $(@D)
 	ECO_SYNTH=$< ECO_GOLDEN=$@ FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_golden.tcl > $(ECO_FLOW)/proof/golden.log 2>&1 || { tail -20 $(ECO_FLOW)/proof/golden.log; exit 1; }
 
+# REUSE
+# With ECO_REUSE = 1 the cones of a round stop at nets proved equal to nets of the start
+# database's netlist, which the copy then reads. Pairs of nets with equal values on the random patterns
+# are proved equal as logic over the registers, macros and inputs, matched by name, which
+# holds in any state, reachable or not. The pairs that the proof finds different are dropped
+# and the rest proved again. The proof of each round against the patched synthesis follows
+# as before.
+ECO_REUSE ?=
+ECO_REUSE_PASSES ?= 10
+ECO_CONES_INPUTS = $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/rounds/liberty.txt $(ECO_FLOW)/rounds/edits_$$round.tcl
+define ECO_REUSE_CONES
+python3 flow/eco_cones.py $(ECO_CONES_INPUTS) $(ECO_FLOW)/rounds/cones_$$round.txt $$named --reuse $(ECO_FLOW)/reuse \
+    > $(ECO_FLOW)/rounds/cones_$$round.log 2>&1 || { tail -5 $(ECO_FLOW)/rounds/cones_$$round.log; exit 1; }; \
+grep "candidate pairs" $(ECO_FLOW)/rounds/cones_$$round.log; \
+python3 flow/eco_reuse.py $(ECO_FLOW)/reuse > $(ECO_FLOW)/rounds/reuse_$$round.log || exit 1; \
+pass=1; \
+while [ -s $(ECO_FLOW)/reuse/pairs.txt ]; do \
+    $(ECO_REUSE_PROOF_RUN); status=$$?; \
+    cp $(ECO_FLOW)/reuse/run.log $(ECO_FLOW)/rounds/reuse_proof_$${round}_$$pass.log; \
+    [ $$status -eq 0 ] && break; \
+    [ $$status -eq 1 ] || { echo "eco: FAIL, the proof of the pairs of round $$round ended without an answer"; tail -5 $(ECO_FLOW)/reuse/run.log; exit 1; }; \
+    [ $$pass -lt $(ECO_REUSE_PASSES) ] || { echo "eco: FAIL, pairs still differ after $(ECO_REUSE_PASSES) proofs"; exit 1; }; \
+    $(ECO_REUSE_POINTS) $(ECO_FLOW)/rounds/differ_$${round}_$$pass.txt > /dev/null || exit 1; \
+    python3 flow/eco_reuse.py $(ECO_FLOW)/reuse $(ECO_FLOW)/rounds/differ_$${round}_*.txt >> $(ECO_FLOW)/rounds/reuse_$$round.log || exit 1; \
+    pass=$$((pass + 1)); \
+done; \
+tail -1 $(ECO_FLOW)/rounds/reuse_$$round.log; \
+python3 flow/eco_cones.py $(ECO_CONES_INPUTS) $(ECO_FLOW)/rounds/cut_$$round.txt --cut $(ECO_FLOW)/reuse \
+    > $(ECO_FLOW)/rounds/cut_$$round.log 2>&1 || { tail -5 $(ECO_FLOW)/rounds/cut_$$round.log; exit 1; }; \
+grep -E "cells copied|in place of" $(ECO_FLOW)/rounds/cut_$$round.log;
+endef
+
 $(eval $(call eco_stamp,edits,$(BASE_FLOW)/6_final.odb $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/proof/in/golden.v \
-    flow/eco_cones.py flow/eco_edits.tcl flow/eco_logic.tcl flow/equivalence_netlist.tcl tools/eco_points.py tools/eco_proof.yaml))
+    flow/eco_cones.py flow/eco_edits.tcl flow/eco_logic.tcl flow/equivalence_netlist.tcl tools/eco_points.py tools/eco_proof.yaml \
+    $(if $(filter 1,$(ECO_REUSE)),flow/eco_reuse.py tools/eco_reuse.yaml)))
 $(ECO_FLOW)/eco_edits.tcl: $(ECO_STAMPS)/edits.sum
-	rm -rf $(ECO_FLOW)/rounds $@ && mkdir -p $(ECO_FLOW)/rounds
+	rm -rf $(ECO_FLOW)/rounds $(ECO_FLOW)/reuse $@ && mkdir -p $(ECO_FLOW)/rounds
 	printf '%s\n' $(EQUIVALENCE_LIBRARIES) > $(ECO_FLOW)/rounds/liberty.txt
 	@named=""; round=1; \
 	while true; do \
 	    echo "eco: round $$round"; \
-	    python3 flow/eco_cones.py $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/rounds/liberty.txt \
-	        $(ECO_FLOW)/rounds/edits_$$round.tcl $(ECO_FLOW)/rounds/cones_$$round.txt $$named > $(ECO_FLOW)/rounds/cones_$$round.log 2>&1 \
-	        || { tail -5 $(ECO_FLOW)/rounds/cones_$$round.log; exit 1; }; \
-	    grep "cells copied" $(ECO_FLOW)/rounds/cones_$$round.log; \
+	    $(if $(filter 1,$(ECO_REUSE)),$(ECO_REUSE_CONES),python3 flow/eco_cones.py $(ECO_CONES_INPUTS) $(ECO_FLOW)/rounds/cones_$$round.txt $$named \
+	        > $(ECO_FLOW)/rounds/cones_$$round.log 2>&1 || { tail -5 $(ECO_FLOW)/rounds/cones_$$round.log; exit 1; }; \
+	    grep "cells copied" $(ECO_FLOW)/rounds/cones_$$round.log;) \
 	    ECO_START_DB=$(BASE_FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/rounds/edits_$$round.tcl FLOW_DIR=$(ECO_FLOW) \
 	        $(LAYOUT_RUN) flow/eco_logic.tcl > $(ECO_FLOW)/rounds/logic_$$round.log 2>&1 || { tail -20 $(ECO_FLOW)/rounds/logic_$$round.log; exit 1; }; \
 	    NETLIST_DB=$(ECO_FLOW)/7_1_logic.odb NETLIST_OUT=$(ECO_FLOW)/proof/in/candidate.v FLOW_DIR=$(ECO_FLOW) \
@@ -342,7 +374,8 @@ $(ECO_FLOW)/eco_edits.tcl: $(ECO_STAMPS)/edits.sum
 	    if [ -s $(ECO_FLOW)/proof/diff.vcd ]; then cp $(ECO_FLOW)/proof/diff.vcd $(ECO_FLOW)/rounds/trace_$$round.vcd; named="$$named $(ECO_FLOW)/rounds/trace_$$round.vcd"; fi; \
 	    round=$$((round + 1)); \
 	done; \
-	cp $(ECO_FLOW)/rounds/edits_$$round.tcl $@; cp $(ECO_FLOW)/rounds/cones_$$round.txt $(ECO_FLOW)/reports_cones.txt
+	cp $(ECO_FLOW)/rounds/edits_$$round.tcl $@; cp $(ECO_FLOW)/rounds/cones_$$round.txt $(ECO_FLOW)/reports_cones.txt \
+	    $(if $(filter 1,$(ECO_REUSE)),&& cp $(ECO_FLOW)/rounds/cut_$$round.txt $(ECO_FLOW)/reports_cut.txt)
 eco-logic: $(ECO_FLOW)/eco_edits.tcl
 
 # PLACEMENT AND ROUTING

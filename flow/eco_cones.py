@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Functional patch between a routed netlist and a resynthesized one.
 
-Usage: eco_cones.py OLD.v NEW.v LIBERTY_LIST EDITS.tcl REPORT.txt
+Usage: eco_cones.py OLD.v NEW.v LIBERTY_LIST EDITS.tcl REPORT.txt [NAMED...] [--reuse DIR | --cut DIR]
 
 OLD.v is the netlist of the routed database, NEW.v the synthesis of the changed RTL.
 Both are simulated together on random values at their registers, macros and inputs.
@@ -9,9 +9,16 @@ Every register, clock gate, macro input and output port whose value differs in N
 or that a proof of an earlier patch names, is changed. Its fan-in cone is copied from
 NEW.v down to the registers, macros and inputs, and EDITS.tcl connects the copy in the
 database.
+
+With --reuse, the changed endpoints go to DIR/endpoints.txt, and nets of the cones are
+paired with nets of OLD.v that hold the same values (DIR/candidates.json), for a proof.
+With --cut, the endpoints come from DIR/endpoints.txt without a simulation, and the cones
+stop at the new nets of the pairs in DIR/pairs.txt, whose OLD.v nets they read instead.
 """
 
 import gzip
+import json
+import os
 import random
 import re
 import sys
@@ -333,9 +340,20 @@ class Design:
 
 
 def main():
-    old_path, new_path, liberty_list, edits_path, report_path = sys.argv[1:6]
-    witnesses = [read_witness(path) for path in sys.argv[6:] if path.endswith(".vcd")]
-    named = read_named([path for path in sys.argv[6:] if not path.endswith(".vcd")])
+    arguments, options = [], {}
+    words = iter(sys.argv[1:])
+    for word in words:
+        if word in ("--reuse", "--cut"):
+            options[word] = next(words)
+        else:
+            arguments.append(word)
+    old_path, new_path, liberty_list, edits_path, report_path = arguments[0:5]
+    witnesses = [read_witness(path) for path in arguments[5:] if path.endswith(".vcd")]
+    named = read_named([path for path in arguments[5:] if not path.endswith(".vcd")])
+    reused = {}
+    if "--cut" in options:
+        named = read_named([options["--cut"] + "/endpoints.txt"])
+        reused = read_pairs(options["--cut"] + "/pairs.txt")
     with open(liberty_list) as handle:
         functions, sequential = read_liberty(handle.read().split())
 
@@ -357,7 +375,8 @@ def main():
     # has changed where its value differs in any pattern.
     rng = random.Random(SEED)
     differing = set()
-    for batch in range(BATCHES):
+    signatures = Signatures() if "--reuse" in options else None
+    for batch in range(0 if "--cut" in options else BATCHES):
         leaves = KeyedRandom(rng, biased=batch >= BATCHES // 2)
         if batch == 0:
             apply_witnesses(witnesses, new, leaves)
@@ -368,6 +387,8 @@ def main():
         for key, net in new.endpoints.items():
             if new.evaluate(net) != old.evaluate(old.endpoints[key]):
                 differing.add(key)
+        if signatures:
+            signatures.add(old, new)
         old.value.clear()
         new.value.clear()
 
@@ -387,13 +408,24 @@ def main():
     if unknown:
         sys.exit("eco: FAIL, the proof names endpoints that the new netlist lacks: %s" % ", ".join(map(format_key, unknown[:5])))
     forced = set(named) | {new.gate_enable[key[0]] for key in named if key[0] in new.gate_enable}
+    if "--cut" in options:
+        forced = set(named)
     changed = sorted(differing | forced, key=str)
-    report.append("eco: %d endpoints compared on %d random values, %d differ" %
-                  (len(new.endpoints), BATCHES * PATTERNS, len(differing)))
+    if "--cut" in options:
+        report.append("eco: %d endpoints as the candidates' pass found them" % len(named))
+    else:
+        report.append("eco: %d endpoints compared on %d random values, %d differ" %
+                      (len(new.endpoints), BATCHES * PATTERNS, len(differing)))
     report.append("eco: %d endpoints changed" % len(changed))
     for key in changed:
-        how = "differs" if key in differing else "named by the proof"
+        how = "differs" if key in differing else "listed" if "--cut" in options else "named by the proof"
         report.append("eco: changed endpoint %s (%s)" % (format_key(key), how))
+
+    if "--reuse" in options:
+        report += write_candidates(options["--reuse"], old, new, changed, signatures, functions)
+        write(report_path, report)
+        print("\n".join(line for line in report if "changed endpoint" not in line))
+        return
 
     # CONES
     # Each changed endpoint gets the whole fan-in cone of the new netlist, down to the registers,
@@ -420,6 +452,10 @@ def main():
         while stack:
             current = stack[-1]
             if current in mapped:
+                stack.pop()
+                continue
+            if current in reused:
+                mapped[current] = reused[current]
                 stack.pop()
                 continue
             if current in new.leaves:
@@ -469,8 +505,159 @@ def main():
     write(edits_path, lines)
     read = {m for m in mapped.values() if not m.startswith("eco_net_")}
     report.append("eco: %d cells copied, %d nets added, %d nets of the routed netlist read" % (len(order), len(nets), len(read)))
+    if "--cut" in options:
+        report.append("eco: %d nets of the routed netlist read in place of a copied net, of %d proved pairs" %
+                      (len(set(reused.values()) & read), len(reused)))
     write(report_path, report)
     print("\n".join(line for line in report if "changed endpoint" not in line))
+
+
+# REUSE
+# A net of the copied cones and a net of the routed netlist whose values agree on every
+# random pattern form a candidate pair. Nets that never change over the patterns are left
+# out, because agreement there says nothing. The pair is used only after a proof that the two
+# are equal for all values of the registers, macros and inputs, matched by name.
+REUSE_CHOICES = 2
+
+
+class Signatures:
+    def __init__(self):
+        self.old, self.new = {}, {}
+        self.toggling = set()
+
+    def add(self, old, new):
+        for design, table in ((old, self.old), (new, self.new)):
+            for net, value in design.value.items():
+                if value is None:
+                    continue
+                table[net] = hash((table.get(net, 0), value))
+                if value != 0 and value != MASK:
+                    self.toggling.add((id(table), net))
+
+    def varying(self, table, net):
+        return (id(table), net) in self.toggling
+
+
+def fan_in(design, functions, nets):
+    """Gates in the fan-in of nets, in an order where each gate follows its drivers."""
+    order, seen = [], set()
+    for start in nets:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            source = design.driver.get(net)
+            if net in seen or net in design.leaves or source is None or source[0] not in design.gates:
+                seen.add(net)
+                stack.pop()
+                continue
+            cell, pins = design.gates[source[0]]
+            pending = [n for p, n in pins.items() if p not in functions[cell] and n not in seen]
+            if pending:
+                stack.extend(pending)
+                continue
+            for p, n in pins.items():
+                if p in functions[cell]:
+                    seen.add(n)
+            order.append(source[0])
+            stack.pop()
+    return order
+
+
+def write_candidates(folder, old, new, changed, signatures, functions):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "endpoints.txt"), "w") as handle:
+        for key in changed:
+            handle.write("%s %s %s\n" % (key[0], key[1], "-" if key[2] is None else key[2]))
+
+    # Nets of the routed netlist that stay in use after the edits are preferred to those of the
+    # cones that the edits leave without a load.
+    live = []
+    changed_set = set(changed)
+    for cell, name, pins in old.instances:
+        if name in old.gates or not pins:
+            continue
+        for pin, nets in pins.items():
+            if old.is_output(cell, pin):
+                continue
+            bits = nets if isinstance(nets, list) else [nets]
+            for index, net in enumerate(bits):
+                key = (name, pin, len(bits) - 1 - index if isinstance(nets, list) else None)
+                if key not in changed_set:
+                    live.append(net)
+    live += [port for port in old.outputs if ("port", port, None) not in changed_set]
+    live_nets = set()
+    for gate in fan_in(old, functions, live):
+        cell, pins = old.gates[gate]
+        live_nets.update(n for p, n in pins.items() if p in functions[cell])
+
+    by_signature = {}
+    for net, signature in signatures.old.items():
+        source = old.driver.get(net)
+        if source is None or source[0] == "port" or source[1] == "GCLK":
+            continue
+        by_signature.setdefault(signature, []).append(net)
+
+    cone = []
+    for gate in fan_in(new, functions, [new.endpoints[key] for key in changed]):
+        cell, pins = new.gates[gate]
+        cone += [n for p, n in sorted(pins.items()) if p in functions[cell]]
+    pairs = []
+    for net in cone:
+        if not signatures.varying(signatures.new, net):
+            continue
+        matches = by_signature.get(signatures.new.get(net), [])
+        matches = sorted(matches, key=lambda item: (item not in live_nets, item))[:REUSE_CHOICES]
+        pairs += [(net, match) for match in matches]
+
+    # Both sides of the proof as gate lists over shared input names.
+    inputs = {}
+    for design in (new, old):
+        for net, key in sorted(design.leaves.items()):
+            if key[0] == "port" and key[1] in HELD_PORTS:
+                inputs.setdefault(key, key[1])
+            else:
+                inputs.setdefault(key, "leaf_%d" % len(inputs))
+
+    def side(design, nets):
+        gates = fan_in(design, functions, nets)
+        leaves = {}
+        for gate in gates:
+            cell, pins = design.gates[gate]
+            for p, n in pins.items():
+                if n in design.leaves:
+                    leaves[n] = inputs[design.leaves[n]]
+        for net in nets:
+            if net in design.leaves:
+                leaves[net] = inputs[design.leaves[net]]
+        records = []
+        for gate in gates:
+            cell, pins = design.gates[gate]
+            records.append([cell, sorted(pins.items()), sorted(p for p in pins if p in functions[cell])])
+        return {"gates": records, "leaves": leaves}
+
+    candidates = {
+        "inputs": sorted(set(inputs.values())),
+        "golden": side(new, sorted({pair[0] for pair in pairs})),
+        "candidate": side(old, sorted({pair[1] for pair in pairs})),
+        "pairs": [[index, pair[0], pair[1]] for index, pair in enumerate(pairs)],
+    }
+    with open(os.path.join(folder, "candidates.json"), "w") as handle:
+        json.dump(candidates, handle)
+    return ["eco: %d nets in the copied cones, %d candidate pairs for %d of them" %
+            (len(cone), len(pairs), len({pair[0] for pair in pairs}))]
+
+
+# Pairs that the proof found equal: index, new net, routed net. The first pair of a new net
+# is taken.
+def read_pairs(path):
+    reused = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 3:
+                raise SystemExit("eco: FAIL, unread line in %s: %s" % (path, line.strip()))
+            reused.setdefault(words[1], words[2])
+    return reused
 
 
 # Values at the leaves. In a biased batch each leaf is mostly 1 or mostly 0, so that a compare
