@@ -85,6 +85,9 @@ Records
 - ``eco_ahead.rst``: release 1.1, the functional ECO on the release layout that lets a context armed
   ahead of the write pointer wait, with its patch, cells and nets, the figures before and after, the
   sign-off of both layouts and what failed on the way.
+- ``eco_reuse.rst``: cones of the functional ECO cut at nets proved equal to nets of the start
+  netlist (``ECO_REUSE = 1``), measured on the release 1.1 patch against whole cones, up to the
+  ECO's placement.
 
 Layout picture
 --------------
