@@ -196,8 +196,8 @@ bridge to the core and completes with wait states.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5241_01\ ``LANES``
-     - [7:0] ``LANES``, [15:8] version 1, [31:16] 0x5241
+     - 0x5241_02\ ``LANES``
+     - [7:0] ``LANES``, [15:8] version (2 in release 1.2, 1 in releases 1.0 and 1.1), [31:16] 0x5241
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -359,7 +359,14 @@ At the registers it looks as follows, with the distance taken for each visit's p
    * - ``L + 9`` to 1,016 chips behind ``W``
      - The context runs when the round robin reaches it.
    * - 1,017 to 3,071 chips behind ``W`` (1,025 to 3,079 ahead)
-     - The context is lost: lost 1 and enable 0, within a sweep of the walker and one pick.
+     - The context is lost: lost 1 and enable 0, within a sweep of the walker, or at its pick if that comes
+       first. This holds however long it waits to be picked. A context already checked and waiting in the
+       slot is tested when its reads start, so while the array is held on the last symbols of an ended visit
+       it reads lost once the hold ends, or at chip 1,024 of the hold.
+   * - behind ``W`` for a window that waits for its own report
+     - The window stays enabled, with lost 0, however long the report waits. If its next position passed
+       1,016 chips behind during the wait, it reads lost 1 and enable 0 once the report engine is free, before
+       it runs again.
 
 A context that waits is enabled, so a commit of its word or a write to its ``CONTEXT`` register, and a write
 to ``CONTROL`` or to a profile register, are answered with ERROR until its enable is cleared (Write checks).
@@ -376,9 +383,47 @@ The host must keep to three rules, whose reasons are in the specification (Host 
 If it breaks one of them, the context can wait when it should be lost, or run on chips that are not its own,
 with no flag.
 
+If the symbol stream stops on the last symbols of a visit that has ended, the array stays held, and after
+1,024 chips of such a hold every enabled context reads lost 1 and enable 0, contexts that wait ahead included.
+A hold in the middle of a visit ends earlier, with the loss of the held visit alone (specification, Holds).
+
 In release 1.0 a context armed ahead of ``W`` reads lost 1 and enable 0 after its pick, like one more than
 1,016 chips behind, so the host of release 1.0 arms every context at or behind ``W``. The other two rules
-keep release 1.0 safe as well. ``ID`` reads version 1 in both releases.
+keep release 1.0 safe as well. ``ID`` reads version 1 in releases 1.0 and 1.1 and version 2 in release 1.2,
+so software can tell release 1.2 from the others, but not release 1.0 from 1.1.
+
+Releases 1.0 and 1.1 differ from release 1.2 in these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.2
+     - releases 1.0 and 1.1
+   * - a ready context that is not picked while its position passes 1,016 chips behind, for example behind a
+       chain of held visits
+     - lost 1 and enable 0 within a sweep of the walker
+     - tested only at its pick, which can come after the distance has passed 4,095. It then runs on
+       overwritten chips with lost 0
+   * - a window behind its own report whose next position passes 1,016 chips behind
+     - lost 1 and enable 0 once the report engine is free
+     - lost 1 and enable 0 at its next pick, unless its distance has passed 4,095 by then. It then runs on
+       overwritten chips and reports again
+   * - a window at dwell 1 or later whose next surviving group lies ahead of ``W``
+     - waits, with enable 1 and lost 0
+     - lost 1 and enable 0 at its next pick
+   * - a lone finger picked again while it runs, held in its last despread cycle after the reads of its
+       next visit began, and lost while held
+     - lost 1 and enable 0, and its word keeps the state from before the lost visit
+     - lost 1 and enable 0, but the next visit runs on a code state that was never loaded, sends wrong
+       symbols and writes that state back
+   * - two fingers of SF 4 lanes that take turns
+     - symbols as specified
+     - a finger picked again as its own visit ends, with the other finger's reads begun, runs on the other
+       finger's code state, and its symbols and word are wrong
+   * - array held for more than 1,024 chips on the last symbols of an ended visit
+     - every enabled context lost 1 and enable 0
+     - the same
 
 Requests that meet
 ------------------
@@ -398,6 +443,11 @@ Requests that meet
        the write-back.
    * - ``ENABLE_CLEAR`` of a prefetched context
      - The prefetched visit does not start.
+   * - ``ENABLE_CLEAR`` of a window that waits for its own report, after its next position passed 1,016 chips
+       behind
+     - The enable clears at once. If the walker found the window lost before the clear, which it does within a
+       sweep of the distance passing 1,016, the lost flag is set when the report engine is free. Otherwise, or
+       when the host commits the window's word in between, the lost flag stays clear.
    * - ``ENABLE_SET`` in the cycle in which the engine marks the same context lost
      - The host's set wins: the context ends enabled with its lost flag clear, and is checked again at its
        next visit.

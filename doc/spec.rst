@@ -11,7 +11,7 @@ the demodulator backbone, which takes symbols and search reports. A host program
 
 Ports, registers, beat formats and the outcome of colliding requests are in the interface document
 (Chukar-RAKE interface). This document gives the function, the pipeline, clocking and the floorplan. It
-describes release 1.1, and a note says where release 1.0 behaves otherwise.
+describes release 1.2, and notes say where releases 1.0 and 1.1 behave otherwise.
 
 Overview
 --------
@@ -394,29 +394,30 @@ Some cases at the limits:
   groups of one window can lie on both sides of chip 0.
 * The distance of an enabled context that does not run grows by one with every chip written. A context that
   waits ahead therefore never crosses the split: it passes from 4,095 to 0. A context behind must pass
-  through the lost range before it can reach 3,072. While it is there, the walker sets its ready bit within
-  one sweep, and the pick marks it lost. If its ready bit was set earlier and it has not been picked since,
-  for example because the array is held, it is still marked lost at its pick, also beyond the split, because
-  the pick tests only ``d > 1016``. Only a context whose ready bit stays set without a pick until its distance
-  passes 4,095 reads as behind again (design review, release 1.1, open weaknesses).
+  through the lost range before it can reach 3,072. While it is there, the walker marks it lost within one
+  sweep, whether or not its ready bit is set, so no context that waits to be picked can come round to a
+  distance that reads as ready. A window that waits for its own report is marked lost when the wait ends
+  instead (Scheduling).
 
 A context that is lost when it is picked (``d > 1016``) is not run. Its lost flag is set and its enable
 cleared. A running visit is checked every cycle against the same limit. If it becomes lost (only possible
 while the array is held), the visit is aborted: dumps not yet in a dump register are dropped, no write-back
 takes place, and the lost flag is set and the enable cleared. The abort also cancels the sample reads that
-the visit has still to make. If the same context was picked again while the visit ran, its next visit takes
-its word from the lost visit, so it is dropped from the slot, and the context is not run again from a word
-that was never written back. A next visit whose sample reads have already begun when the loss is found is
-not dropped (design review, release 1.1, open weaknesses).
-
-If the array is held for more than 1,024 chips, every enabled context is marked lost in this way, waiting
-contexts included, since no distance can be trusted any more. The held visit itself passes ``d = 1,016`` at
-most 944 chips into a hold, because it started at ``d >= 73``, and its abort ends the hold. No hold therefore
-lasts 1,024 chips, and this rule is never reached (design review, release 1.1, open weaknesses).
+the visit has still to make. Any later visit of the same context that the engine already holds, in the
+check, in the slot or in the read side, is dropped with its reads, because it would take its word from the
+lost visit. The context runs again only from a word that the host commits. When a running visit and another
+context's visit in the read side are lost in the same cycle, the second loss is taken one cycle later, so
+both contexts are marked lost.
 
 Release 1.0 has no ahead range. It marks every distance from 1,017 to 4,095 lost, so a context armed ahead of
 the write pointer is picked and marked lost instead of waiting, and the host of release 1.0 must arm every
 context at or behind the write pointer.
+
+Releases 1.0 and 1.1 drop a later visit of an aborted context only from the slot. A next visit whose sample
+reads have already begun, which a lone finger held in the last despread cycle of its visit can have, runs on
+a code state that was never loaded and writes that state back. Reading their RTL, the same holds for a next
+visit that leaves the check in the cycle of the abort, and of two losses found in the same cycle only the
+running visit's is reported.
 
 Scheduling
 ~~~~~~~~~~
@@ -438,30 +439,62 @@ current one, when the next context has been picked and checked by then. If no co
 stops, and a visit starts at the earliest five cycles after its context becomes a candidate.
 
 At the start of each visit the scheduler computes the context's word after the visit (position, and for a
-window its progress) and sets the context's ready bit from that word and the current write pointer. The
-write pointer only grows, so the bit can only be late. The running context can therefore be picked again.
-Its next word is then taken from the write-back register, not from the store, which still holds the old word
-until the write-back.
+window its progress). It sets the context's ready bit when the next position is at least ``L + 9`` chips
+behind the write pointer and not ahead of it, which is the walker's test. The write pointer only grows, so
+the bit can only be late. A window in its second dwell or later skips groups without survivors, so its next
+position can lie ahead, and the window then waits. Release 1.1 sets the bit without the ahead test, so such a
+window is marked lost at its next pick. Release 1.0 marks every position ahead lost in any case.
 
-A walker reads, in the store's free cycles, the words of contexts that are enabled, not ready, not running
-and not prefetched, one context number after the other. It sets a context's ready bit when the word shows a
-distance of at least ``L + 9`` and below 3,072, so a context ahead of the write pointer keeps waiting. A
-distance from 1,017 to 3,071 also sets the bit, and the pick then marks the context lost. A walker result is
-discarded if the context's word was written, or the context was picked, after the walker read it.
+A context can therefore be picked again while its own visit is in flight. The store still holds its old word
+until the write-back, so the next word is taken from the visit in flight, and from the write-back register
+once the visit has ended. If another context's reads have already begun when the context is picked again
+during its own visit's despreading or write-back, that other visit comes in between and overwrites the
+write-back register. The pick then waits for the write-back and reads the word from the store. Releases 1.0
+and 1.1 take the word from the write-back register in that case too, so the context's next visit runs on the
+other context's code state, and its symbols and its word after the visit are wrong. Two fingers of SF 4 lanes
+that take turns reach this in ordinary operation, because their lanes hold the array near the end of every
+visit while the pick goes on.
+
+A walker reads, in the store's free cycles, the words of all enabled contexts that are not in the pick,
+check, slot, read, despread or write-back stage, ready or not, one context number after the other. It sets a
+context's ready bit when the word shows a distance of at least ``L + 9`` and below 3,072, so a context ahead
+of the write pointer keeps waiting. It marks the context lost when the distance is 1,017 to 3,071. A walker
+result is discarded if the context's word was written, or the context was picked, after the walker read it.
+A loss that the walker finds in a cycle in which an abort is reported is read again at once.
+
+The contexts that the walker skips are tested elsewhere. The check after the prefetch tests ``d > 1016``,
+the read and despread sides test the visit in flight every cycle, and the write-back lasts one cycle. A
+context in the slot waits at most until the visit in flight nears its end, and is tested when its reads
+start. A hold in the middle of that visit ends with its loss, and a hold on the last symbols of an ended visit
+ends when the symbol stream takes them or at the hold limit (Holds). Stops shorter than the limit that follow
+each other can keep a context in the slot for up to about 944 + 1,023 chips, so its distance stays below
+about 3,000 and the read side's test of ``d > 1016`` still finds it lost.
 
 The store serves the prefetch and the write-back first, the host next and the walker last. The walker issues
-at most one read a cycle, passes a group of 16 contexts with none to read in one cycle, and checks each result
-three cycles after its read. With the store otherwise idle, a sweep over all 256 contexts takes at most
-about 272 cycles (a read for each context and a cycle for each group of 16, counted from the RTL, not
-measured). Cycles in which the store serves the prefetch, the write-back or the host add to it. A ready bit
-is at most one sweep late, and only ever late.
+at most one read a cycle, passes a group of 16 contexts with none enabled in one cycle, and checks each result
+three cycles after its read. A sweep over all 256 contexts therefore takes at most 272 cycles in which the
+walker is not stalled. It is stalled only while the store serves a prefetch (one a pick, and a pick takes at
+least 8 cycles), a write-back (one a visit, and a visit holds the read side for at least 20 cycles) or the
+host, whose accesses are several cycles apart because of the bridge's handshake. The walker therefore gets
+at least half of the store's cycles, and a sweep takes at most about 550 cycles (counted from the RTL, not
+measured). At the fastest sample rate of one chip a cycle that is about 550 chips, about a quarter of the lost
+range of 2,055 chips, and at the WCDMA chip rate it is about two chips. A context behind is therefore read at
+least three times while its distance crosses the lost range. A ready bit is at most one sweep late, and only
+ever late.
 
-The walker goes on while the array is held, because a hold does not stop the context store. It also reads a
-window that waits for its report, which is not a candidate until the report engine is free. Such a window
-gets its ready bit once its distance reaches ``L + 9``, so a report that is held for thousands of chips ends
-in a loss at the window's next pick rather than in a distance that reads as ahead, as long as the distance
-has not passed 4,095 by then (design review, release 1.1, open weaknesses). The walker of release 1.0 skips
-a window that waits for its report.
+The walker goes on while the array is held, because a hold does not stop the context store. A window that
+waits for its own report is read like any other context, but stays enabled during the wait. If its distance
+passed 1,016 during the wait, it is marked lost when the report engine is free again, before it can be
+picked. This loss is kept if the host clears the window's enable during the wait, and dropped by a commit of
+the window's word.
+
+The walker of releases 1.0 and 1.1 reads only contexts that are not ready, and never marks a context lost. A
+distance of 1,017 to 3,071 sets the ready bit, and the pick marks the loss. A ready context is therefore
+tested only at its pick, against ``d > 1016`` alone, and one that is not picked until its distance passes
+4,095 reads as ready again and runs on overwritten chips. A context that waits behind a chain of held visits
+can do this, and so can a window that waits for its report. In release 1.1 the walker gives such a window its
+ready bit once its distance reaches ``L + 9``, and its first pick after the wait marks it lost if its distance
+has not passed 4,095 by then. The walker of release 1.0 skips a window that waits for its report.
 
 The ready bit of a context is cleared when it is picked and when its enable is cleared. The bits are masked
 with the enables in every cycle, and a walker result sets a bit only if the context is enabled at that
@@ -476,6 +509,19 @@ A lane's dump goes into its dump register, and the lane goes on. If a lane would
 is still full, the whole array holds: despreading, the sample window, the code generator and the sample reads
 stop for that cycle, and nothing is lost. This happens only with backpressure on the symbol stream, or with
 very short spreading factors in many lanes.
+
+A hold ends when the dump registers are taken, or when the held visit is lost. A hold in the middle of a
+visit ends with that visit's loss at the latest, at most 944 chips into the hold, because the visit started
+at ``d >= 73``. A hold on the last symbols of a visit that has already ended, in which a dump from the
+visit's last despread cycles waits for its dump register, has no visit to lose. It lasts as long as the symbol
+stream is stopped. If the array is held for more than 1,024 chips, which only such a hold can reach, every
+enabled context is marked lost, waiting contexts included, and the dumps that wait in the lanes are dropped.
+
+The hold limit stays because of the checked context in the slot. The walker skips that context, and no visit
+starts from the slot during a hold, so during a hold on the last symbols nothing else tests its distance. The
+limit bounds its wait to 1,024 chips. Taking the limit out would need a distance test on the slot in its
+place, and would change the enable and lost logic of all 256 context table entries in the frozen layout.
+Releases 1.0 and 1.1 have the same limit and reach it in the same case.
 
 Fingers and symbols
 -------------------
@@ -591,9 +637,9 @@ Host rules
   from ``3,072 - d_c`` chips after the clear (2,056 at the least), and once its distance wraps it reads as
   ready on chips 4,096 newer than its own. The host may therefore set the enable again without committing a
   word only within 2,048 chips of the clear. Later it must first commit a new word with a current position.
-  A context cleared by a loss can have any distance from 1,017 to 3,071, so it always needs a new word. In
-  release 1.0 the distance reads as behind again from ``4,096 - d_c`` chips after the clear (3,080 at the
-  least).
+  A context cleared by a loss can have any distance from 1,017 to 3,071, or any distance at all when the hold
+  limit marked it (Holds), so it always needs a new word. In release 1.0 the distance reads as behind again
+  from ``4,096 - d_c`` chips after the clear (3,080 at the least).
 * A core reset restarts the chip count at 0 but keeps the sample buffer, whose contents are then undefined.
   While fewer than 1,024 chips have been written, a position ``n`` chips before chip 0 has a distance of
   ``W + n``, which can lie between ``L + 9`` and 1,016, and it reads as ready although its chips were not
@@ -748,9 +794,29 @@ Verification
 
 The reference model (model/) implements this document bit-exactly for symbols, hypothesis words, screens,
 reports and the words of completed windows. The self-checking testbench drives the ports only, keeps its own
-copy of the chips it sent, and checks every symbol and report beat against the model. Its runs are listed in the
-testbench's own notes and in the design review table. The RTL, model and testbench of release 1.1 are those of
-release 1.0 with the release's patch applied, in a copy that the build makes.
+copy of the chips it sent, and checks every symbol and report beat against the model. Apart from the model,
+it fails a finger symbol dumped after the symbol stream last stopped whose visit lay more than 1,024 chips
+behind at that stop, because a visit is aborted once its position is 1,017 chips behind and none of its dumps
+can come later. Its runs are listed in the testbench's own notes and in the design review table. The RTL,
+model and testbench of release 1.1 are those of release 1.0 with ``eco/ahead.patch`` applied, and those of
+release 1.2 have ``eco/faults.patch`` applied after it, each in a copy that the build makes.
+
+The sign-off bench list holds at most twelve runs, so the scenarios of release 1.2 join existing runs by
+subject, and no run is dropped.
+
+* ``wcdma_fingers`` ends with two fingers of SF 4 lanes that take turns, on one antenna and on both.
+* ``backpressure`` ends with a ready finger that waits behind a chain of held visits while its position passes
+  4,096 chips behind, and with a lone finger lost while held in its last despread cycle after the reads of
+  its next visit began, with the scheduler's switch assertion active.
+* ``ahead`` holds the scenarios of report waits, which now end with a window behind its report while its
+  position passes 4,096 chips behind. It ends with a window word committed at dwell 1 whose next group lies
+  ahead of the write pointer.
+* Every run reads ``ID`` and expects the version of the release, and ``registers`` checks it with the reset
+  values.
+
+On the patched source of release 1.2 all twelve runs end with BENCH PASS (Verilator, seed 1). Each new
+scenario fails on release 1.1, and the testbench notes give how. No run tells a loss by the hold limit from a
+loss by distance, so the limit itself is not checked.
 
 Floorplan
 ---------
@@ -834,3 +900,15 @@ test, recorded in the runs record.
      - a context armed ahead of the write pointer was picked and marked lost instead of waiting (README, known
        limits of release 1.0); a long report wait would have turned into a wait instead of a loss (design
        review, release 1.1)
+   * - ``eco/faults.patch`` (release 1.2)
+     - a context picked again during its own visit's despreading or write-back, with another context's reads
+       begun, waits for the write-back and reads its word from the store. An abort drops every later visit of
+       the same context with its reads. The walker reads every enabled context that is not in flight and marks
+       it lost at a distance of 1,017 to 3,071, and a window behind its report that it found lost is marked
+       lost when the report engine is free. The ready bit set at a visit's start has the ahead test. ``ID``
+       reads version 2. Kept as a second patch, which the build applies after the first to a copy of its own
+     - two fingers of SF 4 lanes that take turns gave wrong symbols. A lone finger lost while held after the
+       reads of its next visit began ran that visit on a code state that was never loaded. A ready context not
+       picked for more than 4,096 chips, behind held visits or its own report, ran on overwritten chips. A
+       window word committed at dwell 1 with its next group ahead was marked lost instead of waiting (design
+       review, release 1.1). ``ID`` could not tell the releases apart
