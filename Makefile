@@ -316,13 +316,21 @@ eco-source: $(ECO_SOURCE)/patched
 # clock gates synthesis numbered and grouped for an earlier RTL, the gates then take the
 # routed names, and registers of one enable the routed grouping (eco_gate_names.py).
 ECO_REGROUP ?=
-$(eval $(call eco_stamp,1_synth,tools/synth.tcl $(SDC_FUNC) $(ECO_PATCHES) $(RTL_FILES) $(if $(ECO_REGROUP),flow/eco_gate_names.py flow/eco_cones.py $(ECO_BASE).v)))
+$(eval $(call eco_stamp,1_synth,tools/synth.tcl $(SDC_FUNC) $(ECO_PATCHES) $(RTL_FILES)))
+ifeq ($(ECO_REGROUP),)
 $(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/1_synth.sum $(ECO_SOURCE)/patched
 	RTL_FILES="$(ECO_RTL)" FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_FLOW) $(SYNTHESIS_RUN) > $(ECO_FLOW)/1_synth.log 2>&1 || { tail -40 $(ECO_FLOW)/1_synth.log; exit 1; }
-ifneq ($(ECO_REGROUP),)
-	cp $@ $(ECO_FLOW)/1_synth_raw.v
+else
+$(ECO_FLOW)/1_synth_raw.v: $(ECO_STAMPS)/1_synth.sum $(ECO_SOURCE)/patched
+	RTL_FILES="$(ECO_RTL)" FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_FLOW) $(SYNTHESIS_RUN) > $(ECO_FLOW)/1_synth.log 2>&1 || { tail -40 $(ECO_FLOW)/1_synth.log; exit 1; }
+	mv $(ECO_FLOW)/1_synth.v $@
+
+$(eval $(call eco_stamp,regroup,flow/eco_gate_names.py flow/eco_cones.py $(ECO_BASE).v $(ECO_FLOW)/1_synth_raw.v))
+$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/regroup.sum
+	cp $(ECO_FLOW)/1_synth_raw.v $@.new
 	printf '%s\n' $(EQUIVALENCE_LIBRARIES) > $(ECO_FLOW)/liberty.txt
-	python3 flow/eco_gate_names.py $(ECO_BASE).v $@ $(ECO_FLOW)/liberty.txt $(ECO_FLOW)/gate_names.txt || { rm -f $@; exit 1; }
+	python3 flow/eco_gate_names.py $(ECO_BASE).v $@.new $(ECO_FLOW)/liberty.txt $(ECO_FLOW)/gate_names.txt
+	mv $@.new $@
 endif
 eco-synth: $(ECO_FLOW)/1_synth.v
 

@@ -360,7 +360,24 @@ def main():
     old = Design(old_path, functions, sequential)
     new = Design(new_path, functions, sequential)
     report = []
-    only_new = sorted(set(new.endpoints) - set(old.endpoints), key=str)
+
+    # NEW REGISTERS
+    # A register that only the new netlist holds is added as a cell of its master. Its next
+    # state is copied like that of any changed endpoint.
+    old_names = {name for cell, name, pins in old.instances}
+    added = {name: (cell, pins) for cell, name, pins in new.instances
+             if cell in sequential and not cell.startswith("ICG") and name not in old_names}
+    added_keys = {key for key in new.endpoints if key[0] in added}
+
+    # A routed clock gate whose gated clock reaches no register has nothing to match.
+    clocked = set(old.clock_net.values())
+    for cell, name, pins in old.instances:
+        key = (name, "ENA", None)
+        gated = pins.get("GCLK")
+        if cell.startswith("ICG") and key in old.endpoints and key not in new.endpoints and gated not in clocked and not old.loads.get(gated):
+            old.endpoints.pop(key)
+            report.append("eco: routed clock gate %s drives no register and is left as it is" % name)
+    only_new = sorted(set(new.endpoints) - set(old.endpoints) - added_keys, key=str)
     only_old = sorted(set(old.endpoints) - set(new.endpoints), key=str)
     if only_new or only_old:
         for key in only_new[:20]:
@@ -385,6 +402,8 @@ def main():
         old.start(leaves)
         new.start(leaves)
         for key, net in new.endpoints.items():
+            if key in added_keys:
+                continue
             if new.evaluate(net) != old.evaluate(old.endpoints[key]):
                 differing.add(key)
         if signatures:
@@ -410,6 +429,7 @@ def main():
     forced = set(named) | {new.gate_enable[key[0]] for key in named if key[0] in new.gate_enable}
     if "--cut" in options:
         forced = set(named)
+    forced |= added_keys
     changed = sorted(differing | forced, key=str)
     if "--cut" in options:
         report.append("eco: %d endpoints as the candidates' pass found them" % len(named))
@@ -448,6 +468,28 @@ def main():
     outputs_of = {}
     mapped = {}
     order = []
+
+    # An added register takes the clock net of the routed register that shares its clock in
+    # the new netlist and whose name is nearest to its own.
+    register_lines = []
+    for index, (name, (cell, pins)) in enumerate(sorted(added.items())):
+        peers = [other for other, net in new.clock_net.items()
+                 if net == new.clock_net.get(name) and other in old.clock_net]
+        if not peers:
+            raise SystemExit("eco: FAIL, no routed register shares the clock of the added register %s" % name)
+        peer = max(peers, key=lambda other: (len(os.path.commonprefix([name, other])), other))
+        connections = {}
+        for pin, net in pins.items():
+            if pin in ("CLK", "clk"):
+                connections[pin] = old.clock_net[peer]
+            elif Design.is_output(cell, pin):
+                output = "%s_register_%d_%s" % (prefix, index, pin)
+                old_leaf[(name, pin, None)] = output
+                connections[pin] = output
+                register_lines.append("eco_net %s" % output)
+        register_lines.append("eco_cell {%s} %s {%s}" % (name, cell, " ".join(
+            "%s {%s}" % (pin, net) for pin, net in sorted(connections.items()))))
+        report.append("eco: register %s added, clocked as %s" % (name, peer))
 
     def map_net(net):
         stack = [net]
@@ -493,7 +535,7 @@ def main():
         map_net(new.endpoints[key])
         targets[key] = mapped[new.endpoints[key]]
 
-    lines = ["# Written by flow/eco_cones.py: the copied cones of the changed endpoints."]
+    lines = ["# Written by flow/eco_cones.py: the copied cones of the changed endpoints."] + register_lines
     nets = sorted(outputs_of.values())
     for net in nets:
         lines.append("eco_net %s" % net)
@@ -505,7 +547,7 @@ def main():
         target = targets[key]
         lines.append("eco_endpoint {%s} %s {%s} {%s}" % (key[0], key[1], "" if key[2] is None else key[2], target))
     write(edits_path, lines)
-    read = {m for m in mapped.values() if not m.startswith(prefix + "_net_")}
+    read = {m for m in mapped.values() if not m.startswith((prefix + "_net_", prefix + "_register_"))}
     report.append("eco: %d cells copied, %d nets added, %d nets of the routed netlist read" % (len(order), len(nets), len(read)))
     if "--cut" in options:
         report.append("eco: %d nets of the routed netlist read in place of a copied net, of %d proved pairs" %

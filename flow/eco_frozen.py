@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Rewrites the [frozen] except list of an ECO's sign-off configuration.
 
-Usage: eco_frozen.py REMOVED.txt CONFIG.toml
+Usage: eco_frozen.py REMOVED.txt CONFIG.toml [EDITS.tcl]
 
 REMOVED.txt is the ECO's list of removed cells, a line each: instance and master.
+Registers that EDITS.tcl adds join the list, since each is a new sink of the clock tree.
 The list in CONFIG.toml runs from the line 'except = [' to the line ']'.
 """
 
@@ -22,6 +23,14 @@ def main():
             names.append(words[0])
     if not names:
         sys.exit("eco_frozen: FAIL, no removed cells in %s" % removed_path)
+    added = []
+    if len(sys.argv) > 3:
+        with open(sys.argv[3]) as handle:
+            for line in handle:
+                match = re.match(r"eco_cell \{([^}]*)\} (DFF|SDF)\S*", line)
+                if match:
+                    added.append(match.group(1))
+    names += added
     with open(config_path) as handle:
         text = handle.read()
     entries = ["    \"%s\"," % name.replace("\\", "\\\\").replace("\"", "\\\"") for name in sorted(names)]
@@ -31,7 +40,7 @@ def main():
         sys.exit("eco_frozen: FAIL, %s has %d except lists, not one" % (config_path, count))
     with open(config_path, "w") as handle:
         handle.write(text)
-    print("eco_frozen: %d removed cells listed" % len(names))
+    print("eco_frozen: %d removed cells and %d added registers listed" % (len(names) - len(added), len(added)))
 
 
 if __name__ == "__main__":

@@ -61,6 +61,11 @@ def main():
     inputs, outputs, instances = read_netlist(synth_path)
     gate_pins = {name: pins for cell, name, pins in instances if cell.startswith("ICG")}
 
+    # Synthesis leaves some gates whose gated clock reaches nothing. They go.
+    read_nets = {net for cell, name, pins in instances for pin, net in pins.items()
+                 if not (cell.startswith("ICG") and pin == "GCLK") and isinstance(net, str)}
+    dead = sorted(name for name, pins in gate_pins.items() if pins.get("GCLK") not in read_nets)
+
     # EXACT MATCHES
     by_set = {frozenset(registers): gate for gate, registers in routed.items()}
     names = {}
@@ -106,9 +111,14 @@ def main():
     for gate in removed:
         if any(r for r in synth[gate] if r not in reclock):
             sys.exit("eco_gate_names: FAIL, gate %s would go with registers still on it" % gate)
+    removed += dead
+    kept = {name for cell, name, pins in instances} - set(names) - set(removed)
+    clashes = sorted(set(names.values()) & kept)
+    if clashes or len(set(names.values())) != len(names):
+        sys.exit("eco_gate_names: FAIL, names given twice: %s" % ", ".join(clashes[:5]))
     report = ["eco_gate_names: %d gates in the synthesis, %d in the routed netlist" % (len(synth), len(routed)),
               "eco_gate_names: %d named by equal registers, %d registers clocked by another gate of their enable, "
-              "%d gates removed" % (exact, len(reclock), len(removed))]
+              "%d gates removed, %d of them driving nothing" % (exact, len(reclock), len(removed), len(dead))]
     report += ["eco_gate_names: %s -> %s" % (gate, names[gate]) for gate in sorted(names) if names[gate] != gate]
     report += ["eco_gate_names: %s clocked by %s" % (register, names[gate]) for register, gate in sorted(reclock.items())]
     report += ["eco_gate_names: %s removed" % gate for gate in sorted(removed)]
