@@ -56,7 +56,7 @@ index d9db93c..327a84a 100644
    reg  [2:0] state;
    reg  [4:0] settle_count;
 diff --git a/rtl/scheduler.v b/rtl/scheduler.v
-index 2283517..3fbe1e7 100644
+index 2283517..589c851 100644
 --- a/rtl/scheduler.v
 +++ b/rtl/scheduler.v
 @@ -232,6 +232,7 @@ module scheduler #(
@@ -301,6 +301,39 @@ index 2283517..3fbe1e7 100644
          walk_ptr <= walk_first[4] ? {walk_ptr[7:4] + 4'd1, 4'd0} : {walk_ptr[7:4], walk_first[3:0]} + 8'd1;
        walk1_valid <= walk_issue;
        walk2_valid <= walk1_valid;
+@@ -1337,19 +1389,24 @@ module scheduler #(
+     if (reset) begin
+       switch_gap <= 4'd0;
+       back_to_back <= 1'b0;
+-    end else if (advance) begin
+-      if (run_end)
+-        switch_gap <= 4'd0;
+-      else if (switch_gap != 4'd15)
+-        switch_gap <= switch_gap + 4'd1;
+-      if (slot_start)
+-        back_to_back <= read_valid & run_active;
++    end else begin
++      if (advance) begin
++        if (run_end)
++          switch_gap <= 4'd0;
++        else if (switch_gap != 4'd15)
++          switch_gap <= switch_gap + 4'd1;
++        if (slot_start)
++          back_to_back <= read_valid & run_active;
++      end
++      // A visit aborted before its run end leaves the next one with no switch to time.
++      if (abort_run | eng_lost_all)
++        back_to_back <= 1'b0;
+     end
+   end
+ 
+   always @(posedge clk) begin
+     if (!reset && advance && lane_load && back_to_back)
+-      assert (switch_gap == 4'd3) else $error("visit switch took %0d cycles", switch_gap + 4'd2);
++      assert (switch_gap == 4'd3) else $error("visit switch took %0d cycles", {1'b0, switch_gap} + 5'd2);
+     if (!reset && advance && read_valid && (read_cycle == read_cycles + 8'd3) && slot_valid && slot_enabled
+         && run_near_end && !abort_run && !abort_read && !eng_lost_all)
+       assert (slot_start) else $error("checked context did not start");
 diff --git a/tb/rake_tb.sv b/tb/rake_tb.sv
 index eb0b878..d7e5fad 100644
 --- a/tb/rake_tb.sv
@@ -406,7 +439,7 @@ index ca6d0e9..4b93531 100644
 +  check_contexts(word_checks, first_checked);
  endtask
 diff --git a/tb/rake_tb_runs.svh b/tb/rake_tb_runs.svh
-index 7282b16..2d6da19 100644
+index 7282b16..9652115 100644
 --- a/tb/rake_tb_runs.svh
 +++ b/tb/rake_tb_runs.svh
 @@ -15,7 +15,8 @@ endfunction
@@ -467,7 +500,94 @@ index 7282b16..2d6da19 100644
  endtask
  
  task automatic run_cdma_fingers();
-@@ -1052,6 +1087,126 @@ task automatic run_backpressure();
+@@ -887,8 +922,12 @@ endtask
+ task automatic run_backpressure();
+   profile_c  p;
+   bit [31:0] status;
++  bit [31:0] entry;
+   longint    start;
+   longint    w0;
++  longint    hold_start;
++  longint    first_lost;
++  int        hold_checks;
+ 
+   scenario_begin("backpressure on both output streams");
+   cell_setup(0, 9000, 30);
+@@ -931,24 +970,67 @@ task automatic run_backpressure();
+   held_seen = 0;
+   stream(w0 + 300 + 1400, 1);
+   start = cycle;
++  hold_start = 0;
++  hold_checks = 0;
++  first_lost = 0;
++
++  // The SF 64 lanes dump in the last despread cycle of a visit, so the array holds on the symbols of a visit that
++  // has ended, and no visit is left whose loss could end the hold. A finger armed 1,000 chips ahead when the hold is
++  // first seen stays short of the lost range throughout, so only the limit on holds of 1,024 chips can mark it lost.
+   while (chips_accepted < w0 + 300 + 1400) begin
+     reg_read(STATUS, status);
+-    if (status[2]) held_seen = 1;
++    if (status[2] && !held_seen) begin
++      held_seen = 1;
++      hold_start = chips_accepted;
++      arm_cell_finger(20, 3, 0, 1, hold_start + 1000, 0);
++      $display("hold: array held at write pointer %0d, context 20 armed at chip %0d with distance %0d", hold_start,
++               hold_start + 1000, distance(chips_accepted, hold_start + 1000));
++    end
++    if (held_seen && !status[2] && hold_checks == 0) begin
++      fail($sformatf("the array held for %0d chips only", chips_accepted - hold_start));
++      hold_checks = 3;
++    end
++    if (held_seen && hold_checks == 0 && chips_accepted >= hold_start + 990) begin
++      reg_read(context_address(20), entry);
++      $display("hold: context 20 reads enable %0d lost %0d after %0d chips of hold", entry[0], entry[1],
++               chips_accepted - hold_start);
++      if (entry[1:0] != 2'b01)
++        fail($sformatf("context 20 should wait before 1,024 chips of hold: enable %0d lost %0d", entry[0],
++                       entry[1]));
++      hold_checks = 1;
++    end
++    if (hold_checks == 1 && first_lost == 0) begin
++      reg_read(context_address(20), entry);
++      if (entry[1]) begin
++        first_lost = chips_accepted - hold_start;
++        $display("hold: context 20 first reads lost after %0d chips of hold", first_lost);
++      end
++    end
++    if (hold_checks == 1 && chips_accepted >= hold_start + 1064) begin
++      reg_read(context_address(20), entry);
++      $display("hold: context 20 reads enable %0d lost %0d after %0d chips of hold, distance %0d", entry[0],
++               entry[1], chips_accepted - hold_start, distance(chips_accepted, hold_start + 1000));
++      if (position_lost(chips_accepted, hold_start + 1000)) fail("context 20 is lost by its distance");
++      if (entry[1:0] != 2'b10)
++        fail($sformatf("context 20 should be lost and disabled after 1,024 chips of hold: enable %0d lost %0d",
++                       entry[0], entry[1]));
++      hold_checks = 2;
++    end
+     if (cycle - start > 40000) begin
+       fail("chips stopped while the symbol stream was held");
+       break;
+     end
+   end
+   if (!held_seen) fail("STATUS never showed the array held");
+-  for (int f = 0; f < 3; f++) begin
+-    context_loose[9 + f] = 1;
+-    context_expect_lost[9 + f] = 1;
+-    context_on[9 + f] = 0;
+-  end
++  else if (hold_checks < 2)
++    fail($sformatf("the hold began too late to pass 1,024 chips: %0d chips of hold", chips_accepted - hold_start));
++  for (int f = 0; f < 3; f++) expect_lost(9 + f);
++  expect_lost(20);
+   sym_hold = 0;
+   wait_quiet();
+   check_contexts(0);
+   for (int f = 0; f < 3; f++) reg_expect(context_address(9 + f), 32'h2, 32'h403);
++  reg_expect(context_address(20), 32'h2, 32'h403);
+   scenario_end();
+ 
+   // Short spreading factors hold the array in the middle of a visit. The lone finger is picked again while it runs.
+@@ -1052,6 +1134,179 @@ task automatic run_backpressure();
    wait_chips(w0 + 250);
    finish_run(1);
    scenario_end();
@@ -480,6 +600,18 @@ index 7282b16..2d6da19 100644
 +  scenario_begin("lone finger lost while held in its last despread cycle, next visit reading");
 +  lone_finger_held_at_switch(30, 3, 35);
 +  lone_finger_held_at_switch(31, 2, 22);
++  scenario_end();
++
++  // A stop of 39 cycles holds the array in the last despread cycle of the first finger after the second finger's
++  // reads began. That visit switch never comes, and the second finger must go on.
++  scenario_begin("two fingers taking turns, the first lost while held in its last despread cycle");
++  pair_held_at_switch(32, 33, 1, 39, 300);
++  scenario_end();
++
++  // With two lanes and a stop of 22 cycles the first finger is lost with its own next visit at its first read, and
++  // the second three cycles later at the first read of its visit.
++  scenario_begin("two fingers at one chip, both lost while held");
++  pair_held_at_switch(34, 35, 2, 22, 900);
 +  scenario_end();
 +endtask
 +
@@ -499,10 +631,8 @@ index 7282b16..2d6da19 100644
 +// cycle of a visit once the sample reads of the next have begun. The chips then pass its position by 1,017, so it
 +// is lost while held. Its word must keep the state from before the lost visit.
 +task automatic lone_finger_held_at_switch(int c, int lane_count, int stop_cycles);
-+  profile_c   p;
-+  longint     w0;
-+  bit [127:0] w;
-+  bit [127:0] expect_word;
++  profile_c p;
++  longint   w0;
 +
 +  disable_all();
 +  p = new();
@@ -519,9 +649,14 @@ index 7282b16..2d6da19 100644
 +  expect_lost(c);
 +  wait_quiet();
 +  check_contexts(0);
++  check_lost_word(c, lane_count);
++endtask
 +
-+  // An aborted visit drops at least its last dump, so the last visit seen was the lost one when some of its
-+  // symbols never came, and otherwise the lost visit sent none.
++// An aborted visit drops at least its last dump, so the last visit seen was the lost one when some of its symbols
++// never came, and otherwise the lost visit sent none.
++task automatic check_lost_word(int c, int lane_count);
++  bit [127:0] w;
++  bit [127:0] expect_word;
 +  expect_word = finger_word(c);
 +  for (int k = 0; k < lane_count; k++)
 +    if (expected_symbols[32 * c + k].size() != 0)
@@ -531,6 +666,44 @@ index 7282b16..2d6da19 100644
 +  if (w !== expect_word)
 +    fail($sformatf("context %0d word reads %h after its lost visit, expected the word before it, %h", c, w,
 +                   expect_word));
++endtask
++
++// Two fingers of SF 4 lanes take turns, the first 900 chips behind on antenna 0 and the second on antenna 1. The
++// symbol stream stops a set number of cycles after the first finger's first symbol and the chips pass the first
++// finger's position by 1,017, so it is lost while held. A second finger 300 chips behind is not lost and must run
++// on once the stream is released. One armed at the same chip is lost in the next cycle or with the first.
++task automatic pair_held_at_switch(int first, int second, int lane_count, int stop_cycles, int second_behind);
++  profile_c   p;
++  longint     w0;
++  int         visits;
++  bit         both_lost;
++
++  disable_all();
++  p = new();
++  for (int k = 0; k < lane_count; k++) set_lane(p, k, 2, 3 * k + 1, k);
++  program_profile(4, p);
++  w0 = chips_accepted;
++  both_lost = second_behind + 400 > 1016;
++  prepare_cell_finger(first, 4, 0, 2, w0 - 900, 1);
++  prepare_cell_finger(second, 4, 1, 2, w0 - second_behind, 2);
++  enable_context(first);
++  enable_context(second);
++  wait_visits(first, 1);
++  wait_cycles(stop_cycles);
++  sym_hold = 1;
++  stream(w0 + 400, 1);
++  wait_lost(first);
++  if (both_lost) wait_lost(second);
++  visits = finger_visits[second];
++  sym_hold = 0;
++  expect_lost(first);
++  if (both_lost) expect_lost(second);
++  wait_quiet();
++  check_contexts(both_lost ? 0 : 1, second);
++  check_lost_word(first, lane_count);
++  if (both_lost) check_lost_word(second, lane_count);
++  else if (finger_visits[second] <= visits)
++    fail($sformatf("context %0d ran no visit after context %0d was lost", second, first));
 +endtask
 +
 +// A chain of SF 4 fingers holds the array with the symbol stream stopped. Each link is lost by its distance while
@@ -594,7 +767,7 @@ index 7282b16..2d6da19 100644
  endtask
  
  // CONTEXTS ARMED AHEAD
-@@ -1302,6 +1457,84 @@ task automatic run_ahead();
+@@ -1302,6 +1557,84 @@ task automatic run_ahead();
    scenario_end();
  endtask
  
@@ -679,7 +852,7 @@ index 7282b16..2d6da19 100644
  // REPORT WAITS
  
  task automatic wait_report_busy(int limit = 6000);
-@@ -1443,6 +1676,45 @@ task automatic run_report_wait();
+@@ -1443,6 +1776,45 @@ task automatic run_report_wait();
    wait_cycles(1500);
    finish_run(8);
    scenario_end();
@@ -725,7 +898,7 @@ index 7282b16..2d6da19 100644
  endtask
  
  // RESETS
-@@ -1579,7 +1851,7 @@ task automatic run_resets();
+@@ -1579,7 +1951,7 @@ task automatic run_resets();
    repeat (10) @(posedge hclk);
    reg_expect(WRITE_POINTER, 32'h0);
    reg_expect(ENABLE, 32'h0);
@@ -734,7 +907,7 @@ index 7282b16..2d6da19 100644
    scenario_end();
  
    // The fabric reset falls at several points of a read that the core serves, some of them after the core has taken
-@@ -1635,7 +1907,7 @@ task automatic run_resets();
+@@ -1635,7 +2007,7 @@ task automatic run_resets();
        end
      join
      repeat (12) @(posedge hclk);
@@ -743,7 +916,7 @@ index 7282b16..2d6da19 100644
    end
    scenario_end();
  
-@@ -1661,7 +1933,7 @@ task automatic run_resets();
+@@ -1661,7 +2033,7 @@ task automatic run_resets();
    if (smp_ready !== 1'b1) fail("with test_mode low, rst_n reset the core without its synchronizer");
    wait_cycles(40);
    reg_expect(WRITE_POINTER, 32'h0);
@@ -752,7 +925,7 @@ index 7282b16..2d6da19 100644
    scenario_end();
  endtask
  
-@@ -1680,6 +1952,7 @@ task automatic run_registers();
+@@ -1680,6 +2052,7 @@ task automatic run_registers();
    bit [15:0]   holes[$];
  
    scenario_begin("reset values and field masks");
