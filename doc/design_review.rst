@@ -283,18 +283,19 @@ RTL does and which testbench run covers it.
 Open weaknesses
 ~~~~~~~~~~~~~~~
 
-These were found by testbench work and by reading the RTL, and are not fixed. The first four are present in
-release 1.0 as well.
+These were found by testbench work and by reading the RTL, and are not fixed in release 1.1. The first four
+are present in release 1.0 as well. Release 1.2 closes all five (Release 1.2 review).
 
 * The rule that a hold of more than 1,024 chips marks every enabled context lost can never apply. A held
-  visit is lost by its distance at most 944 chips into the hold, and the hold ends with it.
+  visit is lost by its distance at most 944 chips into the hold, and the hold ends with it. Closed by 1.2:
+  the statement was wrong, since a hold on the last symbols of an ended visit has no visit to lose (F5).
 * A ready context that is not picked for more than 4,096 chips, behind a chain of held visits, runs on
   overwritten chips, because the pick tests only ``d > 1016`` and a ready bit is cleared only by a pick, a
   cleared enable or the hold rule. Reading the RTL, the same applies to a window that waits for its report
   with its ready bit set until its distance passes 4,095, which the ``report_wait`` run, at about 2,600
-  chips, does not reach.
+  chips, does not reach. Closed by 1.2 (F3).
 * Two fingers with SF 4 that take turns gave symbols rotated by ``-j`` in a testbench experiment. This is not
-  diagnosed, and no run in the bench list covers it.
+  diagnosed, and no run in the bench list covers it. Closed by 1.2 (F1).
 * A lone finger that is picked again while it runs, with the array held in its visit's last despread cycle
   after the reads of its next visit have begun, and then lost while held: the abort cancels neither that next
   visit nor its reads, and the next visit takes its code state from a write-back register that the lost visit
@@ -302,7 +303,173 @@ release 1.0 as well.
   chips behind, the symbol stream stopped 0 to 40 cycles after its first visit), 11 of 123 trials hit this
   case on the 1.1 RTL, and three of those settings hit it on the 1.0 RTL as well. Each of them stopped on the
   scheduler's switch assertion (a switch of one cycle). In one of them, with the assertion turned into a
-  message, 16 symbols of the lost finger came out with wrong values.
+  message, 16 symbols of the lost finger came out with wrong values. Closed by 1.2 (F2).
 * When a visit starts, the scheduler sets the context's ready bit from its own test of the distance, which has
   no ahead test. Reading the RTL, this can matter only for a window word committed at dwell 1 or later close
-  to the write pointer. No run covers it, and it was not tried in a testbench experiment.
+  to the write pointer. No run covers it, and it was not tried in a testbench experiment. Closed by 1.2 (F6).
+
+Release 1.2 review
+------------------
+
+Release 1.2 fixes the faults that release 1.1 listed as open, as a second ECO on the 1.1 layout
+(``eco/faults.patch``). Each fault was first reproduced by a deterministic testbench scenario that fails on
+release 1.1, then fixed, and its scenario passes on 1.2. The proposed fixes were reviewed before the patch was
+final, against the requirements, the specification's sections on readiness and loss, scheduling and holds,
+the release 1.1 review and the fixes' own notes. The reviewer read the scheduler's RTL with all fixes in
+full and ran directed scenarios of its own in a copy of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Two fingers with SF 4 lanes that take turns. A context picked again while its own visit runs or writes
+       back takes its next word from the write-back register. If another context's visit has begun its reads
+       at that pick, that visit's run end overwrites the register first, and the picked finger runs on the
+       other finger's code state and writes it back. Wrong symbols, not a rotation by ``-j``. Present in
+       releases 1.0 and 1.1, at SF 4 with two or three lanes a finger and SF 8 with three.
+     - high
+     - The pick waits in its fetch state until the running context's write-back, and then reads the word from
+       the store, whenever another context is already reading. A lone finger's next visit still comes from
+       the write-back register.
+     - ``wcdma_fingers``: two lagging fingers of two SF 4 lanes on one antenna, and of three on both antennas,
+       taking turns (450 and 626 errors on 1.1)
+   * - F2
+     - A lone finger lost while held after the reads of its next visit began. The abort cancelled neither the
+       next visit nor its reads, and the next visit took a code state that was never loaded. Reading the RTL
+       found two more holes of the kind: a next visit in check stage 2 in the abort cycle entered the slot, and
+       a run abort and a read abort of different contexts in one cycle reported only the first loss.
+     - high
+     - Every read of the aborted context is cancelled and its report reservation released. A check whose
+       context is aborted in that cycle does not enter the slot. A read abort waits one cycle behind a run
+       abort, so that both are reported.
+     - ``backpressure``: a lone finger of three SF 4 lanes stopped 35 cycles after its first symbol and one of
+       two lanes stopped after 22, switch assertion active (assertion failure on 1.1). REVIEW_V2
+   * - F3
+     - A ready context not picked for more than 4,096 chips runs on overwritten chips, behind a chain of held
+       visits or as a window that waits for its report. The pick's ``d > 1016`` test cannot see a distance
+       that has come round.
+     - high
+     - The walker reads every enabled context that is not in flight, ready or not, and marks it lost at 1,017
+       to 3,071 chips. A window behind its report is marked lost once the report engine is free. A sweep takes
+       at most about 550 cycles, so every waiting context is tested several times in the lost range at any
+       chip rate (specification, Scheduling).
+     - ``backpressure``: ten held fingers in a chain, a ready finger behind them picked 4,730 chips behind
+       (1,086 errors on 1.1). ``ahead``: a window behind its report for 4,696 chips. A check in the bench,
+       apart from the model, that no finger symbol comes from chips more than 1,024 behind the write pointer
+   * - F4
+     - The switch assertion fired on correct behaviour: two fingers taking turns, the first lost in its last
+       despread cycle while held after the second's reads began. The aborted visit had no run end, so the
+       assertion timed the second finger's start against an earlier switch. Its message wrapped at 16 and read
+       one cycle. The failures that the release 1.1 review counted as a switch of one cycle were of this kind
+       or of F2.
+     - high (a false failure that stops a run)
+     - An aborted visit and the hold limit clear the assertion's back-to-back flag. Both signals feed only the
+       assertion, so no gate changes.
+     - REVIEW_V1
+   * - F5
+     - The release 1.1 review said that the hold limit can never apply. It does apply to a hold on the last
+       symbols of a visit that has already ended, which has no visit to lose. On 1.1 it acts in the
+       ``backpressure`` run at a write pointer of 2,707. No run told it from a loss by distance.
+     - medium
+     - The rule stays: it is what bounds the wait of the checked context in the slot, which the walker skips.
+       Specification and interface state its case.
+     - ``backpressure``: a finger armed 1,000 chips ahead when the long hold is first seen must read enabled at
+       990 chips of hold and lost and disabled after 1,064, about 70 chips behind (passes on 1.1 and 1.2)
+   * - F6
+     - The ready bit set at visit start had no ahead test. A window at dwell 1 or later whose next surviving
+       group lies ahead of the write pointer read as ready and was marked lost at its next pick.
+     - medium
+     - The walker's ahead test joins the ready bit set at visit start.
+     - ``ahead``: a window committed at dwell 1 with group 0 93 chips behind and group 40 147 chips ahead must
+       stay enabled and name group 40 as its next visit
+   * - F7
+     - ``ID`` reads version 1 in releases 1.0 and 1.1, so software cannot tell which release it runs on.
+     - low
+     - ``ID`` reads version 2 in release 1.2. The interface gives the value of each release.
+     - ``registers``, and the power-on check of every run (``+id_version``, 2 by default)
+   * - F8
+     - The interface said that a context 1,017 to 3,071 chips behind is lost within a sweep of the walker and
+       one pick. A context checked and waiting in the slot is tested only when its reads start, so during a
+       hold on the last symbols it reads lost only when the hold ends or at the hold limit.
+     - low
+     - Interface and specification text.
+     - No run reads the lost flag of a context in the slot during such a hold.
+   * - F9
+     - The fixes' note bounded the slot's wait at about 2,200 chips. Stops shorter than the limit that follow
+       each other can keep it there for about 944 + 1,023 chips, a distance of about 3,000, still below 3,072.
+     - low
+     - Specification text. The read side's test catches the context.
+     - No run.
+   * - F10
+     - A deferred check whose context is aborted in the same cycle sets its ready bit, which the cleared enable
+       masks one cycle later. Harmless, but unlike the path into the slot.
+     - note
+     - None, to keep the patch small.
+     - No run.
+   * - F11
+     - The walker now reads ready contexts too, so the context store is read in nearly every free cycle while
+       any context is enabled.
+     - note
+     - None. Power at the three loads is taken from the 1.2 layout and compared with the 40% target (runs
+       record ``eco_faults``).
+     - ``workload``, ``idle`` and ``quarter`` power runs of 1.2
+   * - F12
+     - A host ``ENABLE_SET`` in the cycle in which the engine marks the same context lost wins, and the loss is
+       dropped. Present since release 1.0.
+     - note
+     - None in the RTL. In 1.2 the walker reports the context again within a sweep. Interface text.
+     - No run.
+
+Cases worked through
+~~~~~~~~~~~~~~~~~~~~
+
+* An abort in every stage of the next visit. A context not yet picked has its enable cleared in the cycle
+  after the abort. A pick in its fetch state, the new wait included, reaches check stage 2 at least a cycle
+  later and sees the enable clear. A check in stage 2 in the abort cycle is kept out of the slot (F2). A slot
+  entry taken from the write-back register is dropped, as in 1.1; every slot entry of a context with a visit in
+  flight is of that kind, because a store fetch needs the context out of flight. In the read side only read
+  cycle 0 is possible while the aborted visit is in flight, and it is cancelled. Despread and write-back are
+  not possible, because the next visit despreads only after the aborted visit's run end, after which that
+  visit can no longer be aborted. Read from the RTL; the read-side case and the two aborts in consecutive
+  cycles were also seen in directed scenarios.
+* A hold that ends in the cycle of an abort. With the held visit at its last cycle, its run end and abort
+  coincide, the write-back register loads but nothing is written back, the next visit's read is cancelled and
+  no visit starts from the slot in that cycle. If the hold ends one cycle later, the abort comes with no run
+  end, and another context's visit that already reads goes on, correctly (F4 was the assertion's fault here).
+  A hold limit that meets the end of a hold clears everything, and every loss report is gated by it.
+* Two fingers of one antenna and of different antennas taking turns. Antennas enter the scheduler only through
+  the sample reads, and F1 and its fix are the same on both. The waiting pick counts as busy, so the walker
+  skips its context, and it requests no store cycle while it waits. If the running visit is aborted during
+  the wait, the stale word is checked with the enable clear. The wait ends at the write-back, at the abort or
+  at the hold limit, none of which depends on the pick, so it cannot deadlock.
+* The walker and the pick racing on a distance that crosses 1,016. A walker result is dropped when the pick
+  chose the context after the walker read it, or when the context is busy. A walker loss clears the enable a
+  cycle later, before any later choice. Both use the write pointer of their cycle and the distance only grows,
+  so whichever sees the context first reports it, once. Across 4,095 only a context that waits ahead can
+  pass, and it has no ready bit, because the walker, the visit start (F6) and the deferred window all exclude
+  the ahead range, so the pick never sees it.
+* The five-cycle switch. After F1's wait the fetch comes two cycles after the write-back and the slot is
+  filled five cycles later, while the other finger's reads free the read side no earlier than 19 cycles after
+  it. The new terms of F2 act only in an abort cycle. The walker stays last at the store and the check waits
+  behind a walker loss only when its own context is lost. F6 changes one ready bit. The ``mixed`` and
+  ``wcdma_fingers`` runs measure five-cycle switches on 1.2, and the assertion is active in every run.
+* The walker's bound. A sweep is at most 256 reads and 16 group steps. The prefetch takes at most one store
+  cycle in eight, the write-back one per visit of at least 16 cycles and the host one per handshake, so the
+  walker gets at least three quarters of the store's cycles and a sweep covers well under a quarter of the
+  2,055-chip lost range at one chip a cycle. Counted from the RTL; no run measures it.
+
+Open weaknesses
+~~~~~~~~~~~~~~~
+
+* F8 to F12 stand as described. The hold limit acts only on a hold on the last symbols, and the run that tests
+  it has no context waiting in the slot during that hold.
+* The margin of 128 symbol beats in the testbench's check of overwritten chips is an assumption, since the
+  specification gives no depth for the symbol FIFO.
+* Fingers that take turns are in the bench list at SF 4 only. SF 8, 16 and 256 were run in a testbench
+  experiment outside the list (testbench notes).

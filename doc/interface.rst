@@ -450,7 +450,8 @@ Requests that meet
        when the host commits the window's word in between, the lost flag stays clear.
    * - ``ENABLE_SET`` in the cycle in which the engine marks the same context lost
      - The host's set wins: the context ends enabled with its lost flag clear, and is checked again at its
-       next visit.
+       next visit. In release 1.2 the walker also reports it lost again within a sweep if its distance is
+       still past 1,016.
    * - ``ENABLE_CLEAR`` in the cycle in which the engine clears the same enable
      - The enable is clear.
    * - host read of a hypothesis word and energy updates or the report pass on its bank
