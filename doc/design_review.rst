@@ -349,7 +349,10 @@ full and ran directed scenarios of its own in a copy of the testbench.
        context is aborted in that cycle does not enter the slot. A read abort waits one cycle behind a run
        abort, so that both are reported.
      - ``backpressure``: a lone finger of three SF 4 lanes stopped 35 cycles after its first symbol and one of
-       two lanes stopped after 22, switch assertion active (assertion failure on 1.1). REVIEW_V2
+       two lanes stopped after 22, switch assertion active (assertion failure on 1.1); two fingers of two SF 4
+       lanes at one chip on both antennas, both lost while held, the second three cycles after the first. No
+       run has the read abort in the cycle after a run abort (reached in an experiment outside the list) or a
+       check in stage 2 in the abort cycle (not reached).
    * - F3
      - A ready context not picked for more than 4,096 chips runs on overwritten chips, behind a chain of held
        visits or as a window that waits for its report. The pick's ``d > 1016`` test cannot see a distance
@@ -371,7 +374,9 @@ full and ran directed scenarios of its own in a copy of the testbench.
      - high (a false failure that stops a run)
      - An aborted visit and the hold limit clear the assertion's back-to-back flag. Both signals feed only the
        assertion, so no gate changes.
-     - REVIEW_V1
+     - ``backpressure``: two fingers of one SF 4 lane on both antennas taking turns, the first lost while held
+       in its last despread cycle after the second's reads began (stop of 39 cycles). The second runs on with
+       its symbols checked. The assertion stops this scenario on the scheduler without the fix.
    * - F5
      - The release 1.1 review said that the hold limit can never apply. It does apply to a hold on the last
        symbols of a visit that has already ended, which has no visit to lose. On 1.1 it acts in the
