@@ -223,9 +223,13 @@ The hand-off views of release 1.1 are rebuilt from the ECO database, the same se
 the runs record ``eco_ahead``. Every figure elsewhere in these notes is that of the release 1.0 layout.
 
 Sign-off reads the setup slack of release 1.1 at SS as +25.2 ps, on a path of the patch into the enable of the
-context store's clock gate. The flow's own timer reads the same path at +3.7 ps, and the difference was not
-traced. Both paths lie inside the block, so no view carries them. The block's margin at SS should be taken as
-+3.7 ps for release 1.1 where the two timers disagree.
+context store's clock gate, and this is the block's margin. The flow's own timer reads the same path at +3.7 ps
+because the router's extraction gives about 9% more wire capacitance than the sign-off extraction from the
+same layout and rules. On the sign-off parasitics the flow's timer reads +24.1 ps, and on the router's
+parasitics the sign-off timer reads +4.8 ps, so the timers themselves differ by about 1 ps. The flow's figures
+run 10 to 15 ps below sign-off's at the median endpoint on both releases, and the ECO's long nets to spread
+cells sit at the top of that spread (runs record ``eco_faults``, The two timers). The path lies inside the
+block, so no view carries it.
 
 The host's software must follow three rules in release 1.1 (interface document, Contexts and the write
 pointer):
