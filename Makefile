@@ -290,10 +290,14 @@ ECO_ROUNDS ?= 10
 ECO_LATE = 7_2_place 7_3_route 7_4_repair 7_final
 # Names of the copied cells and nets, which must differ from those of an earlier ECO.
 export ECO_PREFIX ?= eco
-# Reuse of proved-equal nets of the start layout (eco2 only).
+# Reuse of proved-equal nets of the start layout, and whole register vectors for a bit that a
+# proof names (eco2 only).
 export ECO_REUSE ?=
+export ECO_WIDEN ?=
+export ECO_WHOLE_CONES ?=
 ECO_STAMP_SETTINGS = $(if $(filter-out eco,$(ECO_PREFIX)),ECO_PREFIX=$(ECO_PREFIX)) $(if $(ECO_REUSE),ECO_REUSE=$(ECO_REUSE)) \
-    $(if $(ECO_REGROUP),ECO_REGROUP=$(ECO_REGROUP))
+    $(if $(ECO_REGROUP),ECO_REGROUP=$(ECO_REGROUP)) $(if $(ECO_WIDEN),ECO_WIDEN=$(ECO_WIDEN)) \
+    $(if $(ECO_WHOLE_CONES),ECO_WHOLE_CONES=$(ECO_WHOLE_CONES))
 
 define eco_stamp
 $(ECO_STAMPS)/$(1).sum: FORCE $(2)
@@ -456,7 +460,7 @@ eco-checks: eco-layout
 # The second ECO starts from the 1.1 layout and copies fewer gates: a net of the start layout
 # that is proved equal to one of the patched synthesis is read rather than copied again.
 ECO2_SETTINGS = ECO_DIR=build/eco2 ECO_PATCHES="eco/ahead.patch eco/faults.patch" ECO_BASE_FLOW=build/eco/flow \
-    ECO_BASE_STAGE=7_final ECO_PREFIX=eco2 ECO_REUSE=1 ECO_REGROUP=1
+    ECO_BASE_STAGE=7_final ECO_PREFIX=eco2 ECO_REUSE=1 ECO_REGROUP=1 ECO_WIDEN=1 ECO_WHOLE_CONES='u_regs\.gen_entry|u_scheduler\.|u_context_store'
 .PHONY: eco2-source eco2-synth eco2-logic eco2-layout eco2-views eco2-readback eco2-checks
 eco2-source:
 	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-source

@@ -24,6 +24,7 @@ import re
 import sys
 
 PATTERNS = 1 << 16
+VECTOR_BIT = re.compile(r"^(.*)\[\d+\](.*)$")
 BATCHES = 16
 MASK = (1 << PATTERNS) - 1
 SEED = 1
@@ -361,6 +362,7 @@ def main():
     new = Design(new_path, functions, sequential)
     report = []
 
+
     # NEW REGISTERS
     # A register that only the new netlist holds is added as a cell of its master. Its next
     # state is copied like that of any changed endpoint.
@@ -426,6 +428,19 @@ def main():
     unknown = sorted(set(named) - set(new.endpoints), key=str)
     if unknown:
         sys.exit("eco: FAIL, the proof names endpoints that the new netlist lacks: %s" % ", ".join(map(format_key, unknown[:5])))
+    # With ECO_WIDEN set, an endpoint that the proof names brings the other bits of its register
+    # vector, whose differences random values seldom find one at a time.
+    if os.environ.get("ECO_WIDEN") and "--cut" not in options:
+        vectors = {}
+        for key in new.endpoints:
+            match = VECTOR_BIT.match(key[0])
+            if match:
+                vectors.setdefault((match.group(1), match.group(2), key[1]), []).append(key)
+        for key in list(named):
+            match = VECTOR_BIT.match(key[0])
+            if match:
+                for other in vectors.get((match.group(1), match.group(2), key[1]), []):
+                    named.setdefault(other, 1)
     forced = set(named) | {new.gate_enable[key[0]] for key in named if key[0] in new.gate_enable}
     if "--cut" in options:
         forced = set(named)
@@ -491,14 +506,14 @@ def main():
             "%s {%s}" % (pin, net) for pin, net in sorted(connections.items()))))
         report.append("eco: register %s added, clocked as %s" % (name, peer))
 
-    def map_net(net):
+    def map_net(net, reuse=True):
         stack = [net]
         while stack:
             current = stack[-1]
             if current in mapped:
                 stack.pop()
                 continue
-            if current in reused:
+            if reuse and current in reused:
                 mapped[current] = reused[current]
                 stack.pop()
                 continue
@@ -530,7 +545,15 @@ def main():
                     cell_pins[source[0]][p] = mapped[n]
             stack.pop()
 
+    # Endpoints that ECO_WHOLE_CONES names take their whole cones, with no reused net, so that
+    # their paths are new cells only, which the repair may size and buffer.
+    whole = re.compile(os.environ["ECO_WHOLE_CONES"]) if os.environ.get("ECO_WHOLE_CONES") else None
     targets = {}
+    if whole:
+        for key in changed:
+            if whole.match(format_key(key)):
+                map_net(new.endpoints[key], reuse=False)
+        report.append("eco: %d endpoints copied with whole cones" % sum(1 for key in changed if whole.match(format_key(key))))
     for key in changed:
         map_net(new.endpoints[key])
         targets[key] = mapped[new.endpoints[key]]
