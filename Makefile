@@ -295,6 +295,9 @@ export ECO_PREFIX ?= eco
 export ECO_REUSE ?=
 export ECO_WIDEN ?=
 export ECO_WHOLE_CONES ?=
+# Padding in sites and target density of the new cells' placement (eco2 only).
+export ECO_PADDING ?=
+export ECO_DENSITY ?=
 ECO_STAMP_SETTINGS = $(if $(filter-out eco,$(ECO_PREFIX)),ECO_PREFIX=$(ECO_PREFIX)) $(if $(ECO_REUSE),ECO_REUSE=$(ECO_REUSE)) \
     $(if $(ECO_REGROUP),ECO_REGROUP=$(ECO_REGROUP)) $(if $(ECO_WIDEN),ECO_WIDEN=$(ECO_WIDEN)) \
     $(if $(ECO_WHOLE_CONES),ECO_WHOLE_CONES=$(ECO_WHOLE_CONES))
@@ -302,7 +305,7 @@ ECO_STAMP_SETTINGS = $(if $(filter-out eco,$(ECO_PREFIX)),ECO_PREFIX=$(ECO_PREFI
 define eco_stamp
 $(ECO_STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo "$$(SETTINGS)$$(strip $$(ECO_STAMP_SETTINGS))" | md5sum; } > $$@.new
+	@{ md5sum $(2); echo "$$(SETTINGS)$$(strip $$(ECO_STAMP_SETTINGS) $(3))" | md5sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
@@ -412,7 +415,7 @@ eco-logic: $(ECO_FLOW)/eco_edits.tcl
 # The edits are made again on the 1.0 database inside an incremental global route. New cells
 # are placed with every start cell locked, and only the nets whose pins change are routed.
 $(foreach name,$(ECO_LATE),$(ECO_FLOW)/$(name).odb): export CORNERS = slow fast
-$(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(ECO_BASE).odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(ECO_BASE).odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT),$(if $(ECO_PADDING),ECO_PADDING=$(ECO_PADDING) ECO_DENSITY=$(ECO_DENSITY))))
 $(ECO_FLOW)/7_2_place.odb: $(ECO_STAMPS)/7_2_place.sum
 	ECO_START_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl FLOW_DIR=$(ECO_FLOW) \
 	    $(LAYOUT_RUN) flow/eco_place.tcl > $(ECO_FLOW)/7_2_place.log 2>&1 || { tail -40 $(ECO_FLOW)/7_2_place.log; exit 1; }
@@ -460,7 +463,8 @@ eco-checks: eco-layout
 # The second ECO starts from the 1.1 layout and copies fewer gates: a net of the start layout
 # that is proved equal to one of the patched synthesis is read rather than copied again.
 ECO2_SETTINGS = ECO_DIR=build/eco2 ECO_PATCHES="eco/ahead.patch eco/faults.patch" ECO_BASE_FLOW=build/eco/flow \
-    ECO_BASE_STAGE=7_final ECO_PREFIX=eco2 ECO_REUSE=1 ECO_REGROUP=1 ECO_WIDEN=1 ECO_WHOLE_CONES='u_regs\.gen_entry|u_scheduler\.|u_context_store'
+    ECO_BASE_STAGE=7_final ECO_PREFIX=eco2 ECO_REUSE=1 ECO_REGROUP=1 ECO_WIDEN=1 ECO_WHOLE_CONES='u_regs\.gen_entry|u_scheduler\.|u_context_store' \
+    ECO_PADDING=2 ECO_DENSITY=0.55
 .PHONY: eco2-source eco2-synth eco2-logic eco2-layout eco2-views eco2-readback eco2-checks
 eco2-source:
 	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-source

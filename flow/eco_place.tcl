@@ -79,7 +79,16 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-global_placement -incremental -keep_resize_below_overflow 0
+# A large patch crowds the rows around the cells that it reads. ECO_PADDING (sites on each side)
+# and ECO_DENSITY spread its new cells, so that the router finds tracks there.
+if {[info exists ::env(ECO_PADDING)] && $::env(ECO_PADDING) ne ""} {
+    set_placement_padding -instances $::eco_added -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+}
+if {[info exists ::env(ECO_DENSITY)] && $::env(ECO_DENSITY) ne ""} {
+    global_placement -incremental -keep_resize_below_overflow 0 -routability_driven -density $::env(ECO_DENSITY)
+} else {
+    global_placement -incremental -keep_resize_below_overflow 0
+}
 detailed_placement
 check_placement
 
