@@ -42,11 +42,75 @@ index 732a50b..ddf6fb3 100644
    endfunction
  
    // PROFILES
+diff --git a/rtl/rake.v b/rtl/rake.v
+index 9f197af..d2afcb2 100644
+--- a/rtl/rake.v
++++ b/rtl/rake.v
+@@ -101,8 +101,12 @@ module rake #(
+   wire [8*13-1:0]        prof_search;
+   wire [8*32-1:0]        prof_periods;
+   wire [8*72-1:0]        prof_thresh;
+-  wire                   eng_lost_valid;
+-  wire [7:0]             eng_lost_ctx;
++  wire                   eng_lost_other;
++  wire [7:0]             eng_lost_other_ctx;
++  wire                   eng_lost_walk;
++  wire [7:0]             eng_lost_walk_ctx;
++  wire                   eng_lost_check;
++  wire [7:0]             eng_lost_check_ctx;
+   wire                   eng_disable_valid;
+   wire [7:0]             eng_disable_ctx;
+   wire                   eng_lost_all;
+@@ -149,8 +153,12 @@ module rake #(
+     .prof_search       (prof_search),
+     .prof_periods      (prof_periods),
+     .prof_thresh       (prof_thresh),
+-    .eng_lost_valid    (eng_lost_valid),
+-    .eng_lost_ctx      (eng_lost_ctx),
++    .eng_lost_other     (eng_lost_other),
++    .eng_lost_other_ctx (eng_lost_other_ctx),
++    .eng_lost_walk      (eng_lost_walk),
++    .eng_lost_walk_ctx  (eng_lost_walk_ctx),
++    .eng_lost_check     (eng_lost_check),
++    .eng_lost_check_ctx (eng_lost_check_ctx),
+     .eng_disable_valid (eng_disable_valid),
+     .eng_disable_ctx   (eng_disable_ctx),
+     .eng_lost_all      (eng_lost_all),
+@@ -361,8 +369,12 @@ module rake #(
+     .run_ctx           (run_ctx),
+     .pre_valid         (pre_valid),
+     .pre_ctx           (pre_ctx),
+-    .eng_lost_valid    (eng_lost_valid),
+-    .eng_lost_ctx      (eng_lost_ctx),
++    .eng_lost_other     (eng_lost_other),
++    .eng_lost_other_ctx (eng_lost_other_ctx),
++    .eng_lost_walk      (eng_lost_walk),
++    .eng_lost_walk_ctx  (eng_lost_walk_ctx),
++    .eng_lost_check     (eng_lost_check),
++    .eng_lost_check_ctx (eng_lost_check_ctx),
+     .eng_disable_valid (eng_disable_valid),
+     .eng_disable_ctx   (eng_disable_ctx),
+     .eng_lost_all      (eng_lost_all)
 diff --git a/rtl/regs.v b/rtl/regs.v
-index d9db93c..327a84a 100644
+index d9db93c..5046143 100644
 --- a/rtl/regs.v
 +++ b/rtl/regs.v
-@@ -91,7 +91,7 @@ module regs #(
+@@ -39,8 +39,12 @@ module regs #(
+   output [8*72-1:0]         prof_thresh,
+ 
+   // Engine requests
+-  input                     eng_lost_valid,
+-  input  [7:0]              eng_lost_ctx,
++  input                     eng_lost_other,
++  input  [7:0]              eng_lost_other_ctx,
++  input                     eng_lost_walk,
++  input  [7:0]              eng_lost_walk_ctx,
++  input                     eng_lost_check,
++  input  [7:0]              eng_lost_check_ctx,
+   input                     eng_disable_valid,
+   input  [7:0]              eng_disable_ctx,
+   input                     eng_lost_all,
+@@ -91,7 +95,7 @@ module regs #(
    localparam [4:0]  FLAG_HOLD = 5'd12;
  
    localparam [7:0]  LANE_COUNT = LANES[7:0];
@@ -55,11 +119,48 @@ index d9db93c..327a84a 100644
  
    reg  [2:0] state;
    reg  [4:0] settle_count;
+@@ -261,7 +265,8 @@ module regs #(
+ 
+   clock_gate u_table_gate (
+     .clk         (clk),
+-    .enable      (reset | host_set | host_clear | host_entry | eng_lost_valid | eng_disable_valid | eng_lost_all),
++    .enable      (reset | host_set | host_clear | host_entry | eng_lost_other | eng_lost_walk | eng_lost_check
++                  | eng_disable_valid | eng_lost_all),
+     .test_enable (test_enable),
+     .gated_clk   (table_clk)
+   );
+@@ -294,7 +299,10 @@ module regs #(
+       wire set_hit = host_set & host_hit;
+       wire clear_hit = host_clear & host_hit;
+       wire write_hit = host_entry & host_hit;
+-      wire lost_hit = eng_lost_valid & (eng_lost_ctx == INDEX);
++      // The walker reports its loss without the enable test, which is the entry's own
++      wire lost_hit = (eng_lost_other & (eng_lost_other_ctx == INDEX))
++                    | (eng_lost_walk & entry_enable & (eng_lost_walk_ctx == INDEX))
++                    | (eng_lost_check & (eng_lost_check_ctx == INDEX));
+       wire disable_hit = eng_disable_valid & (eng_disable_ctx == INDEX);
+       wire lost_all_hit = eng_lost_all & entry_enable;
+ 
 diff --git a/rtl/scheduler.v b/rtl/scheduler.v
-index 2283517..589c851 100644
+index 2283517..8a69b60 100644
 --- a/rtl/scheduler.v
 +++ b/rtl/scheduler.v
-@@ -232,6 +232,7 @@ module scheduler #(
+@@ -76,8 +76,12 @@ module scheduler #(
+   output [7:0]               run_ctx,
+   output                     pre_valid,
+   output [7:0]               pre_ctx,
+-  output                     eng_lost_valid,
+-  output [7:0]               eng_lost_ctx,
++  output                     eng_lost_other,
++  output [7:0]               eng_lost_other_ctx,
++  output                     eng_lost_walk,
++  output [7:0]               eng_lost_walk_ctx,
++  output                     eng_lost_check,
++  output [7:0]               eng_lost_check_ctx,
+   output reg                 eng_disable_valid,
+   output reg [7:0]           eng_disable_ctx,
+   output reg                 eng_lost_all
+@@ -232,6 +236,7 @@ module scheduler #(
    reg [1:0] reserve_state;
    reg [7:0] reserve_ctx;
    reg [1:0] reserve_timer;
@@ -67,7 +168,38 @@ index 2283517..589c851 100644
  
    wire report_free = (reserve_state == RES_NONE) & ~report_busy;
    wire waiting_any = (reserve_state != RES_NONE);
-@@ -298,16 +299,20 @@ module scheduler #(
+@@ -266,12 +271,15 @@ module scheduler #(
+ 
+   wire [15:0] group_above_pick = 16'hFFFF << ({1'b0, last_pick[7:4]} + 5'd1);
+   wire [15:0] group_at_pick = 16'd1 << last_pick[7:4];
+-  wire [15:0] member_above_pick = 16'hFFFF << ({1'b0, last_pick[3:0]} + 5'd1);
++  wire [15:0] member_above_pick;
+ 
+   generate
+     for (i = 0; i < 256; i = i + 1) begin : gen_above
+       assign above_mask[i] = group_above_pick[i / 16] | (group_at_pick[i / 16] & member_above_pick[i % 16]);
+     end
++    for (i = 0; i < 16; i = i + 1) begin : gen_member
++      assign member_above_pick[i] = (last_pick[3:0] < i);
++    end
+     for (i = 0; i < 16; i = i + 1) begin : gen_group
+       assign next_above[i] = |(candidates[16*i +: 16] & above_mask[16*i +: 16]);
+       assign next_any[i] = |candidates[16*i +: 16];
+@@ -291,23 +299,33 @@ module scheduler #(
+ 
+   wire [4:0]  group_first_above = first_of16(group_above);
+   wire [4:0]  group_first_any = first_of16(group_any);
+-  wire [15:0] chosen_bits = candidates[16*chosen_group +: 16] & (chosen_above ? above_mask[16*chosen_group +: 16] : 16'hFFFF);
++  // The chosen group's candidates are selected before its masks are
++  // applied, which keeps the walker's match with the pick short.
++  wire [15:0] chosen_ready = ctx_enable[16*chosen_group +: 16] & ready[16*chosen_group +: 16];
++  wire [15:0] chosen_waiting = (waiting_any & (reserve_ctx[7:4] == chosen_group)) ? (16'd1 << reserve_ctx[3:0]) : 16'd0;
++  wire [15:0] chosen_above_mask = (chosen_group > last_pick[7:4]) ? 16'hFFFF
++                                : ((chosen_group == last_pick[7:4]) ? member_above_pick : 16'd0);
++  wire [15:0] chosen_bits = chosen_ready & ~chosen_waiting & (chosen_above ? chosen_above_mask : 16'hFFFF);
+   wire [4:0]  chosen_first = first_of16(chosen_bits);
+   wire        pick_found = (pick_state == P_CHOOSE) & ~chosen_first[4];
+ 
    // SELF PICK
    // A context picked while its own visit is in flight takes its next
    // word from that visit, because the store still holds the old one.
@@ -90,7 +222,7 @@ index 2283517..589c851 100644
    assign fetch_ctx = pick_ctx;
  
    // CHECK STAGE 0
-@@ -658,19 +663,32 @@ module scheduler #(
+@@ -658,19 +676,41 @@ module scheduler #(
    end
  
    // LOSS REPORTS
@@ -102,6 +234,7 @@ index 2283517..589c851 100644
    wire       abort_read;
 +  wire       walk_lost;
 +  wire       walk_report;
++  wire       walk_found;
 +  wire [7:0] walk_lost_ctx;
 +  wire       reserve_lost_end;
 +  wire       abort_any = abort_run | abort_read;
@@ -122,9 +255,17 @@ index 2283517..589c851 100644
 +  wire       lost_port_reserve = reserve_lost_end & ~abort_any & ~walk_report & ~check_lost & ~eng_lost_all;
 +  wire       check_stall = check_lost & (abort_any | walk_report);
 +
-+  assign eng_lost_valid = lost_port_abort | lost_port_walk | lost_port_check | lost_port_reserve;
-+  assign eng_lost_ctx = lost_port_abort ? abort_ctx
-+                      : (lost_port_walk ? walk_lost_ctx : (lost_port_check ? c2_ctx : reserve_ctx));
++  // The table decodes each source on its own, so that the late walker and
++  // check terms meet only the last gates of each entry, not a context mux.
++  // Aborts and the end of a report wait share one decode. The walker's
++  // loss goes out without the enable of its context, which the entry
++  // applies itself.
++  assign eng_lost_other = lost_port_abort | lost_port_reserve;
++  assign eng_lost_other_ctx = abort_any ? abort_ctx : reserve_ctx;
++  assign eng_lost_walk = walk_found & ~abort_any & ~eng_lost_all;
++  assign eng_lost_walk_ctx = walk_lost_ctx;
++  assign eng_lost_check = lost_port_check;
++  assign eng_lost_check_ctx = c2_ctx;
 +
 +  // A checked context whose visit in flight is aborted in the same cycle
 +  // would take its word from a write-back that never comes.
@@ -133,7 +274,7 @@ index 2283517..589c851 100644
    wire check_defer = (pick_state == P_CHECK2) & ~eng_lost_all & c2_enabled & ~c2_lost & c2_defer;
  
    // PICK STATE MACHINE
-@@ -764,8 +782,7 @@ module scheduler #(
+@@ -764,8 +804,7 @@ module scheduler #(
          slot_valid <= 1'b0;
        else if (slot_valid & ~slot_enabled & ~check_to_slot)
          slot_valid <= 1'b0;
@@ -143,7 +284,7 @@ index 2283517..589c851 100644
          slot_valid <= 1'b0;
        else if (check_to_slot)
          slot_valid <= 1'b1;
-@@ -799,7 +816,10 @@ module scheduler #(
+@@ -799,7 +838,10 @@ module scheduler #(
    assign slot_start = advance & slot_valid & slot_enabled & read_free & run_near_end & ~eng_lost_all
                      & ~(abort_run & same_visit) & ~flush;
  
@@ -155,7 +296,7 @@ index 2283517..589c851 100644
    wire read_go = advance & ~read_cancel;
    wire read_active = read_valid & (read_cycle <= read_cycles + 8'd2);
    wire read_at3 = read_valid & (read_cycle == 8'd3);
-@@ -1074,16 +1094,28 @@ module scheduler #(
+@@ -1074,16 +1116,28 @@ module scheduler #(
      end
    end
  
@@ -184,7 +325,7 @@ index 2283517..589c851 100644
            if (slot_start & slot_desc[F_COMPLETES]) begin
              reserve_state <= RES_VISIT;
              reserve_ctx <= slot_desc[F_CTX +: 8];
-@@ -1094,7 +1126,8 @@ module scheduler #(
+@@ -1094,7 +1148,8 @@ module scheduler #(
              reserve_state <= RES_SENT;
              reserve_timer <= 2'd0;
            end else if ((abort_run & (run_desc[F_CTX +: 8] == reserve_ctx) & run_desc[F_COMPLETES])
@@ -194,7 +335,7 @@ index 2283517..589c851 100644
              reserve_state <= RES_NONE;
          end
          RES_SENT: begin
-@@ -1103,7 +1136,7 @@ module scheduler #(
+@@ -1103,7 +1158,7 @@ module scheduler #(
              reserve_state <= RES_BUSY;
          end
          default: begin
@@ -203,7 +344,7 @@ index 2283517..589c851 100644
              reserve_state <= RES_NONE;
          end
        endcase
-@@ -1128,14 +1161,18 @@ module scheduler #(
+@@ -1128,14 +1183,18 @@ module scheduler #(
      end
    end
  
@@ -225,7 +366,7 @@ index 2283517..589c851 100644
    reg [10:0] hold_chips;
  
    always @(posedge clk) begin
-@@ -1154,16 +1191,22 @@ module scheduler #(
+@@ -1154,16 +1213,22 @@ module scheduler #(
    end
  
    // READY BITS
@@ -255,7 +396,7 @@ index 2283517..589c851 100644
    reg         [7:0]   walk_ptr;
    reg                 walk_candidate_valid;
    reg         [7:0]   walk_candidate;
-@@ -1204,13 +1247,12 @@ module scheduler #(
+@@ -1204,13 +1269,12 @@ module scheduler #(
    endfunction
  
    // Scan
@@ -271,14 +412,20 @@ index 2283517..589c851 100644
    wire walk_issue = walk_qualify & walk_grant;
    wire walk_stall = walk_qualify & ~walk_grant;
  
-@@ -1238,8 +1280,16 @@ module scheduler #(
+@@ -1238,8 +1302,23 @@ module scheduler #(
    // A context at most 1,024 chips ahead of the write pointer waits for its chips.
    wire        walk_ahead = walk_distance[11] & walk_distance[10];
    wire        walk_ready = ~walk_ahead & (walk_distance >= {2'd0, walk3_length} + 12'd9);
 -  wire        walk_set = walk3_valid & walk_ready & ~walk3_discard & ~touched(walk3_ctx) & ctx_enable[walk3_ctx]
 -                       & ~context_busy(walk3_ctx);
-+  wire        walk_valid = walk3_valid & ~walk3_discard & ~touched(walk3_ctx) & ctx_enable[walk3_ctx]
-+                         & ~context_busy(walk3_ctx);
++  // The pick's choice is matched bit by bit rather than through its
++  // encoder, because this result feeds the table's loss port.
++  wire [15:0] walk_below = (16'd1 << walk3_ctx[3:0]) - 16'd1;
++  wire        walk_picked = (pick_state == P_CHOOSE) & (chosen_group == walk3_ctx[7:4]) & chosen_bits[walk3_ctx[3:0]]
++                          & ~|(chosen_bits & walk_below);
++  wire        walk_written = store_written & (store_written_ctx == walk3_ctx);
++  wire        walk_result = walk3_valid & ~walk3_discard & ~walk_written & ~walk_picked & ~context_busy(walk3_ctx);
++  wire        walk_valid = walk_result & ctx_enable[walk3_ctx];
 +  wire        walk_set = walk_valid & walk_ready;
 +
 +  // A loss found while an abort holds the table is found again at once,
@@ -286,11 +433,12 @@ index 2283517..589c851 100644
 +  assign walk_lost = walk_valid & ~walk_ahead & (walk_distance > 12'd1016);
 +  assign walk_lost_ctx = walk3_ctx;
 +  assign walk_report = walk_lost & ~(waiting_any & (walk3_ctx == reserve_ctx));
++  assign walk_found = walk_result & ~walk_ahead & (walk_distance > 12'd1016) & ~(waiting_any & (walk3_ctx == reserve_ctx));
 +  wire        walk_retry = walk_report & ~lost_port_walk;
  
    always @(posedge clk) begin
      if (reset) begin
-@@ -1248,7 +1298,9 @@ module scheduler #(
+@@ -1248,7 +1327,9 @@ module scheduler #(
        walk2_valid <= 1'b0;
        walk3_valid <= 1'b0;
      end else begin
@@ -301,7 +449,7 @@ index 2283517..589c851 100644
          walk_ptr <= walk_first[4] ? {walk_ptr[7:4] + 4'd1, 4'd0} : {walk_ptr[7:4], walk_first[3:0]} + 8'd1;
        walk1_valid <= walk_issue;
        walk2_valid <= walk1_valid;
-@@ -1337,19 +1389,24 @@ module scheduler #(
+@@ -1337,19 +1418,24 @@ module scheduler #(
      if (reset) begin
        switch_gap <= 4'd0;
        back_to_back <= 1'b0;
