@@ -430,6 +430,17 @@ full and ran directed scenarios of its own in a copy of the testbench.
      - note
      - None in the RTL. In 1.2 the walker reports the context again within a sweep. Interface text.
      - No run.
+   * - F13
+     - The fixes of F2 and F3 rank four sources at the loss report and select the context after the choice,
+       and the walker's late term, with a 256-to-1 enable select and the pick's encoder in it, then reached
+       256 compares in the context table. The first ECO layout of 1.2 missed setup by 68.8 ps at SS on the
+       table's entries and clock gates (runs record ``eco_faults``).
+     - high (timing)
+     - The table decodes each source on its own, applies its own enable to the walker's loss, and the walker
+       matches the pick bit by bit. Every register keeps its next state; the table's clock gate also opens for
+       a walker loss of a disabled context, which clocks no register.
+     - A proof of the synthesized netlists before and after, registers paired by name; the twelve runs print
+       the same lines. In synthesis the table's paths go from -184 ps to +7 ps.
 
 Cases worked through
 ~~~~~~~~~~~~~~~~~~~~
@@ -472,6 +483,7 @@ Cases worked through
 Open weaknesses
 ~~~~~~~~~~~~~~~
 
+* F13 is mended in the RTL. Whether the ECO layout then meets setup is in the runs record ``eco_faults``.
 * F8 to F12 stand as described. The hold limit acts only on a hold on the last symbols, and the run that tests
   it has no context waiting in the slot during that hold.
 * The margin of 128 symbol beats in the testbench's check of overwritten chips is an assumption, since the

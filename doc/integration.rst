@@ -245,6 +245,34 @@ if it keeps the last two rules. The re-enable limit is the one that tightens: re
 context as behind again only from 3,080 chips after the clear. The ``ID`` register reads version 1 in both
 releases, so the software cannot tell them apart from it.
 
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 layout changed by a second functional ECO, which fixes faults of the scheduler
+that releases 1.0 and 1.1 share (design review, Release 1.2 review). Like the first, it reaches the base
+layers: the new logic is placed as new standard cells among the locked cells of 1.1, one register is added
+on an existing leaf of the clock tree, and the router rewires only the nets whose pins change. No port,
+pin, outline, supply or clock tree branch changes, so the top integrates release 1.2 as it does 1.1, with the
+views rebuilt from the 1.2 database.
+
+What changes for the host (interface document, Contexts and the write pointer, and Registers):
+
+* ``ID`` reads version 2 in bits 15:8. Releases 1.0 and 1.1 read version 1.
+* A context that waits to be picked, or a window that waits for its report, is marked lost once its position
+  is more than 1,016 chips behind the write pointer, however long the wait. In releases 1.0 and 1.1 such a
+  context could run on overwritten chips and report no loss.
+* A lone finger lost while held keeps its word from before the lost visit, and two fingers that take turns
+  give correct symbols. Releases 1.0 and 1.1 could send wrong symbols in both cases.
+* A window committed at dwell 1 or later whose next surviving group lies ahead of the write pointer waits
+  for its chips. Releases 1.0 and 1.1 mark it lost.
+
+The three host rules of release 1.1 stand. Software written for release 1.1 runs unchanged, and can read
+``ID`` to know whether the faults above are fixed.
+
+Release 1.2 is not signed off. Its first ECO layout missed setup at SS inside the context table, and the
+layout made after the RTL mend has not been through sign-off (runs record ``eco_faults``). No views of it are
+handed off, and its margin is not given here.
+
 Known limits
 ------------
 

@@ -88,6 +88,10 @@ Records
 - ``eco_reuse.rst``: cones of the functional ECO cut at nets proved equal to nets of the start
   netlist (``ECO_REUSE = 1``), measured on the release 1.1 patch against whole cones, up to the
   ECO's placement.
+- ``eco_faults.rst``: release 1.2, the second functional ECO, on the release 1.1 layout, that fixes the
+  scheduler's faults: each fault's failing lines on 1.1 and cause, the patch, the clock gate naming and
+  the added register, reuse against whole cones, the table update that the first layout missed setup on
+  and its RTL mend, the two timers on 1.1's worst path, and the release bars of 1.0 and 1.1.
 
 Layout picture
 --------------

@@ -5,7 +5,8 @@ WCDMA. It runs up to 256 contexts, each a finger that sends symbols to the combi
 reports its eight strongest paths, through one array of 12 despreading lanes. It is one flat ASAP7 macro
 clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and scan chains. Release 1.1 is the
 release 1.0 layout changed by one functional ECO, so that a context armed ahead of the write pointer waits for
-its chips.
+its chips. Release 1.2, a second ECO that fixes faults of the scheduler, is built but not signed off (Release 1.2
+below).
 
 ![Layout of the release 1.1 database, cells coloured by unit, SRAMs in grey](runs/layout.png)
 
@@ -17,11 +18,11 @@ ECO of release 1.1 on it and its views, and ended with **SIGNOFF PASS** at `rake
 `rake_eco` (29 passed, the frozen and ECO size goals among them), with every own check passing on both
 layouts (runs record `eco_ahead`, figures of both in `runs/signoff.csv`). It took 153 minutes on 15 cores.
 The 1.0 stages gave the same `6_final.def` as the 1.0 clean run, and the 1.0 figures came out unchanged.
-`signoff/pending` has no rows. The release bars (`signoff run --release`, as `make signoff-release` runs them)
-were started on both layouts of that clone at commit `f2f639a`, whose sources differ from `29ae116` only in
-documents, and stopped unfinished at the end of the session: 28 checks had passed at `rake` and 28 at
-`rake_eco`, none had failed, and the mutants, drc, goals and record items had not ended. Every figure below is
-from the clean run unless the source says otherwise.
+`signoff/pending` has no rows. The release bars (`signoff run --release`) then ran to the end on both layouts
+of that clean run, side by side in a clone of commit `5ea788b`, whose sources differ from `29ae116` only in
+documents: **SIGNOFF PASS** at `rake` (29 passed, in 111 minutes) and at `rake_eco` (30 passed, the record's 33
+figures compared, in 116 minutes). Lines are in runs record `eco_faults`. Every figure below is from the clean
+run unless the source says otherwise.
 
 | target | specification | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|
@@ -61,19 +62,49 @@ Known limits and weaknesses:
   the flow's SPEF, although both hold the same values. Every power figure reads the SPEF. The cause was not
   confirmed (runs record `signoff_c6d903f`).
 - The RTL supports 12 to 18 lanes, not 20.
-- The rule that a hold of more than 1,024 chips marks every enabled context lost can never apply, because a
-  held visit is lost by its distance first. A ready context that is not picked for more than 4,096 chips, or a
-  window whose report is held that long, runs on overwritten chips. A lone finger lost while held, after the
-  reads of its next visit have begun, is not cancelled with it. Two SF 4 fingers that take turns gave symbols
-  rotated by `-j` in one experiment, not diagnosed. Each is present in both releases and listed with its
-  evidence in the design review (release 1.1, open weaknesses).
-- The `ID` register reads version 1 in both releases.
-- In release 1.1 the flow's own timer reads the worst path of the patch, into the enable of the context
-  store's clock gate, at +3.7 ps of setup slack at SS, where sign-off reads +25.2 ps. The difference was not
-  traced (runs record `eco_ahead`).
-- The ECO copies whole fan-in cones, so it adds 4,928 cells for a change that makes the synthesis 124 cells
-  smaller. Reusing old nets by their simulated values did not converge (runs record `eco_ahead`).
+- Releases 1.0 and 1.1 share faults of the scheduler: two fingers that take turns can send wrong symbols, a
+  lone finger lost while held after its next visit's reads began is not cancelled, and a ready context not
+  picked for more than 4,096 chips, or a window whose report is held that long, runs on overwritten chips. A
+  window at dwell 1 or later whose next group lies ahead of the write pointer is marked lost. `ID` reads
+  version 1 in both. Release 1.2 fixes them in RTL (design review, Release 1.2 review), but its layout is not
+  signed off.
+- In release 1.1 the flow's own timer reads the worst path of the patch at +3.7 ps of setup slack at SS, where
+  sign-off reads +25.2 ps. The difference comes from the router's extraction, which gives about 9% more wire
+  capacitance than sign-off's from the same layout and rules; the timers themselves differ by about 1 ps.
+  Sign-off's figure is the margin (runs record `eco_faults`, The two timers).
+- The ECO of release 1.1 copies whole fan-in cones, so it adds 4,928 cells for a change that makes the
+  synthesis 124 cells smaller. Proved reuse of old nets cuts that copy to 1,178 gates (runs record
+  `eco_reuse`), but was not used for a signed-off layout.
 
+## Release 1.2 (open)
+
+Release 1.2 is release 1.1 plus a second functional ECO, `eco/faults.patch`, applied after
+`eco/ahead.patch`. It fixes the scheduler faults that releases 1.0 and 1.1 share and makes `ID` read version 2
+(design review, Release 1.2 review; interface, Registers and Contexts and the write pointer). What stands:
+
+- The patch. Each fault was reproduced first by a deterministic scenario joined to an existing run, seen
+  failing on 1.1, then fixed. All twelve runs of `eco/faults.json` pass on the patched design in Verilator
+  (341,208 core cycles). The fixes were reviewed before the patch was final; findings F1 to F12 are in the
+  design review with their covering runs. Two abort cases that the fixes handle are reached by no run.
+- The ECO flow. `make eco2-layout` synthesizes the patched copy, names its clock gates as the 1.1 layout does,
+  copies the changed cones into the 1.1 database in rounds proved against the patched synthesis (two
+  rounds), adds the one new register, places the new cells around the locked 1.1 cells, routes the touched
+  nets and repairs the patch's paths. `signoff/rake_eco2.toml` is its sign-off configuration.
+
+What is open:
+
+- Setup timing. The first ECO layout missed setup at SS by 68.8 ps (flow's own timer) over 786 endpoints of
+  the context table, whose update on a loss report the fixes had deepened. The RTL now decodes each loss
+  source on its own in the table, with every register's next state kept (proved on the synthesized
+  netlists), and the second ECO layout reads -20.8 ps after routing and +1.6 ps after the repair on its own
+  wires (runs record `eco_faults`). The second layout has not been through the sign-off command yet.
+- Size. The ECO adds about 12,900 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones
+  of the context table, the scheduler and the context store are copied whole. Reuse of proved 1.1 nets everywhere
+  copied 4,960 gates but missed setup by 245 ps at global route.
+- Not run for 1.2: a clean `make signoff` of the three layouts, the release bars, the views and their
+  read-back, and the own checks (power, IR, cells).
+
+## Release 1.1
 ## Release 1.1
 
 Release 1.1 is release 1.0 plus the ECO of `eco/ahead.patch`, signed off at commit `29ae116`. What changes
@@ -118,11 +149,13 @@ constraints of `sym_ready` in the Liberty views (see Known limits). The clean ru
 `make` builds the 1.0 layout from synthesis to GDS, `make views` the hand-off views (GDS, LEF, Liberty, netlist,
 SPEF, SDC, pin order, scan chains, clock insertion delay and power at three loads), `make views-readback` reads
 them back against the layout, and `make checks` runs the project's own checks. `make eco-layout`,
-`make eco-views`, `make eco-readback` and `make eco-checks` do the same for release 1.1. `make signoff` builds
-all of it from a clean checkout, runs the sign-off command on both layouts and the own checks on each, and
-records the figures of both in `runs/signoff.csv`. On 15 cores a clean run of both releases took 153 minutes,
-and earlier clean runs of release 1.0 alone took 65 to 117 minutes, so allow two to three hours.
-`make signoff-release` then applies the release bars to both layouts. `.ci/run` is the test command of
+`make eco-views`, `make eco-readback` and `make eco-checks` do the same for release 1.1, and the `eco2-`
+targets for release 1.2. `make signoff` builds
+all of it from a clean checkout, runs the sign-off command on the three layouts, each as soon as its views are
+written, and the own checks on each, and records the figures in `runs/signoff.csv`. It has not been run at this commit; the last clean run, at
+`29ae116`, covered 1.0 and 1.1. On 15 cores a clean run of 1.0 and 1.1 took 153 minutes, and
+earlier clean runs of release 1.0 alone took 65 to 117 minutes; with 1.2 allow three to four hours.
+`make signoff-release` then applies the release bars to the three layouts side by side. `.ci/run` is the test command of
 continuous integration. The build folder `build/` may be a link to a cache folder.
 
 ## Tools
