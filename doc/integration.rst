@@ -270,7 +270,7 @@ The three host rules of release 1.1 stand. Software written for release 1.1 runs
 ``ID`` to know whether the faults above are fixed.
 
 Release 1.2 is not signed off. Its first ECO layout missed setup at SS inside the context table, and the
-layout made after the RTL mend has not been through sign-off (runs record ``eco_faults``). No views of it are
+layout made after the RTL mend is not yet routed clean (runs record ``eco_faults``). No views of it are
 handed off, and its margin is not given here.
 
 Known limits

@@ -206,14 +206,23 @@ cells placed at ``7_2_place``              12,124          12,379
 cells removed                              10,285          10,294
 nets to route at placement                 16,910          17,232
 setup WNS at SS, global route              -88.5 ps        -41.0 ps
-setup WNS at SS, routed                    -72.4 ps        -20.8 ps (37 endpoints)
-repair on extracted wires                  42 resized      2,384 resized, 505 buffers
-setup WNS after the repair, its own wires  -65.1 ps        +1.6 ps
+setup WNS at SS, routed                    -72.4 ps        -20.8 ps
+cells resized by the repair                42              2,384
+buffers added by the repair                0               505
+setup WNS after repair, before reroute     -65.1 ps        +1.6 ps
+detailed routing after the repair          clean           147 violations
 =========================================  ==============  ==============
 
 The table's entries are no longer among the worst endpoints at global route (the worst entry gate at -11 ps);
-the walker's and the context store's clock gates and ``last_pick`` lead, as in release 1.1. The repair reroutes
-6,581 nets.
+the walker's and the context store's clock gates and ``last_pick`` lead, as in release 1.1. The repair, which
+aims at 20 ps on the flow's own extraction, resized 2,384 of the patch's cells and added 505 buffers and 63
+hold buffers, so 6,581 nets were routed again. That routing stopped after 48 rounds with 147 violations
+(shorts, end-of-line and spacing) at the same crowded rows as before, around x 28 to 34 um, y 60 to 63 um,
+and a second routing call on that database left 135. The extraction of the final stage refuses a layout with
+shorts (RCX-0577), so ``make eco2-layout`` stops there, and the second layout has no final timing and no
+sign-off. The next step is to keep the repair's cells off those rows (the padding of ``7_2_place`` in the
+repair too) and to aim the repair at the sign-off extraction, which reads 10 to 15 ps more slack at the median
+endpoint, so that it changes fewer cells.
 
 The two timers
 --------------
@@ -259,7 +268,7 @@ once the second layout was under way, with every item ended by then passing:
     PASS  lvs          7 of 7 items passed, 1053 s
     PASS  frozen       7 of 7 items passed, 1137 s
 
-The second layout had not been through the sign-off command when this record was written.
+The second layout was not run through the sign-off command, because its routing is not clean.
 
 Release bars
 ------------

@@ -96,8 +96,11 @@ What is open:
 - Setup timing. The first ECO layout missed setup at SS by 68.8 ps (flow's own timer) over 786 endpoints of
   the context table, whose update on a loss report the fixes had deepened. The RTL now decodes each loss
   source on its own in the table, with every register's next state kept (proved on the synthesized
-  netlists), and the second ECO layout reads -20.8 ps after routing and +1.6 ps after the repair on its own
-  wires (runs record `eco_faults`). The second layout has not been through the sign-off command yet.
+  netlists), and the second ECO layout reads -20.8 ps after routing and +1.6 ps after the repair on placement
+  wires. The repair's buffers and larger cells crowd the rows that the new cells already fill, near the
+  context table, and the routing after the repair stops with 147 violations, so `make eco2-layout` stops at
+  the final stage's extraction and the second layout has not been through sign-off (runs record
+  `eco_faults`).
 - Size. The ECO adds about 12,900 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones
   of the context table, the scheduler and the context store are copied whole. Reuse of proved 1.1 nets everywhere
   copied 4,960 gates but missed setup by 245 ps at global route.
