@@ -322,6 +322,7 @@ Not run or not checked
   because the walker now reads ready contexts too (design review, F11), and stays within 15%.
 - The bench ran in Verilator only; the simulator ran ``wcdma_fingers`` with the fault 1 fix alone.
 - Two abort cases of the fixes are reached by no run (design review, F2).
-- Continuous integration (``.ci/run``, a clean clone with an empty HOME) passed on commit ``7e41180``: 7 passed,
-  0 failed, in 18 minutes 6 seconds beside other runs. It runs the lock, design and bench items of the 1.2
-  patched design, and no longer runs those of release 1.1, which the sign-off runs cover.
+- Continuous integration (``.ci/run``, a clean clone with an empty HOME) passed on commit ``ff1e978``: 7
+  passed, 0 failed, in 15 minutes 24 seconds beside other runs (and on ``7e41180``, before the table update,
+  in 18 minutes 6 seconds). It runs the lock, design and bench items of the 1.2 patched design, and no longer
+  runs those of release 1.1, which the sign-off runs cover.

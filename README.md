@@ -45,10 +45,10 @@ run unless the source says otherwise.
 | testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | twelve runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
 | equivalence | netlist equal to the RTL | sign-off equiv (against the patched synthesis) and rtl (against the patched RTL) items pass; each ECO round proved against the patched synthesis | sign-off equiv and rtl items pass; `make equivalence` proves the placed netlist | sign-off; runs records `eco_ahead`, `range_reads` |
 
-Continuous integration (`.ci/run`), which also runs the patched design's lock, design and bench items,
-passed in a clean clone with an empty HOME on commit `dd4b4bd`, whose sources differ from `29ae116` only in
-the cone script's reading of input ports: 7 passed, 0 failed, in 17 minutes 14 seconds beside other runs on
-the machine.
+Continuous integration (`.ci/run`) runs the lock, design and bench items of the newest patched design,
+release 1.2, and no longer those of release 1.1, which the sign-off runs cover. It passed in a clean clone
+with an empty HOME on commit `ff1e978`: 7 passed, 0 failed, in 15 minutes 24 seconds beside other runs on the
+machine. For release 1.1 it passed on commit `dd4b4bd` in 17 minutes 14 seconds.
 
 Known limits and weaknesses:
 
