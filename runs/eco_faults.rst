@@ -220,9 +220,11 @@ hold buffers, so 6,581 nets were routed again. That routing stopped after 48 rou
 (shorts, end-of-line and spacing) at the same crowded rows as before, around x 28 to 34 um, y 60 to 63 um,
 and a second routing call on that database left 135. The extraction of the final stage refuses a layout with
 shorts (RCX-0577), so ``make eco2-layout`` stops there, and the second layout has no final timing and no
-sign-off. The next step is to keep the repair's cells off those rows (the padding of ``7_2_place`` in the
-repair too) and to aim the repair at the sign-off extraction, which reads 10 to 15 ps more slack at the median
-endpoint, so that it changes fewer cells.
+sign-off. A trial outside the flow, with the repair aimed at 8 ps instead of 20, resized 1,698 cells, added 384
+buffers, and its reroute of 4,926 nets still left 197 violations there; the same padding as ``7_2_place``
+given to the patch's cells before the repair failed the placement check on the cells already placed. The next
+step is to keep the repair's new and larger cells off those rows, or to leave the patch more room there at
+``7_2_place``.
 
 The two timers
 --------------
