@@ -298,6 +298,10 @@ export ECO_WHOLE_CONES ?=
 # Padding in sites and target density of the new cells' placement (eco2 only).
 export ECO_PADDING ?=
 export ECO_DENSITY ?=
+# Setup margins (ps) of a repair on the patch's global routes and of the repair on its detailed
+# wires (eco2 only; the 1.1 ECO repairs once, on the detailed wires, to 20 ps).
+export ECO_ROUTE_MARGIN ?=
+export ECO_REPAIR_MARGIN ?=
 ECO_STAMP_SETTINGS = $(if $(filter-out eco,$(ECO_PREFIX)),ECO_PREFIX=$(ECO_PREFIX)) $(if $(ECO_REUSE),ECO_REUSE=$(ECO_REUSE)) \
     $(if $(ECO_REGROUP),ECO_REGROUP=$(ECO_REGROUP)) $(if $(ECO_WIDEN),ECO_WIDEN=$(ECO_WIDEN)) \
     $(if $(ECO_WHOLE_CONES),ECO_WHOLE_CONES=$(ECO_WHOLE_CONES))
@@ -415,7 +419,7 @@ eco-logic: $(ECO_FLOW)/eco_edits.tcl
 # The edits are made again on the 1.0 database inside an incremental global route. New cells
 # are placed with every start cell locked, and only the nets whose pins change are routed.
 $(foreach name,$(ECO_LATE),$(ECO_FLOW)/$(name).odb): export CORNERS = slow fast
-$(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(ECO_BASE).odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT),$(if $(ECO_PADDING),ECO_PADDING=$(ECO_PADDING) ECO_DENSITY=$(ECO_DENSITY))))
+$(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(ECO_BASE).odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT),$(if $(ECO_PADDING),ECO_PADDING=$(ECO_PADDING) ECO_DENSITY=$(ECO_DENSITY)) $(if $(ECO_ROUTE_MARGIN),ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN))))
 $(ECO_FLOW)/7_2_place.odb: $(ECO_STAMPS)/7_2_place.sum
 	ECO_START_DB=$(ECO_BASE).odb ECO_EDITS=$(ECO_FLOW)/eco_edits.tcl FLOW_DIR=$(ECO_FLOW) \
 	    $(LAYOUT_RUN) flow/eco_place.tcl > $(ECO_FLOW)/7_2_place.log 2>&1 || { tail -40 $(ECO_FLOW)/7_2_place.log; exit 1; }
@@ -427,7 +431,7 @@ $(ECO_FLOW)/7_3_route.odb: $(ECO_STAMPS)/7_3_route.sum
 
 # Timing is repaired on the extracted wires of the routed patch, on new cells alone.
 $(ECO_FLOW)/7_3_route.spef: $(ECO_FLOW)/reports/7_3_route_summary.txt ;
-$(eval $(call eco_stamp,7_4_repair,flow/setup.tcl flow/eco_edits.tcl flow/eco_repair.tcl $(ECO_BASE).odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call eco_stamp,7_4_repair,flow/setup.tcl flow/eco_edits.tcl flow/eco_repair.tcl $(ECO_BASE).odb $(ECO_FLOW)/7_3_route.odb $(ECO_FLOW)/7_3_route.spef $(SDC_FUNC) $(SDC_SHIFT),$(if $(ECO_REPAIR_MARGIN),ECO_REPAIR_MARGIN=$(ECO_REPAIR_MARGIN))))
 $(ECO_FLOW)/7_4_repair.odb: $(ECO_STAMPS)/7_4_repair.sum
 	ECO_START_DB=$(ECO_BASE).odb FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_repair.tcl > $(ECO_FLOW)/7_4_repair.log 2>&1 || { tail -40 $(ECO_FLOW)/7_4_repair.log; exit 1; }
 	@grep "^eco:" $(ECO_FLOW)/7_4_repair.log
@@ -464,7 +468,7 @@ eco-checks: eco-layout
 # that is proved equal to one of the patched synthesis is read rather than copied again.
 ECO2_SETTINGS = ECO_DIR=build/eco2 ECO_PATCHES="eco/ahead.patch eco/faults.patch" ECO_BASE_FLOW=build/eco/flow \
     ECO_BASE_STAGE=7_final ECO_PREFIX=eco2 ECO_REUSE=1 ECO_REGROUP=1 ECO_WIDEN=1 ECO_WHOLE_CONES='u_regs\.gen_entry|u_scheduler\.|u_context_store' \
-    ECO_PADDING=2 ECO_DENSITY=0.55
+    ECO_PADDING=2 ECO_DENSITY=0.55 ECO_ROUTE_MARGIN=0 ECO_REPAIR_MARGIN=5
 .PHONY: eco2-source eco2-synth eco2-logic eco2-layout eco2-views eco2-readback eco2-checks
 eco2-source:
 	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-source

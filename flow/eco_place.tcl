@@ -94,64 +94,100 @@ check_placement
 
 # TIMING REPAIR
 # Only new cells and the nets that they drive may change.
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
+proc hold_start {block start_cells} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
     }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $::eco_touched [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    return $held
 }
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $::eco_touched [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend held_nets $net
+proc release_start {held} {
+    foreach object $held { $object setDoNotTouch 0 }
 }
+set held [hold_start $block $start_cells]
 estimate_parasitics -placement
 puts [format "eco: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 # The repair neither moves cells nor rebuilds logic, so that the start layout stands.
 repair_timing -setup -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
 repair_timing -hold -hold_margin 6 -skip_cell_moves -skip_placing_again
-foreach inst $held { $inst setDoNotTouch 0 }
-foreach net $held_nets { $net setDoNotTouch 0 }
+release_start $held
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # REROUTE
 # Nets of new cells, of moved cells and of cells that lost or gained a pin are wired again.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [$inst getLocation]} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set ::eco_touched [$net getName] 1 }
+proc unwire_touched {block start_cells} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [$inst getLocation]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set ::eco_touched [$net getName] 1 }
+        }
     }
+    set rerouted {}
+    foreach name [dict keys $::eco_touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        lappend rerouted $name
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return $rerouted
 }
-set rerouted {}
-foreach name [dict keys $::eco_touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    lappend rerouted $name
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+proc new_cells {block start_cells} {
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]]} { lappend new_cells [$inst getName] }
+    }
+    return $new_cells
 }
-set list [open $flow_dir/eco_rerouted.txt w]
-puts $list [join [lsort $rerouted] "\n"]
-close $list
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} { lappend new_cells [$inst getName] }
-}
-set list [open $flow_dir/eco_new_cells.txt w]
-puts $list [join [lsort $new_cells] "\n"]
-close $list
-puts "eco: [llength $new_cells] cells placed, [llength $rerouted] nets to route"
+set rerouted [unwire_touched $block $start_cells]
+puts "eco: [llength [new_cells $block $start_cells]] cells placed, [llength $rerouted] nets to route"
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts [format "eco: global route, setup WNS %.1f ps, hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# REPAIR ON THE GLOBAL ROUTE
+# A large patch misses setup on its global routes by more than the placement estimate shows.
+# ECO_ROUTE_MARGIN (ps) repairs the new cells once more on the global routes, so that the one
+# detailed route of the patch wires the repair's cells too and the repair after it has little
+# left to change: a repair on the routed database crowds the rows around it with cells whose
+# wires then cannot be placed (the router leaves shorts and spacing misses).
+if {[info exists ::env(ECO_ROUTE_MARGIN)] && $::env(ECO_ROUTE_MARGIN) ne ""} {
+    global_route -start_incremental
+    foreach inst $locked { $inst setPlacementStatus LOCKED }
+    set held [hold_start $block $start_cells]
+    repair_timing -setup -setup_margin $::env(ECO_ROUTE_MARGIN) -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
+    repair_timing -hold -hold_margin 6 -skip_cell_moves -skip_placing_again
+    release_start $held
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    set rerouted [unwire_touched $block $start_cells]
+    puts "eco: after the repair on the global route, [llength [new_cells $block $start_cells]] cells placed, [llength $rerouted] nets to route"
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "eco: global route after its repair, setup WNS %.1f ps, hold WNS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+set list [open $flow_dir/eco_rerouted.txt w]
+puts $list [join [lsort $rerouted] "\n"]
+close $list
+set list [open $flow_dir/eco_new_cells.txt w]
+puts $list [join [lsort [new_cells $block $start_cells]] "\n"]
+close $list
 
 report_checks -path_delay max -group_path_count 20 -format end > $reports/7_2_place_setup.txt
 report_checks -path_delay max -fields {fanout capacitance slew} > $reports/7_2_place_worst.txt

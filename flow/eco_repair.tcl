@@ -46,9 +46,12 @@ foreach inst $held {
 
 # REPAIR
 # The patch's paths are brought to 20 ps of setup slack, near what the rest of the block keeps
-# at the slow corner, so that they do not set the block's margin.
+# at the slow corner, so that they do not set the block's margin. ECO_REPAIR_MARGIN (ps) sets
+# another margin for a patch that was repaired on its global routes already.
+set margin 20
+if {[info exists ::env(ECO_REPAIR_MARGIN)] && $::env(ECO_REPAIR_MARGIN) ne ""} { set margin $::env(ECO_REPAIR_MARGIN) }
 global_route -start_incremental
-repair_timing -setup -setup_margin 20 -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
+repair_timing -setup -setup_margin $margin -skip_cell_moves -skip_placing_again -skip_remap -skip_pin_swap
 repair_timing -hold -hold_margin 6 -skip_cell_moves -skip_placing_again
 foreach inst $held { $inst setDoNotTouch 0 }
 foreach net $held_nets { $net setDoNotTouch 0 }
