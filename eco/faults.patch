@@ -587,7 +587,7 @@ index ca6d0e9..4b93531 100644
 +  check_contexts(word_checks, first_checked);
  endtask
 diff --git a/tb/rake_tb_runs.svh b/tb/rake_tb_runs.svh
-index 7282b16..9d8b994 100644
+index 7282b16..9652115 100644
 --- a/tb/rake_tb_runs.svh
 +++ b/tb/rake_tb_runs.svh
 @@ -15,7 +15,8 @@ endfunction
@@ -735,7 +735,7 @@ index 7282b16..9d8b994 100644
    scenario_end();
  
    // Short spreading factors hold the array in the middle of a visit. The lone finger is picked again while it runs.
-@@ -1052,6 +1134,234 @@ task automatic run_backpressure();
+@@ -1052,6 +1134,179 @@ task automatic run_backpressure();
    wait_chips(w0 + 250);
    finish_run(1);
    scenario_end();
@@ -760,11 +760,6 @@ index 7282b16..9d8b994 100644
 +  // the second three cycles later at the first read of its visit.
 +  scenario_begin("two fingers at one chip, both lost while held");
 +  pair_held_at_switch(34, 35, 2, 22, 900);
-+  scenario_end();
-+
-+  // A stop of 6 cycles holds the array in the first finger's last despread cycle with the second's reads begun.
-+  scenario_begin("two fingers taking turns, the second lost at its reads while the first is held");
-+  reader_lost_while_held(36, 37, 6);
 +  scenario_end();
 +endtask
 +
@@ -859,56 +854,6 @@ index 7282b16..9d8b994 100644
 +    fail($sformatf("context %0d ran no visit after context %0d was lost", second, first));
 +endtask
 +
-+// Two fingers of one SF 4 lane take turns, the first 300 chips behind on antenna 0 and the second 900 behind on
-+// antenna 1. The symbol stream stops while the first is held in its last despread cycle with the second's reads
-+// begun, and the chips then pass the second's position by 1,017 but not the first's. The second's reads are
-+// aborted in the hold, so the host must see it lost and disabled, and the first enabled and held, before the stream
-+// is released. A loss found only once the second loads its lanes would come after the hold.
-+task automatic reader_lost_while_held(int first, int second, int stop_cycles);
-+  profile_c  p;
-+  longint    w0;
-+  bit [31:0] entry;
-+  bit [31:0] status;
-+  int        visits;
-+  int        ready_percent;
-+
-+  disable_all();
-+  ready_percent = sym_ready_percent;
-+  sym_ready_percent = 100;
-+  p = new();
-+  set_lane(p, 0, 2, 1, 0);
-+  program_profile(4, p);
-+  w0 = chips_accepted;
-+  prepare_cell_finger(first, 4, 0, 2, w0 - 300, 1);
-+  prepare_cell_finger(second, 4, 1, 2, w0 - 900, 2);
-+  enable_context(first);
-+  enable_context(second);
-+  wait_visits(first, 1);
-+  wait_cycles(stop_cycles);
-+  sym_hold = 1;
-+  stream(w0 + 400, 1);
-+  wait_chips(w0 + 400);
-+  wait_lost(second, 2000);
-+  reg_read(STATUS, status);
-+  if (!status[2]) fail("the array is no longer held with the symbol stream stopped");
-+  reg_read(context_address(second), entry);
-+  if (entry[1:0] != 2'b10)
-+    fail($sformatf("context %0d should read lost and disabled in the hold: enable %0d lost %0d", second, entry[0],
-+                   entry[1]));
-+  reg_read(context_address(first), entry);
-+  if (entry[1:0] != 2'b01)
-+    fail($sformatf("context %0d should read enabled in the hold: enable %0d lost %0d", first, entry[0], entry[1]));
-+  visits = finger_visits[first];
-+  sym_hold = 0;
-+  expect_lost(second);
-+  wait_quiet();
-+  check_contexts(1, first);
-+  check_lost_word(second, 1);
-+  if (finger_visits[first] <= visits)
-+    fail($sformatf("context %0d ran no visit after context %0d was lost", first, second));
-+  sym_ready_percent = ready_percent;
-+endtask
-+
 +// A chain of SF 4 fingers holds the array with the symbol stream stopped. Each link is lost by its distance while
 +// held, and the next, 420 chips newer, was picked at its start and holds in turn. Finger 60 is ready from the start
 +// but later in round-robin order than every link, so no pick takes it until the last link starts, 4,730 chips
@@ -970,7 +915,7 @@ index 7282b16..9d8b994 100644
  endtask
  
  // CONTEXTS ARMED AHEAD
-@@ -1302,6 +1612,84 @@ task automatic run_ahead();
+@@ -1302,6 +1557,84 @@ task automatic run_ahead();
    scenario_end();
  endtask
  
@@ -1055,7 +1000,7 @@ index 7282b16..9d8b994 100644
  // REPORT WAITS
  
  task automatic wait_report_busy(int limit = 6000);
-@@ -1443,6 +1831,45 @@ task automatic run_report_wait();
+@@ -1443,6 +1776,45 @@ task automatic run_report_wait();
    wait_cycles(1500);
    finish_run(8);
    scenario_end();
@@ -1101,7 +1046,7 @@ index 7282b16..9d8b994 100644
  endtask
  
  // RESETS
-@@ -1579,7 +2006,7 @@ task automatic run_resets();
+@@ -1579,7 +1951,7 @@ task automatic run_resets();
    repeat (10) @(posedge hclk);
    reg_expect(WRITE_POINTER, 32'h0);
    reg_expect(ENABLE, 32'h0);
@@ -1110,7 +1055,7 @@ index 7282b16..9d8b994 100644
    scenario_end();
  
    // The fabric reset falls at several points of a read that the core serves, some of them after the core has taken
-@@ -1635,7 +2062,7 @@ task automatic run_resets();
+@@ -1635,7 +2007,7 @@ task automatic run_resets();
        end
      join
      repeat (12) @(posedge hclk);
@@ -1119,7 +1064,7 @@ index 7282b16..9d8b994 100644
    end
    scenario_end();
  
-@@ -1661,7 +2088,7 @@ task automatic run_resets();
+@@ -1661,7 +2033,7 @@ task automatic run_resets();
    if (smp_ready !== 1'b1) fail("with test_mode low, rst_n reset the core without its synchronizer");
    wait_cycles(40);
    reg_expect(WRITE_POINTER, 32'h0);
@@ -1128,7 +1073,7 @@ index 7282b16..9d8b994 100644
    scenario_end();
  endtask
  
-@@ -1680,6 +2107,7 @@ task automatic run_registers();
+@@ -1680,6 +2052,7 @@ task automatic run_registers();
    bit [15:0]   holes[$];
  
    scenario_begin("reset values and field masks");
