@@ -269,9 +269,28 @@ What changes for the host (interface document, Contexts and the write pointer, a
 The three host rules of release 1.1 stand. Software written for release 1.1 runs unchanged, and can read
 ``ID`` to know whether the faults above are fixed.
 
-Release 1.2 is not signed off. Its first ECO layout missed setup at SS inside the context table, and the
-layout made after the RTL mend is not yet routed clean (runs record ``eco_faults``). No views of it are
-handed off, and its margin is not given here.
+Release 1.2 is not signed off: every sign-off check of its layout passes but the mutant check of the bench
+(runs record ``eco_faults``, Sign-off). Its views are built from the 1.2 database in ``build/eco2/flow/views``
+(``make eco2-views``) and read back as those of 1.0 (``make eco2-readback``): the Liberty models agree with
+the flat block within 0.8 ps at each port and corner, and the LEF with the GDS. The differences from 1.1 that
+a top sees are small:
+
+==========================================  ============  ============
+Figure (views of the final database)        release 1.1   release 1.2
+==========================================  ============  ============
+``clk`` insertion delay at SS, mean         420.3 ps      424.1 ps
+``clk`` insertion delay at FF, mean         246.8 ps      249.1 ps
+``hclk`` insertion delay at SS, mean        168.5 ps      171.8 ps
+standard-cell power at SS, full load        17.421 mW     18.487 mW
+idle, quarter duty                          11.7%, 34.6%  13.1%, 35.1%
+==========================================  ============  ============
+
+The clock tree keeps its cells and places, with one register added on an existing leaf, yet its mean
+insertion delay rose by 2 to 4 ps. The cause was not traced (the added sink, and wires of the tree that the
+router moved to fit the patch, are the candidates). A top balanced to the 1.1 views should take the 1.2 clock
+report. Idle power rises because the walker now reads ready contexts too
+(design review, F11), and stays within the 15% limit. Sign-off reads the setup slack of release 1.2 at SS as
++22.7 ps and the hold slack at FF as +8.7 ps.
 
 Known limits
 ------------

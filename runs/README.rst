@@ -8,8 +8,10 @@ modes are timed, hold is the worst of SS and FF, and routed rows use extracted p
 Overflow counts gcell edges over their real capacity. The records below the table give the
 reports and the decisions.
 
-======================  ==========  =======  =========  ===========  ========  =====  ===========Run                     Stage       WNS ps   TNS ps     Hold WNS ps  Overflow  DRC    Cell area um2
-======================  ==========  =======  =========  ===========  ========  =====  ===========first_synthesis         synthesis   -272     n/a        n/a          n/a       n/a    12,342 (82,183 cells)
+======================  ==========  =======  =========  ===========  ========  =====  =====================
+Run                     Stage       WNS ps   TNS ps     Hold WNS ps  Overflow  DRC    Cell area um2
+======================  ==========  =======  =========  ===========  ========  =====  =====================
+first_synthesis         synthesis   -272     n/a        n/a          n/a       n/a    12,342 (82,183 cells)
 first_placement         placement   -115.2   -5,750.9   -4.0         n/a       n/a    13,441 at floorplan
 clock_tree              clock tree  -104.9   -8,180.9   1.1          n/a       n/a    15,422
 first_route             route       8.3      0          10.0         0         2      n/a
@@ -21,7 +23,10 @@ regs_gating             final       20.6     0          11.0         0         0
 hold_cells              final       32.6     0          10.0         0         0      13,164
 release                 final       24.6     0          8.9          0         0      13,267
 eco_ahead               ECO final   3.7      0          8.8          0         0      13,470
-======================  ==========  =======  =========  ===========  ========  =====  ====The routed rows give global-route slack for ``first_route``, which stopped with two router
+eco_faults              ECO final   3.9      0          8.6          0         0      13,667
+======================  ==========  =======  =========  ===========  ========  =====  =====================
+
+The routed rows give global-route slack for ``first_route``, which stopped with two router
 faults, and extracted slack for ``second_route`` (RTL commit ``c9b41bc``) and ``lanes_12``
 (RTL commit ``6c74872``), and the slack after the post-route ECO for ``port_buffers`` (RTL
 commit ``5540b98``). ``frozen_final`` is the final database of the frozen RTL (flow ``b4ba753``)
@@ -29,7 +34,8 @@ and ``regs_gating`` that of RTL ``bbb8141`` (flow ``7977853``), both from the fl
 report. ``hold_cells`` is the same RTL at flow commit ``1de4321``, and ``release`` the final
 database of the clean sign-off run at commit ``c6d903f`` (RTL ``c4f73ad``). ``eco_ahead`` is the
 release 1.1 database, the release layout after the functional ECO, from the clean sign-off run at commit
-``29ae116``. Cell areas from the tree on count taps and hold cells, not fill.
+``29ae116``. ``eco_faults`` is the release 1.2 database, the 1.1 layout after the second ECO, from the
+clean sign-off run at commit ``4afc43f``. Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------

@@ -222,9 +222,39 @@ and a second routing call on that database left 135. The extraction of the final
 shorts (RCX-0577), so ``make eco2-layout`` stops there, and the second layout has no final timing and no
 sign-off. A trial outside the flow, with the repair aimed at 8 ps instead of 20, resized 1,698 cells, added 384
 buffers, and its reroute of 4,926 nets still left 197 violations there; the same padding as ``7_2_place``
-given to the patch's cells before the repair failed the placement check on the cells already placed. The next
-step is to keep the repair's new and larger cells off those rows, or to leave the patch more room there at
-``7_2_place``.
+given to the patch's cells before the repair failed the placement check on the cells already placed.
+
+The cause was the order, not the amount: a repair on the routed database puts its buffers and larger cells
+into rows whose neighbours keep their detailed wires, and their new wires then find no tracks. The ECO now
+repairs the patch a second time at ``7_2_place``, on its incremental global routes (``ECO_ROUTE_MARGIN`` = 0
+ps), before any detailed wire is drawn, so that the one detailed route of ``7_3_route`` wires the repair's
+cells with the rest of the patch. The repair on the routed database then aims at 5 ps
+(``ECO_REPAIR_MARGIN``) instead of 20, since the flow's extraction reads about 20 ps under sign-off's (The two
+timers below). The 1.1 ECO sets neither and runs the same commands as before (its ``7_final.def`` came out
+unchanged in the clean run, Sign-off below). The third layout, at commit ``4716e52`` in the development build
+folder on the 1.1 database of the clean run of ``29ae116``:
+
+=========================================  ==============
+Figure (flow's own reports)                third layout
+=========================================  ==============
+gates copied, registers added              11,190, 1
+cells placed at ``7_2_place``              12,379
+setup WNS at SS, global route              -41.0 ps
+repair on global routes                    4,403 cells resized (3,335 of them to another threshold
+                                           voltage), 232 buffers added, 22 removed, 126 hold buffers
+cells after it, nets to route              12,715, 17,568
+setup WNS at SS, global route after it     -20.3 ps
+detailed routing                           clean, 881 s on 8 threads
+setup WNS at SS, routed                    +4.3 ps (hold at FF +8.5 ps)
+final repair                               17 hold buffers, 43 nets routed again, clean
+setup WNS at SS, final                     +3.9 ps (hold at FF +8.6 ps)
+cells added, cells removed                 12,732, 10,294
+``7_final.def`` MD5                        ``bf10c3efcb12fe8f12fab3d2fd1ca683``
+=========================================  ==============
+
+The worst path at global route after its repair ran from ``back_pending`` through 1.1 cells of the register
+read multiplexer to ``core_rdata[23]``; the repair may not size those cells. After routing the worst is
+``pick_ctx[1]`` to ``check_table[0]`` at +3.8 ps on the flow's extraction.
 
 The two timers
 --------------
@@ -272,6 +302,101 @@ once the second layout was under way, with every item ended by then passing:
 
 The second layout was not run through the sign-off command, because its routing is not clean.
 
+The third layout went through a whole sign-off run in the development build folder (commit ``4afc43f``, 4
+jobs, 104 minutes, with ``--record``) and then through the clean ``make signoff`` of the same commit (below),
+with the same result. Every check passed but the mutants:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 885 s
+    PASS  slack        36 of 36 items passed, 1881 s
+    PASS  bench        16 of 16 items passed, 1966 s
+    PASS  coverage     7 of 7 items passed, 2833 s
+    PASS  gatesim      24 of 24 items passed, 4982 s
+    PASS  drc          3 of 3 items passed, 5570 s
+    FAIL  mutants      1 of 2 items passed, 6188 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF FAIL rake_eco2 (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals item read 12,732 cells added (bound 13,000), 10,294 removed (10,294), none moved or resized, and
+29,921 nets rerouted (30,000), 1.70 times the touched nets. Sign-off reads setup at SS as +22.7 ps and hold at
+FF as +8.7 ps, IR drop as 0.650% (VDD) and 0.468% (VSS), and lines and branches covered as 99.703% and
+98.772%. The control draw caught 18 of 20 (bar 14).
+
+The five survivors of the draw over all modules, each applied by hand to a copy of the RTL and run on the
+bench where a scenario was tried:
+
+=====================================================  ===============================================
+Survivor                                               Finding
+=====================================================  ===============================================
+``read_distance > 1016`` stuck at 0 in ``read_lost``   shows only as a loss after the hold instead of
+                                                       in it; a scenario that caught it was taken out
+                                                       again (below)
+``chosen_group[1]`` stuck at 1 in ``walk_picked``      moves a loss or a ready bit by a few cycles; 80
+                                                       settings of a scenario in ``mixed`` behaved alike
+                                                       with and without it, and the bench does not time
+                                                       register reads to the cycle
+``read_desc[162]`` stuck at 0 after the slot start     unreachable: bit 2 of a visit's cycle count, and
+                                                       every visit length is a multiple of 64 chips
+``partials_ready`` not cleared by reset                no case found: the flag is cleared by the early
+                                                       read that precedes every dump that adds partials
+lane array's clock gate held open                      changes the gating, and found only to move an
+                                                       energy take by a cycle; the bench cannot see a
+                                                       clock gate, and not every gated register was read
+=====================================================  ===============================================
+
+A scenario at the end of ``backpressure`` caught the first survivor in the bench's own runs: two fingers of
+one SF 4 lane take turns, the first 300 chips behind and the second 900, and the symbol stream stops 6
+cycles after the first finger's first symbol, so that the array holds in the first finger's last despread
+cycle with the second finger's reads begun. 400 chips then pass the second finger's position by 1,017, and
+the host must read it lost and disabled while the array is held. With the read abort's distance test stuck,
+the run failed (``context 37 should read lost and disabled in the hold: enable 1 lost 0``), because the loss
+then shows only when the lanes load, after the hold. Only stops of 4 to 9 cycles reached that phase. A
+sign-off run of the bench and mutant checks on it (commit ``b422fe3``, development build folder) then failed
+the bench item on the 1.2 RTL itself:
+
+::
+
+    FAIL  bench        15 of 16 items passed, 243 s
+            fail run/test=backpressure,hclk_ns=1.3: BENCH FAIL, after: SCENARIO backpressure on both output streams PASS (0 errors, cycle 7884)
+    ERROR 49106.920 ns cycle 48239: context 37 not lost after 2000 cycles
+
+With the sign-off's clock periods the run reaches the scenario 92 cycles earlier, and the fixed stop then
+falls in another phase of the two fingers' turns. Outside the read side the specification does not require
+the loss before the hold ends (Readiness and loss), so the check was wrong there, and the scenario was taken
+out (commit ``3bba92c``). The phase that the run reached was not traced.
+
+The stop was counted from the first finger's first visit, whose start depends on the walker's position and
+the pick, so the run's history moved the phase. In the scenario as committed again (``095986a``) the stop is
+counted from the first symbol of the first finger's third visit, once the two fingers run back to back.
+Stops of 4 to 9 cycles reach the read side there, alike with the sign-off's plusargs and the bench's own,
+and the stop stays at 6. The bench was run on the 1.2 RTL and on the mutation by hand in six histories:
+
+=================================================  ================  ============  ============
+Plusargs (``+period_ns=1.01725`` last)             scenario starts   1.2 RTL       mutation
+=================================================  ================  ============  ============
+``+verilator+seed+1 +hclk_ns=1.3`` (sign-off's)    cycle 44,473      BENCH PASS    BENCH FAIL
+``+seed=1 +hclk_ns=1.3`` (the bench's own)         cycle 44,565      BENCH PASS    BENCH FAIL
+``+verilator+seed+9 +hclk_ns=1.3``                 cycle 44,473      BENCH PASS    BENCH FAIL
+``+seed=2 +hclk_ns=1.3``                           cycle 44,565      BENCH PASS    BENCH FAIL
+``+seed=1 +hclk_ns=4``                             cycle 73,870      passes        fails
+scenario first after power-on (scratch copy)       cycle 2,466       BENCH PASS    BENCH FAIL
+=================================================  ================  ============  ============
+
+At ``+hclk_ns=4`` the run fails on the 1.2 RTL earlier, in the scenario of two fingers taking turns with the
+first lost while held (``context 32 not lost after 20000 cycles``): its stop of 39 cycles is counted from the
+first visit too, as are those of the lone finger held at the switch and the two fingers at one chip. The
+sign-off runs only ``+hclk_ns=1.3``, where they pass, so they stand as listed weaknesses. A sign-off run of
+the bench and coverage checks on ``095986a`` (development build folder) passed:
+
+::
+
+    PASS  bench        16 of 16 items passed, 579 s
+    PASS  coverage     7 of 7 items passed, 579 s
+
+The mutant and gate-level checks of the same run had not ended at this commit.
+
 Release bars
 ------------
 
@@ -292,7 +417,7 @@ limits, 4 jobs each:
     PASS  goals        10 of 10 items passed, 0 s
     PASS  record       33 of 33 items passed, 0 s
 
-The release bars were not run on release 1.2, whose layout is not signed off.
+The release bars were not run on release 1.2, whose sign-off fails on the mutant check.
 
 What failed on the way
 ----------------------
@@ -313,18 +438,24 @@ What failed on the way
 Not run or not checked
 ----------------------
 
-- No clean ``make signoff`` of the three layouts was run. The 1.2 layout was built in the development build
-  folder, on the 1.1 layout of the clean run of ``29ae116`` copied there. After ``flow/eco_place.tcl`` gained
-  the padding and density settings, the 1.1 stages were not built again: the script runs the same commands
-  when neither is set, and the next clean run will show it.
-- The views of release 1.2 and their read-back were not made. The own checks of the first 1.2 layout
-  passed (``eco-checks`` with the 1.2 settings), and were not run on the second: 83,791 logic cells with 9.39% SLVT (1.1: 5.37%), 98.44% of 15,988
-  flops behind clock gates, scan shift and four-state reset. Power at SS on the flow's SPEF, standard
-  cells: full load 18.345 mW (1.1: 17.421), idle 12.9% (11.7%), quarter duty 34.9% (34.6%). Idle rises
-  because the walker now reads ready contexts too (design review, F11), and stays within 15%.
+- The clean ``make signoff`` of ``4afc43f`` (a fresh clone beside the locked limits, empty build folder,
+  207 minutes) rebuilt the 1.0 and 1.1 layouts with the ``6_final.def`` and ``7_final.def`` of their
+  sign-off runs, and the 1.2 layout with the ``7_final.def`` of its development build. It gave SIGNOFF PASS at
+  ``rake`` and ``rake_eco`` and SIGNOFF FAIL at ``rake_eco2`` on the mutant check alone (25 of 30), with the
+  figures above, and every own check passed on all three: for 1.2, 84,313 logic cells with 10.40% SLVT
+  (1.1: 5.37%), 98.44% of 15,988 flops behind clock gates, scan shift and four-state reset, and power at SS
+  on the flow's SPEF, standard cells, of 18.487 mW at full load (1.1: 17.421), 13.1% idle (11.7%) and 35.1%
+  at quarter duty (34.6%). Idle rises because the walker now reads ready contexts too (design review, F11).
+  The figures of ``rake_eco2`` are in ``runs/signoff.csv``.
+- The views of release 1.2 were made and read back in the development build folder (``eco2-readback``): LEF
+  and GDS agree, and the Liberty models lie within 0.8 ps of the flat block at every port and corner.
+- No clean run was made of ``095986a``, whose bench adds the robust scenario.
+- The release bars were not run on release 1.2.
+- ``ahead`` took 36 s of wall time with the sign-off's plusargs on a loaded machine, near the 40 s that the
+  sign-off allows a run.
 - The bench ran in Verilator only; the simulator ran ``wcdma_fingers`` with the fault 1 fix alone.
 - Two abort cases of the fixes are reached by no run (design review, F2).
-- Continuous integration (``.ci/run``, a clean clone with an empty HOME) passed on commit ``ff1e978``: 7
-  passed, 0 failed, in 15 minutes 24 seconds beside other runs (and on ``7e41180``, before the table update,
-  in 18 minutes 6 seconds). It runs the lock, design and bench items of the 1.2 patched design, and no longer
+- Continuous integration (``.ci/run``, a clean clone with an empty HOME) passed on commit ``4afc43f``: 7
+  passed, 0 failed, in 18 minutes 28 seconds beside other runs (earlier on ``ff1e978`` in 15 minutes 24
+  seconds). It runs the lock, design and bench items of the 1.2 patched design, and no longer
   runs those of release 1.1, which the sign-off runs cover.

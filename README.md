@@ -5,10 +5,10 @@ WCDMA. It runs up to 256 contexts, each a finger that sends symbols to the combi
 reports its eight strongest paths, through one array of 12 despreading lanes. It is one flat ASAP7 macro
 clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and scan chains. Release 1.1 is the
 release 1.0 layout changed by one functional ECO, so that a context armed ahead of the write pointer waits for
-its chips. Release 1.2, a second ECO that fixes faults of the scheduler, is built but not signed off (Release 1.2
-below).
+its chips. Release 1.2, a second ECO that fixes faults of the scheduler, is laid out and passes every sign-off
+check but the bench's mutant check, so it is not signed off (Release 1.2 below).
 
-![Layout of the release 1.1 database, cells coloured by unit, SRAMs in grey](runs/layout.png)
+![Layout of the release 1.2 database, cells coloured by unit, SRAMs in grey](runs/layout.png)
 
 ## Status
 
@@ -24,26 +24,35 @@ documents: **SIGNOFF PASS** at `rake` (29 passed, in 111 minutes) and at `rake_e
 figures compared, in 116 minutes). Lines are in runs record `eco_faults`. Every figure below is from the clean
 run unless the source says otherwise.
 
-| target | specification | release 1.1 | release 1.0 | source |
-|---|---|---|---|---|
-| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +25.2 ps at SS (the flow's own timer reads +3.7 ps on the patch's worst path), hold +8.4 ps at FF | setup +27.9 ps at SS, hold +8.6 ps at FF | sign-off slack item (36 of 36) |
-| fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met | met; worst hold is the `hwdata[28]` input at +8.6 ps | sign-off slack item |
-| port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival, as 1.0 | port registers within 11.8 ps of the mean (limit 50.9) | sign-off clocks item |
-| modes | functional, and scan shift at 100 MHz on 16 chains | both timed, chains shift through | both timed; 15 chains of 1,059 to 1,060 core flops and one of 94 `hclk` flops | sign-off slack item, `make check-scan` |
-| outline | 3:2 at 53% starting utilization, die at most 42,306 um2 | unchanged (frozen item) | 251.91 x 167.94 um (42,305.8 um2), 53.01% at the floorplan | sign-off goals item |
-| pins | streams south in the backbone's order, AHB-Lite and clocks west | unchanged (frozen item) | held by the floorplan check; `rake_pins.csv` in the views | `make check-targets`, CI |
-| routing layers | M1 to M7 signals, M8 and M9 power | no net above M7; 0 opens, shorts or rule faults | the same | sign-off routing and drc items |
-| SLVT share | at most 32% of cells | 5.37% | 4.87% | `make check-cells` |
-| clock gating | at least 90% of flops behind gates | 98.44% | 98.44% | `make check-cells` |
-| static IR drop | under 2.5% per rail | VDD 0.650%, VSS 0.449% | VDD 0.650%, VSS 0.445% | sign-off ir item |
-| idle power | at most 15% of full load | 11.7% (2.039 of 17.421 mW) | 11.3% (1.961 of 17.338 mW) | `make check-power`, standard cells at SS |
-| quarter-duty power | at most 40% of full load | 34.6% (6.024 mW) | 34.3% (5.943 mW) | `make check-power` |
-| throughput | 43.2 correlations a cycle, 3.6 a lane-cycle | 45.05, 3.754 | 45.05, 3.754 | sign-off bench and goals items |
-| context switch | next visit five cycles after the last | 5 cycles in every measured gap | the same | sign-off bench item |
-| size | about 67,000 cells, the first synthesis at 12 lanes (the first estimate of 50,000 left out the context table, profiles and drop map) | 66,779 cells in the patched synthesis; 88,575 placed cells, 4,928 added and 2,573 removed by the ECO | 66,903 cells after synthesis, 15,987 registers; 86,220 placed cells | synthesis log, `reports/hold_cells.txt`, sign-off frozen item |
-| hold repair | hold met at FF, repaired to 6 ps over the uncertainty | 3,899 hold cells | 3,901 hold cells (8,143 before the mend) | `reports/hold_cells.txt`, runs record `hold_cells` |
-| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | twelve runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
-| equivalence | netlist equal to the RTL | sign-off equiv (against the patched synthesis) and rtl (against the patched RTL) items pass; each ECO round proved against the patched synthesis | sign-off equiv and rtl items pass; `make equivalence` proves the placed netlist | sign-off; runs records `eco_ahead`, `range_reads` |
+Release 1.2 is not signed off. `make signoff`, run as one command in a fresh clone of commit `4afc43f` beside
+the locked limits, with an empty build folder, rebuilt all three layouts: release 1.0 with the same
+`6_final.def` as its sign-off runs (MD5 `4a0267ee4f640b6b83dbc9d3d0d0a43d`), release 1.1 with the same
+`7_final.def` (MD5 `0be7c78ec16a65b696e668b1dbab6bc8`), and release 1.2 (`7_final.def` MD5
+`bf10c3efcb12fe8f12fab3d2fd1ca683`, the same as its development build). It ended with **SIGNOFF PASS** at
+`rake` (28 passed) and at `rake_eco` (29 passed), and with **SIGNOFF FAIL** at `rake_eco2`: 28 checks passed, among them frozen and the ECO size goals, and the mutant check failed with 25 of the 30 mutants drawn over all modules caught, where 26 are needed.
+Every own check passed on all three layouts (cells, power at three loads, scan shift, four-state reset). The run took 207 minutes on 15 cores. The figures of release 1.2 in the table
+below are from this run.
+
+| target | specification | release 1.2 (open) | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|---|
+| core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +22.7 ps at SS (the flow's own timer reads +3.9 ps), hold +8.7 ps at FF | setup +25.2 ps at SS (the flow's own timer reads +3.7 ps on the patch's worst path), hold +8.4 ps at FF | setup +27.9 ps at SS, hold +8.6 ps at FF | sign-off slack item (36 of 36) |
+| fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met | met | met; worst hold is the `hwdata[28]` input at +8.6 ps | sign-off slack item |
+| port budgets | 410 ps on samples and symbols, 510 ps on reports, 2.0 ns on AHB-Lite | constrained at the mean clock arrival, as 1.0 | constrained at the mean clock arrival, as 1.0 | port registers within 11.8 ps of the mean (limit 50.9) | sign-off clocks item |
+| modes | functional, and scan shift at 100 MHz on 16 chains | both timed, chains shift through | both timed, chains shift through | both timed; 15 chains of 1,059 to 1,060 core flops and one of 94 `hclk` flops | sign-off slack item, `make check-scan` |
+| outline | 3:2 at 53% starting utilization, die at most 42,306 um2 | unchanged (frozen item) | unchanged (frozen item) | 251.91 x 167.94 um (42,305.8 um2), 53.01% at the floorplan | sign-off goals item |
+| pins | streams south in the backbone's order, AHB-Lite and clocks west | unchanged (frozen item) | unchanged (frozen item) | held by the floorplan check; `rake_pins.csv` in the views | `make check-targets`, CI |
+| routing layers | M1 to M7 signals, M8 and M9 power | no net above M7; 0 opens, shorts or rule faults | no net above M7; 0 opens, shorts or rule faults | the same | sign-off routing and drc items |
+| SLVT share | at most 32% of cells | 10.40% | 5.37% | 4.87% | `make check-cells` |
+| clock gating | at least 90% of flops behind gates | 98.44% | 98.44% | 98.44% | `make check-cells` |
+| static IR drop | under 2.5% per rail | VDD 0.650%, VSS 0.468% | VDD 0.650%, VSS 0.449% | VDD 0.650%, VSS 0.445% | sign-off ir item |
+| idle power | at most 15% of full load | 13.1% (2.418 of 18.487 mW) | 11.7% (2.039 of 17.421 mW) | 11.3% (1.961 of 17.338 mW) | `make check-power`, standard cells at SS |
+| quarter-duty power | at most 40% of full load | 35.1% (6.494 mW) | 34.6% (6.024 mW) | 34.3% (5.943 mW) | `make check-power` |
+| throughput | 43.2 correlations a cycle, 3.6 a lane-cycle | 45.05, 3.754 | 45.05, 3.754 | 45.05, 3.754 | sign-off bench and goals items |
+| context switch | next visit five cycles after the last | 5 cycles in every measured gap | 5 cycles in every measured gap | the same | sign-off bench item |
+| size | about 67,000 cells, the first synthesis at 12 lanes (the first estimate of 50,000 left out the context table, profiles and drop map) | 67,907 cells in the patched synthesis; 91,013 placed cells, 12,732 added and 10,294 removed by the ECO | 66,779 cells in the patched synthesis; 88,575 placed cells, 4,928 added and 2,573 removed by the ECO | 66,903 cells after synthesis, 15,987 registers; 86,220 placed cells | synthesis log, `reports/hold_cells.txt`, sign-off frozen item |
+| hold repair | hold met at FF, repaired to 6 ps over the uncertainty | 3,962 hold cells | 3,899 hold cells | 3,901 hold cells (8,143 before the mend) | `reports/hold_cells.txt`, runs record `hold_cells` |
+| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | twelve runs pass, also at gate level; 99.703% lines, 98.772% branches; **25 of 30** (fails the bar of 26) and 18 of 20 | twelve runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
+| equivalence | netlist equal to the RTL | sign-off equiv (against the synthesis of both patches) and rtl items pass; each ECO round proved against that synthesis | sign-off equiv (against the patched synthesis) and rtl (against the patched RTL) items pass; each ECO round proved against the patched synthesis | sign-off equiv and rtl items pass; `make equivalence` proves the placed netlist | sign-off; runs records `eco_ahead`, `range_reads` |
 
 Continuous integration (`.ci/run`) runs the lock, design and bench items of the newest patched design,
 release 1.2, and no longer those of release 1.1, which the sign-off runs cover. It passed in a clean clone
@@ -66,8 +75,11 @@ Known limits and weaknesses:
   lone finger lost while held after its next visit's reads began is not cancelled, and a ready context not
   picked for more than 4,096 chips, or a window whose report is held that long, runs on overwritten chips. A
   window at dwell 1 or later whose next group lies ahead of the write pointer is marked lost. `ID` reads
-  version 1 in both. Release 1.2 fixes them in RTL (design review, Release 1.2 review), but its layout is not
-  signed off.
+  version 1 in both. Release 1.2 fixes them in RTL (design review, Release 1.2 review), but it is not signed
+  off (Release 1.2 below).
+- In the 1.2 bench, three `backpressure` scenarios time their stop of the symbol stream from a finger's
+  first visit, whose start moves with the run's history. They pass with the sign-off's clock periods, but
+  one of them fails on the 1.2 RTL with `hclk` at 4 ns (runs record `eco_faults`, Sign-off).
 - In release 1.1 the flow's own timer reads the worst path of the patch at +3.7 ps of setup slack at SS, where
   sign-off reads +25.2 ps. The difference comes from the router's extraction, which gives about 9% more wire
   capacitance than sign-off's from the same layout and rules; the timers themselves differ by about 1 ps.
@@ -84,30 +96,35 @@ Release 1.2 is release 1.1 plus a second functional ECO, `eco/faults.patch`, app
 
 - The patch. Each fault was reproduced first by a deterministic scenario joined to an existing run, seen
   failing on 1.1, then fixed. All twelve runs of `eco/faults.json` pass on the patched design in Verilator
-  (341,208 core cycles). The fixes were reviewed before the patch was final; findings F1 to F12 are in the
-  design review with their covering runs. Two abort cases that the fixes handle are reached by no run.
-- The ECO flow. `make eco2-layout` synthesizes the patched copy, names its clock gates as the 1.1 layout does,
-  copies the changed cones into the 1.1 database in rounds proved against the patched synthesis (two
-  rounds), adds the one new register, places the new cells around the locked 1.1 cells, routes the touched
-  nets and repairs the patch's paths. `signoff/rake_eco2.toml` is its sign-off configuration.
+  (341,208 core cycles) and at gate level. The fixes were reviewed before the patch was final; findings F1 to
+  F13 are in the design review with their covering runs. Two abort cases that the fixes handle are reached
+  by no run.
+- The layout. `make eco2-layout` synthesizes the patched copy, names its clock gates as the 1.1 layout does,
+  copies the changed cones into the 1.1 database in rounds proved against the patched synthesis, adds the
+  one new register, places the new cells around the locked 1.1 cells, repairs the patch's paths on their
+  global routes, routes the touched nets once and repairs hold on the routed wires. The routing is clean and
+  the flow's own timer reads +3.9 ps of setup at SS; sign-off reads +22.7 ps (runs record `eco_faults`).
+- Sign-off. Every check of `rake_eco2` passes except one: the frozen check (no 1.1 cell moved or resized,
+  ports, pins, outline and clock tree unchanged), the ECO size goals, timing, power, IR drop, DRC, LVS,
+  equivalence, the bench, gate-level simulation and coverage. The views are built and read back, and the
+  own checks pass.
 
 What is open:
 
-- Setup timing. The first ECO layout missed setup at SS by 68.8 ps (flow's own timer) over 786 endpoints of
-  the context table, whose update on a loss report the fixes had deepened. The RTL now decodes each loss
-  source on its own in the table, with every register's next state kept (proved on the synthesized
-  netlists), and the second ECO layout reads -20.8 ps after routing and +1.6 ps after the repair on placement
-  wires. The repair's buffers and larger cells crowd the rows that the new cells already fill, near the
-  context table, and the routing after the repair stops with 147 violations, so `make eco2-layout` stops at
-  the final stage's extraction and the second layout has not been through sign-off (runs record
-  `eco_faults`).
-- Size. The ECO adds about 12,900 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones
-  of the context table, the scheduler and the context store are copied whole. Reuse of proved 1.1 nets everywhere
+- The mutant check. In the clean run of `4afc43f` the bench caught 25 of the 30 mutants drawn over all
+  modules, and the bar is 26 (18 of 20 control mutants were caught, against 14). The five survivors and what
+  is known of each are in runs record `eco_faults`, Sign-off. One of them, a read abort that ignores the
+  distance, shows only as a loss after a hold instead of in it, and a new `backpressure` scenario (commit
+  `095986a`) catches it in the bench's own runs at the sign-off's clock periods and in four other histories.
+  On that bench the sign-off's bench and coverage checks pass (`signoff run --only`, development build
+  folder); the mutant and gate-level checks on it had not ended at this commit. No clean run of that commit was made. For two of the other survivors no input that
+  the specification allows was found to reach an output, and one changes only the clock gating of the lane
+  array.
+- Size. The ECO adds 12,732 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones of
+  the context table, the scheduler and the context store are copied whole. Reuse of proved 1.1 nets everywhere
   copied 4,960 gates but missed setup by 245 ps at global route.
-- Not run for 1.2: a clean `make signoff` of the three layouts, the release bars, the views and their
-  read-back, and the own checks (power, IR, cells).
+- The release bars were not run on release 1.2, since its sign-off fails.
 
-## Release 1.1
 ## Release 1.1
 
 Release 1.1 is release 1.0 plus the ECO of `eco/ahead.patch`, signed off at commit `29ae116`. What changes
@@ -155,9 +172,8 @@ them back against the layout, and `make checks` runs the project's own checks. `
 `make eco-views`, `make eco-readback` and `make eco-checks` do the same for release 1.1, and the `eco2-`
 targets for release 1.2. `make signoff` builds
 all of it from a clean checkout, runs the sign-off command on the three layouts, each as soon as its views are
-written, and the own checks on each, and records the figures in `runs/signoff.csv`. It has not been run at this commit; the last clean run, at
-`29ae116`, covered 1.0 and 1.1. On 15 cores a clean run of 1.0 and 1.1 took 153 minutes, and
-earlier clean runs of release 1.0 alone took 65 to 117 minutes; with 1.2 allow three to four hours.
+written, and the own checks on each, and records the figures in `runs/signoff.csv`. The last clean run, at `4afc43f`, covered all three and took
+207 minutes on 15 cores; one of 1.0 and 1.1 took 153 minutes.
 `make signoff-release` then applies the release bars to the three layouts side by side. `.ci/run` is the test command of
 continuous integration. The build folder `build/` may be a link to a cache folder.
 
