@@ -388,14 +388,15 @@ At ``+hclk_ns=4`` the run fails on the 1.2 RTL earlier, in the scenario of two f
 first lost while held (``context 32 not lost after 20000 cycles``): its stop of 39 cycles is counted from the
 first visit too, as are those of the lone finger held at the switch and the two fingers at one chip. The
 sign-off runs only ``+hclk_ns=1.3``, where they pass, so they stand as listed weaknesses. A sign-off run of
-the bench and coverage checks on ``095986a`` (development build folder) passed:
+the bench, coverage and gate-level checks on ``095986a`` (development build folder) passed:
 
 ::
 
     PASS  bench        16 of 16 items passed, 579 s
     PASS  coverage     7 of 7 items passed, 579 s
+    PASS  gatesim      24 of 24 items passed, 1218 s
 
-The mutant and gate-level checks of the same run had not ended at this commit.
+The mutant check of the same run had not ended at this commit.
 
 Release bars
 ------------
@@ -456,6 +457,6 @@ Not run or not checked
 - The bench ran in Verilator only; the simulator ran ``wcdma_fingers`` with the fault 1 fix alone.
 - Two abort cases of the fixes are reached by no run (design review, F2).
 - Continuous integration (``.ci/run``, a clean clone with an empty HOME) passed on commit ``4afc43f``: 7
-  passed, 0 failed, in 18 minutes 28 seconds beside other runs (earlier on ``ff1e978`` in 15 minutes 24
-  seconds). It runs the lock, design and bench items of the 1.2 patched design, and no longer
+  passed, 0 failed, in 18 minutes 28 seconds beside other runs, and on ``095986a``, with the new bench, in 15
+  minutes 32 seconds (earlier on ``ff1e978`` in 15 minutes 24 seconds). It runs the lock, design and bench items of the 1.2 patched design, and no longer
   runs those of release 1.1, which the sign-off runs cover.

@@ -56,8 +56,9 @@ below are from this run.
 
 Continuous integration (`.ci/run`) runs the lock, design and bench items of the newest patched design,
 release 1.2, and no longer those of release 1.1, which the sign-off runs cover. It passed in a clean clone
-with an empty HOME on commit `ff1e978`: 7 passed, 0 failed, in 15 minutes 24 seconds beside other runs on the
-machine. For release 1.1 it passed on commit `dd4b4bd` in 17 minutes 14 seconds.
+with an empty HOME on commit `095986a`, whose sources are those of this commit: 7 passed, 0 failed, in 15
+minutes 32 seconds beside other runs on the machine (on `4afc43f` in 18 minutes 28 seconds). For release 1.1
+it passed on commit `dd4b4bd` in 17 minutes 14 seconds.
 
 Known limits and weaknesses:
 
@@ -116,8 +117,8 @@ What is open:
   is known of each are in runs record `eco_faults`, Sign-off. One of them, a read abort that ignores the
   distance, shows only as a loss after a hold instead of in it, and a new `backpressure` scenario (commit
   `095986a`) catches it in the bench's own runs at the sign-off's clock periods and in four other histories.
-  On that bench the sign-off's bench and coverage checks pass (`signoff run --only`, development build
-  folder); the mutant and gate-level checks on it had not ended at this commit. No clean run of that commit was made. For two of the other survivors no input that
+  On that bench the sign-off's bench, coverage and gate-level checks pass (`signoff run --only`, development
+  build folder); the mutant check on it had not ended at this commit. No clean run of that commit was made. For two of the other survivors no input that
   the specification allows was found to reach an output, and one changes only the clock gating of the lane
   array.
 - Size. The ECO adds 12,732 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones of
