@@ -97,7 +97,7 @@ Release 1.2 is release 1.1 plus a second functional ECO, `eco/faults.patch`, app
 
 - The patch. Each fault was reproduced first by a deterministic scenario joined to an existing run, seen
   failing on 1.1, then fixed. All twelve runs of `eco/faults.json` pass on the patched design in Verilator
-  (341,208 core cycles) and at gate level. The fixes were reviewed before the patch was final; findings F1 to
+  (344,401 core cycles) and at gate level. The fixes were reviewed before the patch was final; findings F1 to
   F13 are in the design review with their covering runs. Two abort cases that the fixes handle are reached
   by no run.
 - The layout. `make eco2-layout` synthesizes the patched copy, names its clock gates as the 1.1 layout does,
@@ -105,7 +105,7 @@ Release 1.2 is release 1.1 plus a second functional ECO, `eco/faults.patch`, app
   one new register, places the new cells around the locked 1.1 cells, repairs the patch's paths on their
   global routes, routes the touched nets once and repairs hold on the routed wires. The routing is clean and
   the flow's own timer reads +3.9 ps of setup at SS; sign-off reads +22.7 ps (runs record `eco_faults`).
-- Sign-off. Every check of `rake_eco2` passes except one: the frozen check (no 1.1 cell moved or resized,
+- Sign-off. Every check of `rake_eco2` passes but the mutant check (below): the frozen check (no 1.1 cell moved or resized,
   ports, pins, outline and clock tree unchanged), the ECO size goals, timing, power, IR drop, DRC, LVS,
   equivalence, the bench, gate-level simulation and coverage. The views are built and read back, and the
   own checks pass.
@@ -116,11 +116,11 @@ What is open:
   modules, and the bar is 26 (18 of 20 control mutants were caught, against 14). The five survivors and what
   is known of each are in runs record `eco_faults`, Sign-off. One of them, a read abort that ignores the
   distance, shows only as a loss after a hold instead of in it, and a new `backpressure` scenario (commit
-  `095986a`) catches it in the bench's own runs at the sign-off's clock periods and in four other histories.
+  `095986a`) catches it in the bench's own runs at the sign-off's clock periods and in five other histories.
   On that bench the sign-off's bench, coverage and gate-level checks pass (`signoff run --only`, development
-  build folder); the mutant check on it had not ended at this commit. No clean run of that commit was made. For two of the other survivors no input that
-  the specification allows was found to reach an output, and one changes only the clock gating of the lane
-  array.
+  build folder); the mutant check on it had not ended at this commit. No clean run of that commit was made.
+  For two of the other survivors no input that the specification allows was found to reach an output, one
+  moves a loss or a ready bit by a few cycles, and one changes only the clock gating of the lane array.
 - Size. The ECO adds 12,732 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones of
   the context table, the scheduler and the context store are copied whole. Reuse of proved 1.1 nets everywhere
   copied 4,960 gates but missed setup by 245 ps at global route.
