@@ -388,15 +388,22 @@ At ``+hclk_ns=4`` the run fails on the 1.2 RTL earlier, in the scenario of two f
 first lost while held (``context 32 not lost after 20000 cycles``): its stop of 39 cycles is counted from the
 first visit too, as are those of the lone finger held at the switch and the two fingers at one chip. The
 sign-off runs only ``+hclk_ns=1.3``, where they pass, so they stand as listed weaknesses. A sign-off run of
-the bench, coverage and gate-level checks on ``095986a`` (development build folder) passed:
+the bench, coverage, gate-level and mutant checks on ``095986a`` (development build folder, the 1.2 layout
+of ``4afc43f``, whose RTL the commit leaves as it was) passed:
 
 ::
 
     PASS  bench        16 of 16 items passed, 579 s
     PASS  coverage     7 of 7 items passed, 579 s
     PASS  gatesim      24 of 24 items passed, 1218 s
+    PASS  mutants      2 of 2 items passed, 1826 s
+            all 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+            control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+    SIGNOFF PARTIAL rake_eco2 (not signed off): 4 passed
 
-The mutant check of the same run had not ended at this commit.
+The draw was the same, and the four other survivors of the first list remain. The other checks of
+``rake_eco2`` do not read the bench and passed in the clean run of ``4afc43f``, but release 1.2 has no single
+run with SIGNOFF PASS: a clean ``make signoff`` of the current commit is the next step.
 
 Release bars
 ------------
@@ -450,7 +457,8 @@ Not run or not checked
   The figures of ``rake_eco2`` are in ``runs/signoff.csv``.
 - The views of release 1.2 were made and read back in the development build folder (``eco2-readback``): LEF
   and GDS agree, and the Liberty models lie within 0.8 ps of the flat block at every port and corner.
-- No clean run was made of ``095986a``, whose bench adds the robust scenario.
+- No clean run was made of ``095986a``, whose bench adds the robust scenario; only the four checks that read
+  the bench were run on it.
 - The release bars were not run on release 1.2.
 - ``ahead`` took 36 s of wall time with the sign-off's plusargs on a loaded machine, near the 40 s that the
   sign-off allows a run.

@@ -51,7 +51,7 @@ below are from this run.
 | context switch | next visit five cycles after the last | 5 cycles in every measured gap | 5 cycles in every measured gap | the same | sign-off bench item |
 | size | about 67,000 cells, the first synthesis at 12 lanes (the first estimate of 50,000 left out the context table, profiles and drop map) | 67,907 cells in the patched synthesis; 91,013 placed cells, 12,732 added and 10,294 removed by the ECO | 66,779 cells in the patched synthesis; 88,575 placed cells, 4,928 added and 2,573 removed by the ECO | 66,903 cells after synthesis, 15,987 registers; 86,220 placed cells | synthesis log, `reports/hold_cells.txt`, sign-off frozen item |
 | hold repair | hold met at FF, repaired to 6 ps over the uncertainty | 3,962 hold cells | 3,899 hold cells | 3,901 hold cells (8,143 before the mend) | `reports/hold_cells.txt`, runs record `hold_cells` |
-| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | twelve runs pass, also at gate level; 99.703% lines, 98.772% branches; **25 of 30** (fails the bar of 26) and 18 of 20 | twelve runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
+| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | twelve runs pass, also at gate level; 99.703% lines, 98.772% branches; **25 of 30** (fails the bar of 26) and 18 of 20; with the bench of `095986a` 26 of 30 and 18 of 20 (`--only` run, development build folder) | twelve runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
 | equivalence | netlist equal to the RTL | sign-off equiv (against the synthesis of both patches) and rtl items pass; each ECO round proved against that synthesis | sign-off equiv (against the patched synthesis) and rtl (against the patched RTL) items pass; each ECO round proved against the patched synthesis | sign-off equiv and rtl items pass; `make equivalence` proves the placed netlist | sign-off; runs records `eco_ahead`, `range_reads` |
 
 Continuous integration (`.ci/run`) runs the lock, design and bench items of the newest patched design,
@@ -117,8 +117,11 @@ What is open:
   is known of each are in runs record `eco_faults`, Sign-off. One of them, a read abort that ignores the
   distance, shows only as a loss after a hold instead of in it, and a new `backpressure` scenario (commit
   `095986a`) catches it in the bench's own runs at the sign-off's clock periods and in five other histories.
-  On that bench the sign-off's bench, coverage and gate-level checks pass (`signoff run --only`, development
-  build folder); the mutant check on it had not ended at this commit. No clean run of that commit was made.
+  On that bench the sign-off's bench, coverage, gate-level and mutant checks pass (`signoff run --only`,
+  development build folder): 26 of 30 and 18 of 20 mutants caught. The other checks of `rake_eco2` do not
+  read the bench, and passed in the clean run of `4afc43f` on the same layout, but no single run of the
+  current commit has given SIGNOFF PASS: a clean `make signoff` of it is the next step, then the release
+  bars.
   For two of the other survivors no input that the specification allows was found to reach an output, one
   moves a loss or a ready bit by a few cycles, and one changes only the clock gating of the lane array.
 - Size. The ECO adds 12,732 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones of
