@@ -31,7 +31,8 @@ the locked limits, with an empty build folder, rebuilt all three layouts: releas
 `bf10c3efcb12fe8f12fab3d2fd1ca683`, the same as its development build). It ended with **SIGNOFF PASS** at
 `rake` (28 passed) and at `rake_eco` (29 passed), and with **SIGNOFF FAIL** at `rake_eco2`: 28 checks passed, among them frozen and the ECO size goals, and the mutant check failed with 25 of the 30 mutants drawn over all modules caught, where 26 are needed.
 Every own check passed on all three layouts (cells, power at three loads, scan shift, four-state reset). The run took 207 minutes on 15 cores. The figures of release 1.2 in the table
-below are from this run.
+below are from this run. With the bench of `095986a` the mutant check passes (26 of 30) in a run of the four
+checks that read the bench, and a clean run of the current commit is the next step (Release 1.2 below).
 
 | target | specification | release 1.2 (open) | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|---|
