@@ -269,8 +269,8 @@ What changes for the host (interface document, Contexts and the write pointer, a
 The three host rules of release 1.1 stand. Software written for release 1.1 runs unchanged, and can read
 ``ID`` to know whether the faults above are fixed.
 
-Release 1.2 is not signed off: every sign-off check of its layout passes but the mutant check of the bench
-(runs record ``eco_faults``, Sign-off). Its views are built from the 1.2 database in ``build/eco2/flow/views``
+Release 1.2 is signed off at commit ``6d5648c``, with its release bars (runs record ``eco_faults``,
+Sign-off and Release bars). Its views are built from the 1.2 database in ``build/eco2/flow/views``
 (``make eco2-views``) and read back as those of 1.0 (``make eco2-readback``): the Liberty models agree with
 the flat block within 0.8 ps at each port and corner, and the LEF with the GDS. The differences from 1.1 that
 a top sees are small:

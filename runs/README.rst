@@ -35,7 +35,7 @@ report. ``hold_cells`` is the same RTL at flow commit ``1de4321``, and ``release
 database of the clean sign-off run at commit ``c6d903f`` (RTL ``c4f73ad``). ``eco_ahead`` is the
 release 1.1 database, the release layout after the functional ECO, from the clean sign-off run at commit
 ``29ae116``. ``eco_faults`` is the release 1.2 database, the 1.1 layout after the second ECO, from the
-clean sign-off run at commit ``4afc43f``. Cell areas from the tree on count taps and hold cells, not fill.
+clean sign-off runs at commits ``4afc43f`` and ``6d5648c``, which gave the same database. Cell areas from the tree on count taps and hold cells, not fill.
 
 Records
 -------

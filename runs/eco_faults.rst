@@ -401,9 +401,46 @@ of ``4afc43f``, whose RTL the commit leaves as it was) passed:
             control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
     SIGNOFF PARTIAL rake_eco2 (not signed off): 4 passed
 
-The draw was the same, and the four other survivors of the first list remain. The other checks of
-``rake_eco2`` do not read the bench and passed in the clean run of ``4afc43f``, but release 1.2 has no single
-run with SIGNOFF PASS: a clean ``make signoff`` of the current commit is the next step.
+The draw was the same, and the four other survivors of the first list remain.
+
+Clean run of ``6d5648c``. ``make signoff``, run as one command in a fresh clone of commit ``6d5648c`` beside
+the locked limits, with an empty build folder, rebuilt the three layouts with the same DEF files as before
+(1.0 ``6_final.def`` MD5 ``4a0267ee4f640b6b83dbc9d3d0d0a43d``, 1.1 ``7_final.def`` MD5
+``0be7c78ec16a65b696e668b1dbab6bc8``, 1.2 ``7_final.def`` MD5 ``bf10c3efcb12fe8f12fab3d2fd1ca683``) and
+ended with SIGNOFF PASS at all three and every own check passing, in 233 minutes on 15 cores (12:08 to 16:01
+UTC, with the release bars below running beside it from 14:07). Its ``runs/signoff.csv`` came out equal to
+the committed one. The lines of ``rake_eco2``:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 1562 s
+    PASS  equiv        6 of 6 items passed, 2612 s
+    PASS  coverage     7 of 7 items passed, 3413 s
+    PASS  bench        16 of 16 items passed, 4211 s
+    PASS  slack        36 of 36 items passed, 4227 s
+    PASS  gatesim      24 of 24 items passed, 6623 s
+    PASS  drc          3 of 3 items passed, 7236 s
+    PASS  mutants      2 of 2 items passed, 7792 s
+            all 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+            control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS rake_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and of the two earlier layouts:
+
+::
+
+    SIGNOFF PASS rake: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rake_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures of ``rake_eco2`` are those of the clean run of ``4afc43f``: setup +22.7 ps at SS, hold +8.7 ps at
+FF, IR drop 0.650% (VDD) and 0.468% (VSS), lines and branches 99.703% and 98.772%, goals 12,732 cells added,
+10,294 removed, none moved or resized, 29,921 nets rerouted. The survivors of the draw over all modules are
+the four of the table above other than the ``read_lost`` distance test: ``partials_ready``'s reset, the lane
+array's clock gate held open, ``read_desc[162]`` and ``chosen_group[1]`` in ``walk_picked``. The own checks gave for 1.2 84,313 logic cells with 10.40% SLVT, 98.44% of
+15,988 flops behind clock gates, scan shift on all 16 chains, four-state reset, and standard-cell power at
+SS of 18.487 mW at full load, 13.1% idle and 35.1% at quarter duty.
 
 Release bars
 ------------
@@ -425,7 +462,33 @@ limits, 4 jobs each:
     PASS  goals        10 of 10 items passed, 0 s
     PASS  record       33 of 33 items passed, 0 s
 
-The release bars were not run on release 1.2, whose sign-off fails on the mutant check.
+On the layouts of the clean run of ``6d5648c``, ``signoff run --release`` (4 jobs each) ran in a second clone
+of ``6d5648c`` beside the locked limits, into which each layout's build folder was copied once its record run
+had ended: 1.0 and 1.2 from 14:07 UTC, 1.1 from 14:54, side by side with each other and with the clean run's
+later checks. Each compared its figures with the committed record:
+
+::
+
+    SIGNOFF PASS rake: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 6228 s
+    PASS  mutants      2 of 2 items passed, 6667 s
+    PASS  record       33 of 33 items passed, 0 s
+
+    SIGNOFF PASS rake_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 5880 s
+    PASS  mutants      2 of 2 items passed, 6373 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       33 of 33 items passed, 0 s
+
+    SIGNOFF PASS rake_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 1844 s
+    PASS  drc          3 of 3 items passed, 6796 s
+    PASS  mutants      2 of 2 items passed, 7304 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       33 of 33 items passed, 0 s
+
+The release bars of 1.2 caught 26 of 30 and 18 of 20 mutants, as the clean run did, those of 1.1 26 of 30
+and 18 of 20, and those of 1.0 27 of 30 and 18 of 20. The last of them ended at 16:41 UTC.
 
 What failed on the way
 ----------------------
@@ -442,11 +505,16 @@ What failed on the way
 - Reuse everywhere missed setup by 245 ps at global route (above).
 - Verilator builds of the bench failed in some build folders with "Can't write file"; builds under ``/tmp``
   served.
+- A first clean run of ``6d5648c`` was stopped. The release bars were started beside it on each layout as
+  soon as that layout's record run began, so that five sign-off runs shared the machine's 47 GB. Each run
+  holds 8 to 12 GB for its whole length, and the kernel's out-of-memory killer ended the record and release
+  runs of 1.0 during their DRC. The second clean run started the release bars only once a record run had
+  ended, at most four runs at once, with 32 GB of swap added to the machine.
 
 Not run or not checked
 ----------------------
 
-- The clean ``make signoff`` of ``4afc43f`` (a fresh clone beside the locked limits, empty build folder,
+- The clean ``make signoff`` of ``4afc43f``, before the robust scenario (a fresh clone beside the locked limits, empty build folder,
   207 minutes) rebuilt the 1.0 and 1.1 layouts with the ``6_final.def`` and ``7_final.def`` of their
   sign-off runs, and the 1.2 layout with the ``7_final.def`` of its development build. It gave SIGNOFF PASS at
   ``rake`` and ``rake_eco`` and SIGNOFF FAIL at ``rake_eco2`` on the mutant check alone (25 of 30), with the
@@ -457,9 +525,8 @@ Not run or not checked
   The figures of ``rake_eco2`` are in ``runs/signoff.csv``.
 - The views of release 1.2 were made and read back in the development build folder (``eco2-readback``): LEF
   and GDS agree, and the Liberty models lie within 0.8 ps of the flat block at every port and corner.
-- No clean run was made of ``095986a``, whose bench adds the robust scenario; only the four checks that read
-  the bench were run on it.
-- The release bars were not run on release 1.2.
+- The release bars ran in a second clone into which the clean run's layouts were copied, with the same
+  commands as ``make signoff-release`` but started one by one as the record runs ended, not by that target.
 - ``ahead`` took 36 s of wall time with the sign-off's plusargs on a loaded machine, near the 40 s that the
   sign-off allows a run.
 - The bench ran in Verilator only; the simulator ran ``wcdma_fingers`` with the fault 1 fix alone.

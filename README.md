@@ -5,8 +5,8 @@ WCDMA. It runs up to 256 contexts, each a finger that sends symbols to the combi
 reports its eight strongest paths, through one array of 12 despreading lanes. It is one flat ASAP7 macro
 clocked at 983.04 MHz, with nine SRAMs and its own clock tree, power grid and scan chains. Release 1.1 is the
 release 1.0 layout changed by one functional ECO, so that a context armed ahead of the write pointer waits for
-its chips. Release 1.2, a second ECO that fixes faults of the scheduler, is laid out and passes every sign-off
-check but the bench's mutant check, so it is not signed off (Release 1.2 below).
+its chips. Release 1.2, a second ECO on the 1.1 layout that fixes faults of the scheduler, is signed off
+(Release 1.2 below).
 
 ![Layout of the release 1.2 database, cells coloured by unit, SRAMs in grey](runs/layout.png)
 
@@ -24,17 +24,22 @@ documents: **SIGNOFF PASS** at `rake` (29 passed, in 111 minutes) and at `rake_e
 figures compared, in 116 minutes). Lines are in runs record `eco_faults`. Every figure below is from the clean
 run unless the source says otherwise.
 
-Release 1.2 is not signed off. `make signoff`, run as one command in a fresh clone of commit `4afc43f` beside
+Release 1.2 is signed off. `make signoff`, run as one command in a fresh clone of commit `6d5648c` beside
 the locked limits, with an empty build folder, rebuilt all three layouts: release 1.0 with the same
 `6_final.def` as its sign-off runs (MD5 `4a0267ee4f640b6b83dbc9d3d0d0a43d`), release 1.1 with the same
 `7_final.def` (MD5 `0be7c78ec16a65b696e668b1dbab6bc8`), and release 1.2 (`7_final.def` MD5
-`bf10c3efcb12fe8f12fab3d2fd1ca683`, the same as its development build). It ended with **SIGNOFF PASS** at
-`rake` (28 passed) and at `rake_eco` (29 passed), and with **SIGNOFF FAIL** at `rake_eco2`: 28 checks passed, among them frozen and the ECO size goals, and the mutant check failed with 25 of the 30 mutants drawn over all modules caught, where 26 are needed.
-Every own check passed on all three layouts (cells, power at three loads, scan shift, four-state reset). The run took 207 minutes on 15 cores. The figures of release 1.2 in the table
-below are from this run. With the bench of `095986a` the mutant check passes (26 of 30) in a run of the four
-checks that read the bench, and a clean run of the current commit is the next step (Release 1.2 below).
+`bf10c3efcb12fe8f12fab3d2fd1ca683`). It ended with **SIGNOFF PASS** at `rake` (28 passed), at `rake_eco` (29
+passed) and at `rake_eco2` (29 passed, the frozen check, the ECO size goals and 26 of 30 mutants among them),
+with every own check passing on all three layouts (cells, power at three loads, scan shift, four-state
+reset). It took 233 minutes on 15 cores, with the release bars running beside it for its last two hours, and
+its figures equal the committed `runs/signoff.csv`. `signoff/pending` has no rows. The release bars (`signoff run --release`) then ran to the
+end on the three layouts of that run, copied into a second clone of `6d5648c`: **SIGNOFF PASS** at `rake` (29
+passed), at `rake_eco` (30 passed) and at `rake_eco2` (30 passed), each with the record's 33 figures
+compared. Lines are in runs record `eco_faults` (Sign-off, Release bars). The figures of release 1.2 in the
+table below are from the clean run of `6d5648c`; an earlier clean run of `4afc43f` gave the same layouts and
+figures but 25 of 30 mutants, before the bench's robust scenario.
 
-| target | specification | release 1.2 (open) | release 1.1 | release 1.0 | source |
+| target | specification | release 1.2 | release 1.1 | release 1.0 | source |
 |---|---|---|---|---|---|
 | core clock `clk` | 983.04 MHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +22.7 ps at SS (the flow's own timer reads +3.9 ps), hold +8.7 ps at FF | setup +25.2 ps at SS (the flow's own timer reads +3.7 ps on the patch's worst path), hold +8.4 ps at FF | setup +27.9 ps at SS, hold +8.6 ps at FF | sign-off slack item (36 of 36) |
 | fabric clock `hclk` | 250 MHz, 100 ps setup uncertainty | met | met | met; worst hold is the `hwdata[28]` input at +8.6 ps | sign-off slack item |
@@ -52,7 +57,7 @@ checks that read the bench, and a clean run of the current commit is the next st
 | context switch | next visit five cycles after the last | 5 cycles in every measured gap | 5 cycles in every measured gap | the same | sign-off bench item |
 | size | about 67,000 cells, the first synthesis at 12 lanes (the first estimate of 50,000 left out the context table, profiles and drop map) | 67,907 cells in the patched synthesis; 91,013 placed cells, 12,732 added and 10,294 removed by the ECO | 66,779 cells in the patched synthesis; 88,575 placed cells, 4,928 added and 2,573 removed by the ECO | 66,903 cells after synthesis, 15,987 registers; 86,220 placed cells | synthesis log, `reports/hold_cells.txt`, sign-off frozen item |
 | hold repair | hold met at FF, repaired to 6 ps over the uncertainty | 3,962 hold cells | 3,899 hold cells | 3,901 hold cells (8,143 before the mend) | `reports/hold_cells.txt`, runs record `hold_cells` |
-| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | twelve runs pass, also at gate level; 99.703% lines, 98.772% branches; **25 of 30** (fails the bar of 26) and 18 of 20; with the bench of `095986a` 26 of 30 and 18 of 20 (`--only` run, development build folder) | twelve runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
+| testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | twelve runs pass, also at gate level; 99.703% lines, 98.772% branches; 26 of 30 and 18 of 20 | twelve runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | eleven runs pass, also at gate level; 99.775% lines, 98.743% branches; 27 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
 | equivalence | netlist equal to the RTL | sign-off equiv (against the synthesis of both patches) and rtl items pass; each ECO round proved against that synthesis | sign-off equiv (against the patched synthesis) and rtl (against the patched RTL) items pass; each ECO round proved against the patched synthesis | sign-off equiv and rtl items pass; `make equivalence` proves the placed netlist | sign-off; runs records `eco_ahead`, `range_reads` |
 
 Continuous integration (`.ci/run`) runs the lock, design and bench items of the newest patched design,
@@ -77,8 +82,7 @@ Known limits and weaknesses:
   lone finger lost while held after its next visit's reads began is not cancelled, and a ready context not
   picked for more than 4,096 chips, or a window whose report is held that long, runs on overwritten chips. A
   window at dwell 1 or later whose next group lies ahead of the write pointer is marked lost. `ID` reads
-  version 1 in both. Release 1.2 fixes them in RTL (design review, Release 1.2 review), but it is not signed
-  off (Release 1.2 below).
+  version 1 in both. Release 1.2 fixes them (design review, Release 1.2 review; Release 1.2 below).
 - In the 1.2 bench, three `backpressure` scenarios time their stop of the symbol stream from a finger's
   first visit, whose start moves with the run's history. They pass with the sign-off's clock periods, but
   one of them fails on the 1.2 RTL with `hclk` at 4 ns (runs record `eco_faults`, Sign-off).
@@ -90,11 +94,12 @@ Known limits and weaknesses:
   synthesis 124 cells smaller. Proved reuse of old nets cuts that copy to 1,178 gates (runs record
   `eco_reuse`), but was not used for a signed-off layout.
 
-## Release 1.2 (open)
+## Release 1.2
 
 Release 1.2 is release 1.1 plus a second functional ECO, `eco/faults.patch`, applied after
 `eco/ahead.patch`. It fixes the scheduler faults that releases 1.0 and 1.1 share and makes `ID` read version 2
-(design review, Release 1.2 review; interface, Registers and Contexts and the write pointer). What stands:
+(design review, Release 1.2 review; interface, Registers and Contexts and the write pointer). It is signed off
+at commit `6d5648c` (Status above).
 
 - The patch. Each fault was reproduced first by a deterministic scenario joined to an existing run, seen
   failing on 1.1, then fixed. All twelve runs of `eco/faults.json` pass on the patched design in Verilator
@@ -106,29 +111,23 @@ Release 1.2 is release 1.1 plus a second functional ECO, `eco/faults.patch`, app
   one new register, places the new cells around the locked 1.1 cells, repairs the patch's paths on their
   global routes, routes the touched nets once and repairs hold on the routed wires. The routing is clean and
   the flow's own timer reads +3.9 ps of setup at SS; sign-off reads +22.7 ps (runs record `eco_faults`).
-- Sign-off. Every check of `rake_eco2` passes but the mutant check (below): the frozen check (no 1.1 cell moved or resized,
-  ports, pins, outline and clock tree unchanged), the ECO size goals, timing, power, IR drop, DRC, LVS,
-  equivalence, the bench, gate-level simulation and coverage. The views are built and read back, and the
-  own checks pass.
+- Sign-off. Every check of `rake_eco2` passes, with and without the release bars: the frozen check (no 1.1
+  cell moved or resized; ports, pins, outline and clock tree unchanged), the ECO size goals, timing, power,
+  IR drop, DRC, LVS, equivalence, the bench, gate-level simulation, coverage and mutants. The views are built
+  and read back, and the own checks pass.
 
-What is open:
+What stays open or weak:
 
-- The mutant check. In the clean run of `4afc43f` the bench caught 25 of the 30 mutants drawn over all
-  modules, and the bar is 26 (18 of 20 control mutants were caught, against 14). The five survivors and what
-  is known of each are in runs record `eco_faults`, Sign-off. One of them, a read abort that ignores the
-  distance, shows only as a loss after a hold instead of in it, and a new `backpressure` scenario (commit
-  `095986a`) catches it in the bench's own runs at the sign-off's clock periods and in five other histories.
-  On that bench the sign-off's bench, coverage, gate-level and mutant checks pass (`signoff run --only`,
-  development build folder): 26 of 30 and 18 of 20 mutants caught. The other checks of `rake_eco2` do not
-  read the bench, and passed in the clean run of `4afc43f` on the same layout, but no single run of the
-  current commit has given SIGNOFF PASS: a clean `make signoff` of it is the next step, then the release
-  bars.
-  For two of the other survivors no input that the specification allows was found to reach an output, one
-  moves a loss or a ready bit by a few cycles, and one changes only the clock gating of the lane array.
+- The mutant check passes at 26 of 30, the bar. The four survivors and what is known of each are in runs
+  record `eco_faults`, Sign-off: for two of them no input that the specification allows was found to reach
+  an output, one moves a loss or a ready bit by a few cycles, and one changes only the clock gating of the
+  lane array. A fifth, a read abort that ignores the distance, is caught by the bench's robust
+  `backpressure` scenario since commit `095986a`; the clean run of `4afc43f`, before it, caught 25.
 - Size. The ECO adds 12,732 cells and removes 10,294, against 4,928 and 2,573 for 1.1, because the cones of
   the context table, the scheduler and the context store are copied whole. Reuse of proved 1.1 nets everywhere
   copied 4,960 gates but missed setup by 245 ps at global route.
-- The release bars were not run on release 1.2, since its sign-off fails.
+- `ahead` took 36 s of wall time with the sign-off's plusargs on a loaded machine, near the 40 s that the
+  sign-off allows a run of the bench.
 
 ## Release 1.1
 
@@ -177,9 +176,10 @@ them back against the layout, and `make checks` runs the project's own checks. `
 `make eco-views`, `make eco-readback` and `make eco-checks` do the same for release 1.1, and the `eco2-`
 targets for release 1.2. `make signoff` builds
 all of it from a clean checkout, runs the sign-off command on the three layouts, each as soon as its views are
-written, and the own checks on each, and records the figures in `runs/signoff.csv`. The last clean run, at `4afc43f`, covered all three and took
-207 minutes on 15 cores; one of 1.0 and 1.1 took 153 minutes.
-`make signoff-release` then applies the release bars to the three layouts side by side. `.ci/run` is the test command of
+written, and the own checks on each, and records the figures in `runs/signoff.csv`. The last clean run, at `6d5648c`, covered all three and took
+233 minutes on 15 cores beside the release bars (207 minutes alone, at `4afc43f`); one of 1.0 and 1.1 took 153
+minutes. `make signoff-release` then applies the release bars to the three layouts side by side. Each sign-off
+run holds 8 to 12 GB for its whole length: on 47 GB, five at once exhausted the memory. `.ci/run` is the test command of
 continuous integration. The build folder `build/` may be a link to a cache folder.
 
 ## Tools
