@@ -40,6 +40,9 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
 read_rtl -top rake {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# The ID version's tie cells stay, one a bit, for a metal-only change of the version.
+set_dont_touch [get_cells -hierarchical *u_version_tie*]
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/synth_results.txt
