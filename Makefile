@@ -73,11 +73,12 @@ $(eval $(call stage,macros,2_2_macros,$(FLOW_DIR)/2_1_floorplan.odb,$(SDC_FUNC))
 $(eval $(call stage,pins,2_3_pins,$(FLOW_DIR)/2_2_macros.odb,$(SDC_FUNC)))
 $(eval $(call stage,pdn,2_4_pdn,$(FLOW_DIR)/2_3_pins.odb,$(SDC_FUNC)))
 $(eval $(call stage,scan_swap,2_5_scan,$(FLOW_DIR)/2_4_pdn.odb,$(SDC_FUNC)))
+$(eval $(call stage,spares,2_6_spares,$(FLOW_DIR)/2_5_scan.odb,$(SDC_FUNC)))
 
 # PLACEMENT
-$(eval $(call stage,global_place,3_1_global,$(FLOW_DIR)/2_5_scan.odb,$(SDC_FUNC)))
+$(eval $(call stage,global_place,3_1_global,$(FLOW_DIR)/2_6_spares.odb,$(SDC_FUNC)))
 $(eval $(call stage,scan_stitch,3_2_stitch,$(FLOW_DIR)/3_1_global.odb,$(SDC_FUNC)))
-$(eval $(call stage,detail_place,3_3_place,$(FLOW_DIR)/3_2_stitch.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,detail_place,3_3_place,$(FLOW_DIR)/3_2_stitch.odb flow/threshold_mix.tcl,$(SDC_FUNC) $(SDC_SHIFT)))
 
 $(eval $(call stamp,3_place_report,flow/setup.tcl flow/report_place.tcl $(FLOW_DIR)/3_3_place.odb $(SDC_FUNC)))
 $(FLOW_DIR)/3_place.def: $(STAMPS)/3_place_report.sum
@@ -89,15 +90,15 @@ $(FLOW_DIR)/3_place.def: $(STAMPS)/3_place_report.sum
 LATE_STAGES = 4_1_tree 4_cts 5_1_global_route 5_route 5_2_eco 6_final
 $(foreach name,$(LATE_STAGES),$(FLOW_DIR)/$(name).odb): export CORNERS = slow fast
 $(eval $(call stage,cts,4_1_tree,$(FLOW_DIR)/3_3_place.odb,$(SDC_FUNC)))
-$(eval $(call stage,cts_repair,4_cts,$(FLOW_DIR)/4_1_tree.odb,$(SDC_FUNC) $(SDC_SHIFT)))
-$(eval $(call stage,global_route,5_1_global_route,$(FLOW_DIR)/4_cts.odb,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,cts_repair,4_cts,$(FLOW_DIR)/4_1_tree.odb flow/threshold_mix.tcl,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,global_route,5_1_global_route,$(FLOW_DIR)/4_cts.odb flow/threshold_mix.tcl,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage,route,5_route,$(FLOW_DIR)/5_1_global_route.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 
 # ECO
 # Hold is repaired again on the routed database with its extracted wires, which the timing
 # report of 5_route writes, and the changed nets are routed again.
 $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/reports/5_route_summary.txt ;
-$(eval $(call stage,eco,5_2_eco,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef,$(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage,eco,5_2_eco,$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/threshold_recover.tcl,$(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage,finish,6_final,$(FLOW_DIR)/5_2_eco.odb,$(SDC_FUNC) $(SDC_SHIFT)))
 
 # TIMING REPORTS
@@ -237,8 +238,8 @@ $(FLOW_DIR)/ci_%.ok: $(FLOW_DIR)/3_3_place.odb flow/check_ci.tcl constraints/%.s
 	touch $@
 
 # Floorplan and scan targets, on the floorplan and on the placed design.
-$(FLOW_DIR)/targets.ok: $(FLOW_DIR)/2_5_scan.odb $(FLOW_DIR)/3_3_place.odb flow/check_targets.tcl flow/pins.tcl
-	CHECK_DB=$(FLOW_DIR)/2_5_scan.odb CHECK_FLOORPLAN=1 $(LAYOUT_RUN) flow/check_targets.tcl > $(FLOW_DIR)/targets_floorplan.log 2>&1 || { grep "targets:" $(FLOW_DIR)/targets_floorplan.log; tail -3 $(FLOW_DIR)/targets_floorplan.log; exit 1; }
+$(FLOW_DIR)/targets.ok: $(FLOW_DIR)/2_6_spares.odb $(FLOW_DIR)/3_3_place.odb flow/check_targets.tcl flow/pins.tcl
+	CHECK_DB=$(FLOW_DIR)/2_6_spares.odb CHECK_FLOORPLAN=1 $(LAYOUT_RUN) flow/check_targets.tcl > $(FLOW_DIR)/targets_floorplan.log 2>&1 || { grep "targets:" $(FLOW_DIR)/targets_floorplan.log; tail -3 $(FLOW_DIR)/targets_floorplan.log; exit 1; }
 	CHECK_DB=$(FLOW_DIR)/3_3_place.odb $(LAYOUT_RUN) flow/check_targets.tcl > $(FLOW_DIR)/targets_place.log 2>&1 || { grep "targets:" $(FLOW_DIR)/targets_place.log; tail -3 $(FLOW_DIR)/targets_place.log; exit 1; }
 	@grep -h "targets:" $(FLOW_DIR)/targets_floorplan.log $(FLOW_DIR)/targets_place.log
 	touch $@
@@ -259,7 +260,7 @@ early: $(FLOW_DIR)/3_place.def
 ci-flow: $(FLOW_DIR)/ci_func.ok $(FLOW_DIR)/ci_shift.ok $(FLOW_DIR)/3_place.def
 
 synth: $(FLOW_DIR)/1_synth.v
-floorplan: $(FLOW_DIR)/2_5_scan.odb
+floorplan: $(FLOW_DIR)/2_6_spares.odb
 place: $(FLOW_DIR)/3_place.def
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/4_cts_summary.txt
 global-route: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/reports/5_1_congestion.png $(FLOW_DIR)/reports/5_1_layout.png
@@ -269,16 +270,15 @@ finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final_summary.txt $(FLOW_D
 gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/layout.png
 
 clean-flow:
-	rm -rf $(FLOW_DIR) build/eco build/eco2
+	rm -rf $(FLOW_DIR) build/eco
 
 # ECO
-# Release 1.1 is the 1.0 layout changed by eco/ahead.patch, and release 1.2 is the 1.1 layout
-# changed by eco/faults.patch on top of it. Each patched RTL, model and bench is a copy in the
-# ECO's own folder; the flow above still builds 1.0 from the tree. The variables below give
-# 1.1, and the eco2 targets further down run the same rules with those of 1.2.
+# A functional change after release is a patch in eco/ that make applies to a copy of the RTL,
+# model and bench, made on the routed 2.0 database by the stages below. ECO_PATCHES names the
+# patches in order (none at this release).
 BASE_FLOW ?= build/flow
 ECO_DIR ?= build/eco
-ECO_PATCHES ?= eco/ahead.patch
+ECO_PATCHES ?=
 ECO_BASE_FLOW ?= $(BASE_FLOW)
 ECO_BASE_STAGE ?= 6_final
 ECO_BASE = $(ECO_BASE_FLOW)/$(ECO_BASE_STAGE)
@@ -291,15 +291,15 @@ ECO_LATE = 7_2_place 7_3_route 7_4_repair 7_final
 # Names of the copied cells and nets, which must differ from those of an earlier ECO.
 export ECO_PREFIX ?= eco
 # Reuse of proved-equal nets of the start layout, and whole register vectors for a bit that a
-# proof names (eco2 only).
+# proof names.
 export ECO_REUSE ?=
 export ECO_WIDEN ?=
 export ECO_WHOLE_CONES ?=
-# Padding in sites and target density of the new cells' placement (eco2 only).
+# Padding in sites and target density of the new cells' placement.
 export ECO_PADDING ?=
 export ECO_DENSITY ?=
 # Setup margins (ps) of a repair on the patch's global routes and of the repair on its detailed
-# wires (eco2 only; the 1.1 ECO repairs once, on the detailed wires, to 20 ps).
+# wires (without them, one repair on the detailed wires, to 20 ps).
 export ECO_ROUTE_MARGIN ?=
 export ECO_REPAIR_MARGIN ?=
 ECO_STAMP_SETTINGS = $(if $(filter-out eco,$(ECO_PREFIX)),ECO_PREFIX=$(ECO_PREFIX)) $(if $(ECO_REUSE),ECO_REUSE=$(ECO_REUSE)) \
@@ -323,7 +323,7 @@ $(ECO_SOURCE)/patched: $(ECO_STAMPS)/source.sum
 	touch $@
 eco-source: $(ECO_SOURCE)/patched
 
-# The patched copy goes through the same synthesis script as 1.0. On an ECO layout, whose
+# The patched copy goes through the same synthesis script as the release. On an ECO layout, whose
 # clock gates synthesis numbered and grouped for an earlier RTL, the gates then take the
 # routed names, and registers of one enable the routed grouping (eco_gate_names.py).
 ECO_REGROUP ?=
@@ -347,7 +347,7 @@ eco-synth: $(ECO_FLOW)/1_synth.v
 
 # CONES
 # Each round copies the fan-in cones of the registers, clock gates and macro inputs whose next
-# state differs into the 1.0 database, sweeps what drives nothing, and proves the result equal
+# state differs into the start database, sweeps what drives nothing, and proves the result equal
 # to the patched synthesis, register by register. A round that is not equal names the
 # endpoints that differ, and its trace gives the next round's first test values.
 $(ECO_FLOW)/proof/in/golden.v: $(ECO_FLOW)/1_synth.v flow/eco_golden.tcl
@@ -416,7 +416,7 @@ $(ECO_FLOW)/eco_edits.tcl: $(ECO_STAMPS)/edits.sum
 eco-logic: $(ECO_FLOW)/eco_edits.tcl
 
 # PLACEMENT AND ROUTING
-# The edits are made again on the 1.0 database inside an incremental global route. New cells
+# The edits are made again on the start database inside an incremental global route. New cells
 # are placed with every start cell locked, and only the nets whose pins change are routed.
 $(foreach name,$(ECO_LATE),$(ECO_FLOW)/$(name).odb): export CORNERS = slow fast
 $(eval $(call eco_stamp,7_2_place,flow/setup.tcl flow/eco_edits.tcl flow/eco_place.tcl $(ECO_BASE).odb $(ECO_FLOW)/eco_edits.tcl $(SDC_FUNC) $(SDC_SHIFT),$(if $(ECO_PADDING),ECO_PADDING=$(ECO_PADDING) ECO_DENSITY=$(ECO_DENSITY)) $(if $(ECO_ROUTE_MARGIN),ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN))))
@@ -436,7 +436,7 @@ $(ECO_FLOW)/7_4_repair.odb: $(ECO_STAMPS)/7_4_repair.sum
 	ECO_START_DB=$(ECO_BASE).odb FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_repair.tcl > $(ECO_FLOW)/7_4_repair.log 2>&1 || { tail -40 $(ECO_FLOW)/7_4_repair.log; exit 1; }
 	@grep "^eco:" $(ECO_FLOW)/7_4_repair.log
 
-# The scan chains keep their flops and order, so the ECO database takes the 1.0 list.
+# The scan chains keep their flops and order, so the ECO database takes the start list.
 $(eval $(call eco_stamp,7_final,flow/setup.tcl flow/eco_finish.tcl $(ECO_FLOW)/7_4_repair.odb $(SDC_FUNC) $(SDC_SHIFT)))
 $(ECO_FLOW)/7_final.odb: $(ECO_STAMPS)/7_final.sum
 	FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/eco_finish.tcl > $(ECO_FLOW)/7_final.log 2>&1 || { tail -40 $(ECO_FLOW)/7_final.log; exit 1; }
@@ -453,7 +453,7 @@ $(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.def flow/def_to_gds.py
 	klayout -zz -rd def=$(ECO_FLOW)/7_final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/def_to_gds.py > $(ECO_FLOW)/7_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/7_gds.log; exit 1; }
 
-# Views, picture, read-back and own checks of the ECO database, by the rules of 1.0.
+# Views, picture, read-back and own checks of the ECO database, by the rules of the flow.
 ECO_SETTINGS = FLOW_DIR=$(ECO_FLOW) FINAL_STAGE=7_final CHECK_DIR=$(ECO_DIR)/checks SOURCE_ROOT=$(ECO_SOURCE)/ \
     XPROP_RTL="$(ECO_RTL)"
 eco-views: eco-layout
@@ -463,41 +463,15 @@ eco-readback: eco-views
 eco-checks: eco-layout
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) checks
 
-# RELEASE 1.2
-# The second ECO starts from the 1.1 layout and copies fewer gates: a net of the start layout
-# that is proved equal to one of the patched synthesis is read rather than copied again.
-ECO2_SETTINGS = ECO_DIR=build/eco2 ECO_PATCHES="eco/ahead.patch eco/faults.patch" ECO_BASE_FLOW=build/eco/flow \
-    ECO_BASE_STAGE=7_final ECO_PREFIX=eco2 ECO_REUSE=1 ECO_REGROUP=1 ECO_WIDEN=1 ECO_WHOLE_CONES='u_regs\.gen_entry|u_scheduler\.|u_context_store' \
-    ECO_PADDING=2 ECO_DENSITY=0.55 ECO_ROUTE_MARGIN=0 ECO_REPAIR_MARGIN=5
-.PHONY: eco2-source eco2-synth eco2-logic eco2-layout eco2-views eco2-readback eco2-checks
-eco2-source:
-	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-source
-eco2-synth: eco-layout
-	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-synth
-eco2-logic: eco-layout
-	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-logic
-eco2-layout: eco-layout
-	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-layout
-eco2-views: eco2-layout
-	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-views
-eco2-readback: eco2-layout
-	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-readback
-eco2-checks: eco2-layout
-	$(MAKE) --no-print-directory $(ECO2_SETTINGS) eco-checks
-
 # SIGN-OFF
-# Every result is built again from the committed sources, 1.0 and both ECOs. Each layout's
-# sign-off run starts as soon as its views are written, beside the next ECO, and the own
-# checks of all three follow. Anything failing fails the target. The runs start at least
-# half an hour apart, so that two never write the record at once.
+# Every result is built again from the committed sources, then the sign-off run and the own
+# checks. Anything failing fails the target.
 SIGNOFF_OUT ?= build/signoff/rake
-SIGNOFF_ECO_OUT ?= build/signoff/rake_eco
-SIGNOFF_ECO2_OUT ?= build/signoff/rake_eco2
 SIGNOFF_JOBS ?= 4
 # The run writes its figures to runs/signoff.csv. The release bars compare a later run's figures
 # with that record, so they run on their own, once the record is committed (signoff-release).
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb model checks eco
+SIGNOFF_SOURCES = Makefile design.json rtl constraints flow tools signoff tb model checks
 signoff:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES)); \
 	if [ -n "$$changed" ]; then echo "signoff: sources differ from the last commit:"; echo "$$changed"; exit 1; fi
@@ -505,35 +479,19 @@ signoff:
 	    if [ "$$(readlink /proc/$$pid/cwd)" = "$$here" ]; then echo "signoff: sign-off run $$pid is using this build folder"; exit 1; fi; \
 	done
 	$(MAKE) clean-flow
+	$(MAKE) gds views finish
 	@status=0; \
-	$(MAKE) gds views finish || exit 1; \
-	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_rake.log 2>&1 & base=$$!; \
-	$(MAKE) eco-views || { wait $$base; exit 1; }; \
-	signoff run signoff/rake_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) > build/signoff_rake_eco.log 2>&1 & patched=$$!; \
-	$(MAKE) eco2-views || { wait $$base $$patched; exit 1; }; \
-	signoff run signoff/rake_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO2_OUT) > build/signoff_rake_eco2.log 2>&1 & second=$$!; \
-	wait $$base || status=1; \
-	wait $$patched || status=1; \
-	wait $$second || status=1; \
-	tail -3 build/signoff_rake.log build/signoff_rake_eco.log build/signoff_rake_eco2.log; \
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff_rake.log 2>&1 || status=1; \
+	tail -3 build/signoff_rake.log; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco2-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; exit $$status
 
-# The release bars on the layouts that make signoff built, side by side: nothing may stand open.
+# The release bars on the layout that make signoff built: nothing may stand open.
 signoff-release:
 	@changed=$$(git status --porcelain -- $(SIGNOFF_SOURCES) runs/signoff.csv); \
 	if [ -n "$$changed" ]; then echo "signoff: sources or record differ from the last commit:"; echo "$$changed"; exit 1; fi
-	@status=0; \
-	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release > build/release_rake.log 2>&1 & base=$$!; \
-	signoff run signoff/rake_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco > build/release_rake_eco.log 2>&1 & patched=$$!; \
-	signoff run signoff/rake_eco2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release_eco2 > build/release_rake_eco2.log 2>&1 & second=$$!; \
-	wait $$base || status=1; \
-	wait $$patched || status=1; \
-	wait $$second || status=1; \
-	tail -3 build/release_rake.log build/release_rake_eco.log build/release_rake_eco2.log; \
-	exit $$status
+	signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release > build/release_rake.log 2>&1; \
+	status=$$?; tail -3 build/release_rake.log; exit $$status
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure. They read the flow's latest database,

@@ -20,7 +20,8 @@
   "rtl/sram_256x128.v",
   "rtl/sram_256x64.v",
   "rtl/symbol_out.v",
-  "rtl/sync_2ff.v"
+  "rtl/sync_2ff.v",
+  "rtl/tie_cell.v"
  ],
  "inc": [],
  "clocks": [
@@ -59,17 +60,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=idle",
-   "+test=quarter",
-   "+test=wcdma_fingers +hclk_ns=1.3",
-   "+test=cdma_fingers +hclk_ns=1.3",
-   "+test=search +hclk_ns=1.3",
-   "+test=saturation +hclk_ns=1.3",
-   "+test=mixed +hclk_ns=1.3",
-   "+test=backpressure +hclk_ns=1.3",
-   "+test=resets",
-   "+test=registers +hclk_ns=1.3"
+   "+test=workload +id_version=3",
+   "+test=idle +id_version=3",
+   "+test=quarter +id_version=3",
+   "+test=wcdma_fingers +hclk_ns=1.3 +id_version=3",
+   "+test=cdma_fingers +hclk_ns=1.3 +id_version=3",
+   "+test=search +hclk_ns=1.3 +id_version=3",
+   "+test=saturation +hclk_ns=1.3 +id_version=3",
+   "+test=mixed +hclk_ns=1.3 +id_version=3",
+   "+test=backpressure +hclk_ns=1.3 +id_version=3",
+   "+test=ahead +hclk_ns=1.3 +id_version=3",
+   "+test=resets +id_version=3",
+   "+test=registers +hclk_ns=1.3 +id_version=3"
   ]
  },
  "spec": "doc/spec.rst",

@@ -57,6 +57,8 @@ set sources [dict create]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^(DFF|SDF)} $name]} continue
+    # Spare flops have their clock tied low and serve no function until a metal-only change.
+    if {[string match spare_* [$inst getName]]} continue
     incr flops
     set source [clock_source [$inst findITerm CLK]]
     dict incr sources $source

@@ -163,7 +163,7 @@ if {!$floor} {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} { fail "[$inst getName] has no scan twin" }
+    if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { fail "[$inst getName] has no scan twin" }
 }
 
 if {$failures} { error "$failures target checks failed" }

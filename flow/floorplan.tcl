@@ -4,6 +4,10 @@ read_verilog $flow_dir/1_synth.v
 link_design rake
 read_sdc $::env(SDC_FUNC)
 
+# ID VERSION
+# The version's tie cells stay, one a bit, so that a metal-only change can set the next version.
+set_dont_touch [get_cells -hierarchical *u_version_tie*]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 2_5_scan
+load_stage 2_6_spares
 
 # PORT BUFFERS
 # Every port that switches meets one buffer, so the outside sees one known load and drive.

@@ -101,8 +101,12 @@ module rake #(
   wire [8*13-1:0]        prof_search;
   wire [8*32-1:0]        prof_periods;
   wire [8*72-1:0]        prof_thresh;
-  wire                   eng_lost_valid;
-  wire [7:0]             eng_lost_ctx;
+  wire                   eng_lost_other;
+  wire [7:0]             eng_lost_other_ctx;
+  wire                   eng_lost_walk;
+  wire [7:0]             eng_lost_walk_ctx;
+  wire                   eng_lost_check;
+  wire [7:0]             eng_lost_check_ctx;
   wire                   eng_disable_valid;
   wire [7:0]             eng_disable_ctx;
   wire                   eng_lost_all;
@@ -149,8 +153,12 @@ module rake #(
     .prof_search       (prof_search),
     .prof_periods      (prof_periods),
     .prof_thresh       (prof_thresh),
-    .eng_lost_valid    (eng_lost_valid),
-    .eng_lost_ctx      (eng_lost_ctx),
+    .eng_lost_other     (eng_lost_other),
+    .eng_lost_other_ctx (eng_lost_other_ctx),
+    .eng_lost_walk      (eng_lost_walk),
+    .eng_lost_walk_ctx  (eng_lost_walk_ctx),
+    .eng_lost_check     (eng_lost_check),
+    .eng_lost_check_ctx (eng_lost_check_ctx),
     .eng_disable_valid (eng_disable_valid),
     .eng_disable_ctx   (eng_disable_ctx),
     .eng_lost_all      (eng_lost_all),
@@ -361,8 +369,12 @@ module rake #(
     .run_ctx           (run_ctx),
     .pre_valid         (pre_valid),
     .pre_ctx           (pre_ctx),
-    .eng_lost_valid    (eng_lost_valid),
-    .eng_lost_ctx      (eng_lost_ctx),
+    .eng_lost_other     (eng_lost_other),
+    .eng_lost_other_ctx (eng_lost_other_ctx),
+    .eng_lost_walk      (eng_lost_walk),
+    .eng_lost_walk_ctx  (eng_lost_walk_ctx),
+    .eng_lost_check     (eng_lost_check),
+    .eng_lost_check_ctx (eng_lost_check_ctx),
     .eng_disable_valid (eng_disable_valid),
     .eng_disable_ctx   (eng_disable_ctx),
     .eng_lost_all      (eng_lost_all)

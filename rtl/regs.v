@@ -39,8 +39,12 @@ module regs #(
   output [8*72-1:0]         prof_thresh,
 
   // Engine requests
-  input                     eng_lost_valid,
-  input  [7:0]              eng_lost_ctx,
+  input                     eng_lost_other,
+  input  [7:0]              eng_lost_other_ctx,
+  input                     eng_lost_walk,
+  input  [7:0]              eng_lost_walk_ctx,
+  input                     eng_lost_check,
+  input  [7:0]              eng_lost_check_ctx,
   input                     eng_disable_valid,
   input  [7:0]              eng_disable_ctx,
   input                     eng_lost_all,
@@ -91,7 +95,7 @@ module regs #(
   localparam [4:0]  FLAG_HOLD = 5'd12;
 
   localparam [7:0]  LANE_COUNT = LANES[7:0];
-  localparam [31:0] ID_VALUE = {16'h5241, 8'h01, LANE_COUNT};
+  localparam [7:0]  ID_VERSION = 8'd3;
 
   reg  [2:0] state;
   reg  [4:0] settle_count;
@@ -99,6 +103,23 @@ module regs #(
   reg        any_enabled;
 
   wire req_sync;
+
+  // ID VERSION
+  // Each version bit comes from a tie cell of its own, which a metal-only change can swap.
+  wire [7:0] id_version;
+
+  genvar bit_index;
+  generate
+    for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : gen_version
+      tie_cell #(
+        .VALUE (ID_VERSION[bit_index])
+      ) u_version_tie (
+        .value (id_version[bit_index])
+      );
+    end
+  endgenerate
+
+  wire [31:0] id_value = {16'h5241, id_version, LANE_COUNT};
 
   // REQUEST SYNCHRONIZER
   sync_2ff #(.WIDTH(1)) u_req_sync (
@@ -261,7 +282,8 @@ module regs #(
 
   clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (reset | host_set | host_clear | host_entry | eng_lost_valid | eng_disable_valid | eng_lost_all),
+    .enable      (reset | host_set | host_clear | host_entry | eng_lost_other | eng_lost_walk | eng_lost_check
+                  | eng_disable_valid | eng_lost_all),
     .test_enable (test_enable),
     .gated_clk   (table_clk)
   );
@@ -294,7 +316,10 @@ module regs #(
       wire set_hit = host_set & host_hit;
       wire clear_hit = host_clear & host_hit;
       wire write_hit = host_entry & host_hit;
-      wire lost_hit = eng_lost_valid & (eng_lost_ctx == INDEX);
+      // The walker reports its loss without the enable test, which is the entry's own
+      wire lost_hit = (eng_lost_other & (eng_lost_other_ctx == INDEX))
+                    | (eng_lost_walk & entry_enable & (eng_lost_walk_ctx == INDEX))
+                    | (eng_lost_check & (eng_lost_check_ctx == INDEX));
       wire disable_hit = eng_disable_valid & (eng_disable_ctx == INDEX);
       wire lost_all_hit = eng_lost_all & entry_enable;
 
@@ -600,7 +625,7 @@ module regs #(
   wire [31:0] word_value = snapshot[{part, 5'd0} +: 32];
 
   wire [31:0] read_value =
-    ({32{kind[K_ID]}}      & ID_VALUE) |
+    ({32{kind[K_ID]}}      & id_value) |
     ({32{kind[K_CONTROL]}} & {31'd0, standard}) |
     ({32{kind[K_STATUS]}}  & {28'd0, any_enabled, array_held, report_busy, engine_idle}) |
     ({32{kind[K_POINTER]}} & {20'd0, write_pointer}) |

@@ -76,8 +76,12 @@ module scheduler #(
   output [7:0]               run_ctx,
   output                     pre_valid,
   output [7:0]               pre_ctx,
-  output                     eng_lost_valid,
-  output [7:0]               eng_lost_ctx,
+  output                     eng_lost_other,
+  output [7:0]               eng_lost_other_ctx,
+  output                     eng_lost_walk,
+  output [7:0]               eng_lost_walk_ctx,
+  output                     eng_lost_check,
+  output [7:0]               eng_lost_check_ctx,
   output reg                 eng_disable_valid,
   output reg [7:0]           eng_disable_ctx,
   output reg                 eng_lost_all
@@ -232,6 +236,7 @@ module scheduler #(
   reg [1:0] reserve_state;
   reg [7:0] reserve_ctx;
   reg [1:0] reserve_timer;
+  reg       reserve_lost;   // walker saw the waiting window lost
 
   wire report_free = (reserve_state == RES_NONE) & ~report_busy;
   wire waiting_any = (reserve_state != RES_NONE);
@@ -266,11 +271,14 @@ module scheduler #(
 
   wire [15:0] group_above_pick = 16'hFFFF << ({1'b0, last_pick[7:4]} + 5'd1);
   wire [15:0] group_at_pick = 16'd1 << last_pick[7:4];
-  wire [15:0] member_above_pick = 16'hFFFF << ({1'b0, last_pick[3:0]} + 5'd1);
+  wire [15:0] member_above_pick;
 
   generate
     for (i = 0; i < 256; i = i + 1) begin : gen_above
       assign above_mask[i] = group_above_pick[i / 16] | (group_at_pick[i / 16] & member_above_pick[i % 16]);
+    end
+    for (i = 0; i < 16; i = i + 1) begin : gen_member
+      assign member_above_pick[i] = (last_pick[3:0] < i);
     end
     for (i = 0; i < 16; i = i + 1) begin : gen_group
       assign next_above[i] = |(candidates[16*i +: 16] & above_mask[16*i +: 16]);
@@ -291,23 +299,33 @@ module scheduler #(
 
   wire [4:0]  group_first_above = first_of16(group_above);
   wire [4:0]  group_first_any = first_of16(group_any);
-  wire [15:0] chosen_bits = candidates[16*chosen_group +: 16] & (chosen_above ? above_mask[16*chosen_group +: 16] : 16'hFFFF);
+  // The chosen group's candidates are selected before its masks are
+  // applied, which keeps the walker's match with the pick short.
+  wire [15:0] chosen_ready = ctx_enable[16*chosen_group +: 16] & ready[16*chosen_group +: 16];
+  wire [15:0] chosen_waiting = (waiting_any & (reserve_ctx[7:4] == chosen_group)) ? (16'd1 << reserve_ctx[3:0]) : 16'd0;
+  wire [15:0] chosen_above_mask = (chosen_group > last_pick[7:4]) ? 16'hFFFF
+                                : ((chosen_group == last_pick[7:4]) ? member_above_pick : 16'd0);
+  wire [15:0] chosen_bits = chosen_ready & ~chosen_waiting & (chosen_above ? chosen_above_mask : 16'hFFFF);
   wire [4:0]  chosen_first = first_of16(chosen_bits);
   wire        pick_found = (pick_state == P_CHOOSE) & ~chosen_first[4];
 
   // SELF PICK
   // A context picked while its own visit is in flight takes its next
   // word from that visit, because the store still holds the old one.
+  // When another context already reads, that visit comes in between and
+  // overwrites the write-back register, so the pick waits in the fetch
+  // state for the write-back and then reads the store.
   wire self_read = read_valid & (read_desc[F_CTX +: 8] == pick_ctx);
   wire self_run = run_active & (run_desc[F_CTX +: 8] == pick_ctx);
   wire self_back = back_pending & (back_context == pick_ctx);
-  wire self_pick = self_read | self_run | self_back;
+  wire self_busy = self_run | self_back;
+  wire self_pick = self_read | (self_busy & ~read_valid);
   wire [DW-1:0] self_desc = self_read ? read_desc : run_desc;
   wire [127:0]  self_word = (self_read | self_run)
                           ? {self_desc[F_POST_PROG +: 28], self_desc[F_WORD + 14 +: 86], self_desc[F_POST_LOW +: 14]}
                           : back_data;
 
-  assign fetch_req = (pick_state == P_FETCH) & ~self_pick;
+  assign fetch_req = (pick_state == P_FETCH) & ~self_pick & ~self_busy;
   assign fetch_ctx = pick_ctx;
 
   // CHECK STAGE 0
@@ -658,19 +676,41 @@ module scheduler #(
   end
 
   // LOSS REPORTS
-  // One context a cycle goes to the table: aborts first, then checks.
+  // One context a cycle goes to the table: aborts first, then the walker,
+  // the check and the end of a report wait. The check and the report wait
+  // keep their loss until the table takes it.
   wire       abort_run;
   wire       abort_read;
+  wire       walk_lost;
+  wire       walk_report;
+  wire       walk_found;
+  wire [7:0] walk_lost_ctx;
+  wire       reserve_lost_end;
+  wire       abort_any = abort_run | abort_read;
+  wire [7:0] abort_ctx = abort_run ? run_desc[F_CTX +: 8] : read_desc[F_CTX +: 8];
   wire       check_lost = (pick_state == P_CHECK2) & c2_enabled & c2_lost;
-  wire       lost_port_run = abort_run & ~eng_lost_all;
-  wire       lost_port_read = abort_read & ~lost_port_run & ~eng_lost_all;
-  wire       lost_port_check = check_lost & ~lost_port_run & ~lost_port_read & ~eng_lost_all;
-  wire       check_stall = check_lost & (lost_port_run | lost_port_read);
+  wire       lost_port_abort = abort_any & ~eng_lost_all;
+  wire       lost_port_walk = walk_report & ~abort_any & ~eng_lost_all;
+  wire       lost_port_check = check_lost & ~abort_any & ~walk_report & ~eng_lost_all;
+  wire       lost_port_reserve = reserve_lost_end & ~abort_any & ~walk_report & ~check_lost & ~eng_lost_all;
+  wire       check_stall = check_lost & (abort_any | walk_report);
 
-  assign eng_lost_valid = lost_port_run | lost_port_read | lost_port_check;
-  assign eng_lost_ctx = lost_port_run ? run_desc[F_CTX +: 8] : (lost_port_read ? read_desc[F_CTX +: 8] : c2_ctx);
+  // The table decodes each source on its own, so that the late walker and
+  // check terms meet only the last gates of each entry, not a context mux.
+  // Aborts and the end of a report wait share one decode. The walker's
+  // loss goes out without the enable of its context, which the entry
+  // applies itself.
+  assign eng_lost_other = lost_port_abort | lost_port_reserve;
+  assign eng_lost_other_ctx = abort_any ? abort_ctx : reserve_ctx;
+  assign eng_lost_walk = walk_found & ~abort_any & ~eng_lost_all;
+  assign eng_lost_walk_ctx = walk_lost_ctx;
+  assign eng_lost_check = lost_port_check;
+  assign eng_lost_check_ctx = c2_ctx;
 
-  wire check_to_slot = (pick_state == P_CHECK2) & ~eng_lost_all & c2_enabled & ~c2_lost & ~c2_defer;
+  // A checked context whose visit in flight is aborted in the same cycle
+  // would take its word from a write-back that never comes.
+  wire check_aborted = abort_any & (abort_ctx == c2_ctx);
+  wire check_to_slot = (pick_state == P_CHECK2) & ~eng_lost_all & c2_enabled & ~c2_lost & ~c2_defer & ~check_aborted;
   wire check_defer = (pick_state == P_CHECK2) & ~eng_lost_all & c2_enabled & ~c2_lost & c2_defer;
 
   // PICK STATE MACHINE
@@ -764,8 +804,7 @@ module scheduler #(
         slot_valid <= 1'b0;
       else if (slot_valid & ~slot_enabled & ~check_to_slot)
         slot_valid <= 1'b0;
-      else if (slot_valid & (abort_run | abort_read) & slot_desc[F_FROM_BACK]
-               & (slot_desc[F_CTX +: 8] == (abort_run ? run_desc[F_CTX +: 8] : read_desc[F_CTX +: 8])))
+      else if (slot_valid & abort_any & slot_desc[F_FROM_BACK] & (slot_desc[F_CTX +: 8] == abort_ctx))
         slot_valid <= 1'b0;
       else if (check_to_slot)
         slot_valid <= 1'b1;
@@ -799,7 +838,10 @@ module scheduler #(
   assign slot_start = advance & slot_valid & slot_enabled & read_free & run_near_end & ~eng_lost_all
                     & ~(abort_run & same_visit) & ~flush;
 
-  wire read_cancel = eng_lost_all | abort_read | (abort_run & same_visit);
+  // The next visit of an aborted context is read while the aborted one
+  // is held in its last despread cycle, and takes its word from it.
+  wire read_after_abort = abort_run & read_valid & (read_desc[F_CTX +: 8] == run_desc[F_CTX +: 8]);
+  wire read_cancel = eng_lost_all | abort_read | read_after_abort;
   wire read_go = advance & ~read_cancel;
   wire read_active = read_valid & (read_cycle <= read_cycles + 8'd2);
   wire read_at3 = read_valid & (read_cycle == 8'd3);
@@ -1074,16 +1116,28 @@ module scheduler #(
     end
   end
 
+  // A window that waits for its report stays enabled while it waits. If
+  // the walker found it lost meanwhile, it is marked lost when the wait
+  // ends, before it can be picked, so that no wait can make it alias.
+  assign reserve_lost_end = (reserve_state == RES_BUSY) & ~report_busy & reserve_lost;
+
   always @(posedge clk) begin
     if (reset) begin
       reserve_state <= RES_NONE;
       reserve_ctx <= 8'd0;
       reserve_timer <= 2'd0;
+      reserve_lost <= 1'b0;
     end else if (eng_lost_all) begin
       reserve_state <= RES_NONE;
+      reserve_lost <= 1'b0;
     end else begin
+      if (store_written & (store_written_ctx == reserve_ctx))
+        reserve_lost <= 1'b0;
+      else if (walk_lost & waiting_any & (walk_lost_ctx == reserve_ctx))
+        reserve_lost <= 1'b1;
       case (reserve_state)
         RES_NONE: begin
+          reserve_lost <= 1'b0;
           if (slot_start & slot_desc[F_COMPLETES]) begin
             reserve_state <= RES_VISIT;
             reserve_ctx <= slot_desc[F_CTX +: 8];
@@ -1094,7 +1148,8 @@ module scheduler #(
             reserve_state <= RES_SENT;
             reserve_timer <= 2'd0;
           end else if ((abort_run & (run_desc[F_CTX +: 8] == reserve_ctx) & run_desc[F_COMPLETES])
-                       | (abort_read & (read_desc[F_CTX +: 8] == reserve_ctx) & read_desc[F_COMPLETES]))
+                       | ((abort_read | read_after_abort) & (read_desc[F_CTX +: 8] == reserve_ctx)
+                          & read_desc[F_COMPLETES]))
             reserve_state <= RES_NONE;
         end
         RES_SENT: begin
@@ -1103,7 +1158,7 @@ module scheduler #(
             reserve_state <= RES_BUSY;
         end
         default: begin
-          if (~report_busy)
+          if (~report_busy & (~reserve_lost | lost_port_reserve))
             reserve_state <= RES_NONE;
         end
       endcase
@@ -1128,14 +1183,18 @@ module scheduler #(
     end
   end
 
+  // A read abort waits a cycle behind a run abort, so that both are reported.
   assign abort_run = run_lost & run_active;
-  assign abort_read = read_lost & read_valid & ~same_visit;
+  assign abort_read = read_lost & read_valid & ~same_visit & ~abort_run;
 
   assign flush = abort_run | eng_lost_all;
 
   // HOLD LIMIT
-  // Chips keep arriving while the array is held. After 1,024 of them no
-  // distance can be trusted, so every enabled context is marked lost.
+  // A hold in the middle of a visit ends with that visit's loss. A hold on
+  // the last symbols of a visit that has ended lasts as long as the symbol
+  // stream stops, and the checked context in the slot, which the walker
+  // skips, would age with it. After 1,024 chips of such a hold every
+  // enabled context is marked lost and the held symbols are dropped.
   reg [10:0] hold_chips;
 
   always @(posedge clk) begin
@@ -1154,14 +1213,22 @@ module scheduler #(
   end
 
   // READY BITS
+  // The next position can lie ahead of the write pointer when a window
+  // skips dropped groups, and then it waits like any other.
   wire [11:0] start_distance = write_pointer - slot_desc[F_POST_CHIP +: 12];
-  wire        start_ready = slot_desc[F_POST_OK] & (start_distance >= {2'd0, slot_desc[F_POST_LEN +: 10]} + 12'd9);
+  wire        start_ahead = start_distance[11] & start_distance[10];
+  wire        start_ready = slot_desc[F_POST_OK] & ~start_ahead
+                          & (start_distance >= {2'd0, slot_desc[F_POST_LEN +: 10]} + 12'd9);
 
   // WALKER
-  // Reads the words of enabled contexts that are not ready, one after the
-  // other in the store's free cycles, and sets their ready bits. The scan
-  // passes a group of 16 contexts with none waiting in one cycle, a read
-  // can go out every cycle, and each result is checked three cycles later.
+  // Reads the words of all enabled contexts that are not in flight, one
+  // after the other in the store's free cycles. It sets the ready bits of
+  // waiting contexts and marks lost every context, ready or not, whose
+  // distance has passed the lost limit, so that no context that waits to be
+  // picked can age past 4,095 chips and read as ahead or ready again. The
+  // scan passes a group of 16 contexts with none enabled in one cycle, a
+  // read can go out every cycle, and each result is checked three cycles
+  // later.
   reg         [7:0]   walk_ptr;
   reg                 walk_candidate_valid;
   reg         [7:0]   walk_candidate;
@@ -1187,8 +1254,7 @@ module scheduler #(
                    | (run_active & (run_desc[F_CTX +: 8] == ctx))
                    | (back_pending & (back_context == ctx))
                    | (slot_valid & (slot_desc[F_CTX +: 8] == ctx))
-                   | ((pick_state >= P_FETCH) & (pick_ctx == ctx))
-                   | (waiting_any & (reserve_ctx == ctx));
+                   | ((pick_state >= P_FETCH) & (pick_ctx == ctx));
     end
   endfunction
 
@@ -1203,13 +1269,12 @@ module scheduler #(
   endfunction
 
   // Scan
-  wire [15:0] walk_waiting = ctx_enable[16*walk_ptr[7:4] +: 16] & ~ready[16*walk_ptr[7:4] +: 16];
+  wire [15:0] walk_waiting = ctx_enable[16*walk_ptr[7:4] +: 16];
   wire [15:0] walk_from = ~((16'd1 << walk_ptr[3:0]) - 16'd1);
   wire [4:0]  walk_first = first_of16(walk_waiting & walk_from);
 
   // Issue
-  wire walk_qualify = walk_candidate_valid & ctx_enable[walk_candidate] & ~ready[walk_candidate]
-                    & ~context_busy(walk_candidate);
+  wire walk_qualify = walk_candidate_valid & ctx_enable[walk_candidate] & ~context_busy(walk_candidate);
   wire walk_issue = walk_qualify & walk_grant;
   wire walk_stall = walk_qualify & ~walk_grant;
 
@@ -1234,9 +1299,26 @@ module scheduler #(
                                       period_of(walk_periods, walk2_word[107:106]), walk2_word[115:108]);
   wire [13:0] walk_anchor = word_position(walk2_word);
   wire [11:0] walk_distance = write_pointer - walk3_position[13:2];
-  wire        walk_ready = walk_distance >= {2'd0, walk3_length} + 12'd9;
-  wire        walk_set = walk3_valid & walk_ready & ~walk3_discard & ~touched(walk3_ctx) & ctx_enable[walk3_ctx]
-                       & ~context_busy(walk3_ctx);
+  // A context at most 1,024 chips ahead of the write pointer waits for its chips.
+  wire        walk_ahead = walk_distance[11] & walk_distance[10];
+  wire        walk_ready = ~walk_ahead & (walk_distance >= {2'd0, walk3_length} + 12'd9);
+  // The pick's choice is matched bit by bit rather than through its
+  // encoder, because this result feeds the table's loss port.
+  wire [15:0] walk_below = (16'd1 << walk3_ctx[3:0]) - 16'd1;
+  wire        walk_picked = (pick_state == P_CHOOSE) & (chosen_group == walk3_ctx[7:4]) & chosen_bits[walk3_ctx[3:0]]
+                          & ~|(chosen_bits & walk_below);
+  wire        walk_written = store_written & (store_written_ctx == walk3_ctx);
+  wire        walk_result = walk3_valid & ~walk3_discard & ~walk_written & ~walk_picked & ~context_busy(walk3_ctx);
+  wire        walk_valid = walk_result & ctx_enable[walk3_ctx];
+  wire        walk_set = walk_valid & walk_ready;
+
+  // A loss found while an abort holds the table is found again at once,
+  // because the scan restarts at its context.
+  assign walk_lost = walk_valid & ~walk_ahead & (walk_distance > 12'd1016);
+  assign walk_lost_ctx = walk3_ctx;
+  assign walk_report = walk_lost & ~(waiting_any & (walk3_ctx == reserve_ctx));
+  assign walk_found = walk_result & ~walk_ahead & (walk_distance > 12'd1016) & ~(waiting_any & (walk3_ctx == reserve_ctx));
+  wire        walk_retry = walk_report & ~lost_port_walk;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -1245,7 +1327,9 @@ module scheduler #(
       walk2_valid <= 1'b0;
       walk3_valid <= 1'b0;
     end else begin
-      if (~walk_stall)
+      if (walk_retry)
+        walk_ptr <= walk3_ctx;
+      else if (~walk_stall)
         walk_ptr <= walk_first[4] ? {walk_ptr[7:4] + 4'd1, 4'd0} : {walk_ptr[7:4], walk_first[3:0]} + 8'd1;
       walk1_valid <= walk_issue;
       walk2_valid <= walk1_valid;
@@ -1334,19 +1418,24 @@ module scheduler #(
     if (reset) begin
       switch_gap <= 4'd0;
       back_to_back <= 1'b0;
-    end else if (advance) begin
-      if (run_end)
-        switch_gap <= 4'd0;
-      else if (switch_gap != 4'd15)
-        switch_gap <= switch_gap + 4'd1;
-      if (slot_start)
-        back_to_back <= read_valid & run_active;
+    end else begin
+      if (advance) begin
+        if (run_end)
+          switch_gap <= 4'd0;
+        else if (switch_gap != 4'd15)
+          switch_gap <= switch_gap + 4'd1;
+        if (slot_start)
+          back_to_back <= read_valid & run_active;
+      end
+      // A visit aborted before its run end leaves the next one with no switch to time.
+      if (abort_run | eng_lost_all)
+        back_to_back <= 1'b0;
     end
   end
 
   always @(posedge clk) begin
     if (!reset && advance && lane_load && back_to_back)
-      assert (switch_gap == 4'd3) else $error("visit switch took %0d cycles", switch_gap + 4'd2);
+      assert (switch_gap == 4'd3) else $error("visit switch took %0d cycles", {1'b0, switch_gap} + 5'd2);
     if (!reset && advance && read_valid && (read_cycle == read_cycles + 8'd3) && slot_valid && slot_enabled
         && run_near_end && !abort_run && !abort_read && !eng_lost_all)
       assert (slot_start) else $error("checked context did not start");

@@ -30,65 +30,3 @@ rake,setup_slack_ns,0.027906
 rake,synth_cells,66894
 rake,timed_endpoints,87529
 rake,wire_length_um,755955
-rake_eco,bench_correlations_per_cycle,45.05
-rake_eco,bench_correlations_per_lane_cycle,3.754
-rake_eco,bench_idle_end_ns,6412.9
-rake_eco,bench_idle_start_ns,111.4
-rake_eco,bench_lanes,12
-rake_eco,bench_load_end_ns,21330.5
-rake_eco,bench_load_start_ns,6935.4
-rake_eco,bench_mixed_correlations_per_cycle,21.75
-rake_eco,bench_mixed_visit_gap_average,7.7
-rake_eco,bench_mixed_visit_gap_cycles,5
-rake_eco,bench_quarter_despread_duty,0.19
-rake_eco,bench_quarter_duty,0.25
-rake_eco,bench_quarter_end_ns,13518.5
-rake_eco,bench_quarter_start_ns,6677.6
-rake_eco,bench_visit_gap_average,6.92
-rake_eco,bench_visit_gap_cycles,5
-rake_eco,bench_visit_gap_pair_cycles,5
-rake_eco,cell_area_um2,13275.3
-rake_eco,core_area_um2,40510.7
-rake_eco,correlations_per_lane_cycle,3.75417
-rake_eco,die_area_um2,42305.8
-rake_eco,excepted_endpoints,17690
-rake_eco,exceptions,15
-rake_eco,hold_slack_ns,0.00842
-rake_eco,max_delays_ns,15
-rake_eco,period_ns,1.01725
-rake_eco,power_mw,30.9226
-rake_eco,setup_slack_ns,0.025175
-rake_eco,synth_cells,66770
-rake_eco,timed_endpoints,87530
-rake_eco,wire_length_um,781161
-rake_eco2,bench_correlations_per_cycle,45.05
-rake_eco2,bench_correlations_per_lane_cycle,3.754
-rake_eco2,bench_idle_end_ns,6412.9
-rake_eco2,bench_idle_start_ns,111.4
-rake_eco2,bench_lanes,12
-rake_eco2,bench_load_end_ns,21330.5
-rake_eco2,bench_load_start_ns,6935.4
-rake_eco2,bench_mixed_correlations_per_cycle,21.89
-rake_eco2,bench_mixed_visit_gap_average,7.48
-rake_eco2,bench_mixed_visit_gap_cycles,5
-rake_eco2,bench_quarter_despread_duty,0.19
-rake_eco2,bench_quarter_duty,0.25
-rake_eco2,bench_quarter_end_ns,13518.5
-rake_eco2,bench_quarter_start_ns,6677.6
-rake_eco2,bench_visit_gap_average,6.92
-rake_eco2,bench_visit_gap_cycles,5
-rake_eco2,bench_visit_gap_pair_cycles,5
-rake_eco2,cell_area_um2,13472.8
-rake_eco2,core_area_um2,40510.7
-rake_eco2,correlations_per_lane_cycle,3.75417
-rake_eco2,die_area_um2,42305.8
-rake_eco2,excepted_endpoints,17692
-rake_eco2,exceptions,15
-rake_eco2,hold_slack_ns,0.0087
-rake_eco2,max_delays_ns,15
-rake_eco2,period_ns,1.01725
-rake_eco2,power_mw,32.2699
-rake_eco2,setup_slack_ns,0.022719
-rake_eco2,synth_cells,67907
-rake_eco2,timed_endpoints,87532
-rake_eco2,wire_length_um,853970
