@@ -106,6 +106,19 @@ if {[info exists power(workload)] && $power(workload) > 0.0} {
     fail "no full-load power to compare with"
 }
 
+# RELEASE GOALS
+# Standard-cell power at least 10% under release 1.2's 18.487, 2.418 and 6.494 mW, measured on the
+# same bench windows, cell models and extraction settings.
+set power_goals {workload 16.64 idle 2.18 quarter 5.84}
+foreach {load goal} $power_goals {
+    if {![info exists power($load)]} continue
+    set verdict [expr {$power($load) <= $goal ? "met" : "MISSED"}]
+    puts [format "power: %-8s %.3f mW, goal at most %.2f mW, %s" $load $power($load) $goal $verdict]
+    if {$power($load) > $goal} {
+        fail [format "%s standard-cell power is %.3f mW, over the goal of %.2f mW" $load $power($load) $goal]
+    }
+}
+
 # POWER VIEW
 # Written whatever the verdict, which it states. SRAM power comes from their abstract views,
 # which are typical only, so it is an estimate.
@@ -133,6 +146,7 @@ foreach inst [$block getInsts] {
 }
 puts $out [format "SRAMs at the specification's 1.5 mW a 256x128 and 0.8 mW a 256x64: %.3f mW at every load" $sram_total]
 puts $out "limits: idle at most 15% and quarter duty at most 40% of full-load standard-cell power"
+puts $out "goals: standard-cell power at most [join [lmap {load goal} $power_goals {format {%s mW at %s} $goal $load}] {, }]"
 puts $out [format "check: %s" [expr {$failures ? "FAIL, $failures failures" : "PASS"}]]
 close $out
 

@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 6
+source flow/threshold_recover.tcl
 
 set locked {}
 foreach inst [$block getInsts] {
