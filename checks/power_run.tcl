@@ -2,11 +2,20 @@ lassign $argv model load out_dir
 set window [dict get {workload load idle idle quarter quarter} $load]
 set limit_seconds 3600
 
+# The bench checks ID's version against the one that the design file gives its runs.
+set handle [open design.json]
+set design [read $handle]
+close $handle
+if {![regexp {\+id_version=([0-9]+)} $design -> id_version]} {
+    puts "power: FAIL design.json gives no +id_version"
+    exit 1
+}
+
 # WHOLE RUN
 # The bench prints its measurement window only when the run is over, so the first run finds
 # the window and the second traces it. Both take the same plusargs and give the same cycles.
 set log $out_dir/$load.log
-if {[catch {exec timeout $limit_seconds $model +test=$load +verilator+rand+reset+2 > $log 2>@1} message]} {
+if {[catch {exec timeout $limit_seconds $model +test=$load +id_version=$id_version +verilator+rand+reset+2 > $log 2>@1} message]} {
     puts "power: $load run ended abnormally ($message)"
 }
 set handle [open $log]
@@ -24,7 +33,7 @@ puts "power: $load run $verdict, window $start_ns to $end_ns ns"
 set raw $out_dir/$load.raw.saif
 set trace_log $out_dir/$load.trace.log
 file delete $raw $out_dir/$load.saif
-if {[catch {exec timeout $limit_seconds $model +test=$load +verilator+rand+reset+2 +saif=$raw \
+if {[catch {exec timeout $limit_seconds $model +test=$load +id_version=$id_version +verilator+rand+reset+2 +saif=$raw \
         +saif_start_ns=$start_ns +saif_end_ns=$end_ns > $trace_log 2>@1} message]} {
     puts "power: FAIL $load traced run ended abnormally ($message)"
     exit 1
