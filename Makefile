@@ -195,7 +195,7 @@ $(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/reports/
         checks/power_cells.v $(BENCH_SOURCES)
 	@mkdir -p $(@D)
 	rm -f $@ $(POWER_DIR)/rake_power.txt
-	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb POWER_SPEF=$(FLOW_DIR)/$(FINAL_STAGE).spef
+	$(MAKE) --no-print-directory check-power CHECK_DB=$(FLOW_DIR)/$(FINAL_STAGE).odb POWER_SPEF=$(FLOW_DIR)/$(FINAL_STAGE)_kit.spef
 	cp $(POWER_DIR)/rake_power.txt $@
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
@@ -537,7 +537,8 @@ check-cells: $(CHECK_DIR)/database.sum
 # POWER AT THREE LOADS
 POWER_DIR ?= $(CHECK_DIR)/power
 POWER_MODEL = $(CHECK_DIR)/power_model/power_bench
-POWER_SPEF ?= $(wildcard $(basename $(CHECK_DB)).spef)
+# Power is measured on the kit rules' extraction, which the figures of earlier releases used.
+POWER_SPEF ?= $(wildcard $(basename $(CHECK_DB))_kit.spef)
 
 # The sequential cells of checks/power_cells.v come ahead of the kit's, and Verilator keeps the
 # first module of a name. A register or clock gate of the netlist that has no model there stops

@@ -9,7 +9,10 @@ switch $::env(REPORT_WIRES) {
     placement { estimate_parasitics -placement }
     global { estimate_parasitics -global_routing }
     extracted {
+        # The kit's own rules give the figures that earlier releases were measured on.
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $flow_dir/${stage}_kit.spef
+        extract_parasitics -ext_model_file [correlated_rules]
         write_spef $flow_dir/$stage.spef
         read_spef $flow_dir/$stage.spef
     }

@@ -41,6 +41,35 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.147
 # Clock nets are routed on M5 and above.
 set_wire_rc -clock -layer M5
 
+# EXTRACTION RULES
+# Sign-off's extraction reads about 9% less wire capacitance than the kit's rules give here, most
+# of it on M2 to M5. Routed wires are therefore extracted with a copy of the rules whose
+# capacitance is scaled by layer, written into the build folder, so that repair aims at the slack
+# that sign-off reads. The factors were fitted on the release 1.2 layout and held on release 1.0's.
+set rules_scale {M1 0.82 M2 0.82 M3 0.915 M4 0.915 M5 0.90 M6 0.975 M7 1.025}
+
+proc correlated_rules {} {
+    set target $::flow_dir/rcx_correlated.rules
+    set in [open $::platform/rcx_patterns.rules]
+    set out [open $target.[pid] w]
+    set factor 1.0
+    set resistance_table 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^Metal (\d+) (\S+)} $line -> layer kind]} {
+            set resistance_table [expr {$kind eq "RESOVER"}]
+            set factor [expr {[dict exists $::rules_scale M$layer] ? [dict get $::rules_scale M$layer] : 1.0}]
+        } elseif {!$resistance_table && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> spacing coupling fringe resistance]
+                  && [string is double -strict $spacing]} {
+            set line "$spacing [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance"
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    file rename -force $target.[pid] $target
+    return $target
+}
+
 # CELLS
 # Weak cells crowd pin access, and scan flops and gates are placed by the flow only.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}

@@ -3,7 +3,7 @@
 # footprint and pins, so neither placement nor wires change: SLVT to LVT, then LVT to RVT. A
 # swapped cell whose slack then falls under the margin is swapped back, until none is left.
 # The clock network, the tie cells and cells under dont_touch keep their threshold.
-set recover_margin 12.0
+set recover_margin 18.0
 set recover_spare {SL 20.0 L 30.0}
 set block [ord::get_db_block]
 set db [ord::get_db]

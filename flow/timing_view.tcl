@@ -8,7 +8,7 @@ set name rake_[dict get $corner_suffix $corners]
 
 # PARASITICS
 # The kit has one set of extraction rules, so the SPEF of every corner holds the same wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file [correlated_rules]
 write_spef $views/$name.spef
 read_spef $views/$name.spef
 
