@@ -143,9 +143,9 @@ $(FLOW_DIR)/$(FINAL_STAGE).gds: $(FLOW_DIR)/$(FINAL_STAGE).def flow/def_to_gds.p
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, the netlist without fill, the SDC of each mode, Liberty and SPEF at SS,
-# TT and FF, the pin order, the scan chains, the clock insertion delay and the power at three
-# loads. Each corner is written in a session of its own, from the functional constraints
-# without set_driving_cell, which names a cell of the slow library.
+# TT and FF, the pin order, the scan chains, the clock insertion delay, the power at three
+# loads and the spare cells' places. Each corner is written in a session of its own, from the
+# functional constraints without set_driving_cell, which names a cell of the slow library.
 VIEWS_DIR = $(FLOW_DIR)/views
 VIEW_SUFFIXES = SS TT FF
 VIEW_CORNER_SS = slow
@@ -179,6 +179,14 @@ $(VIEWS_DIR)/rake_scan.txt: $(FLOW_DIR)/$(FINAL_STAGE).odb $(SDC_FUNC) flow/setu
 	@mkdir -p $(@D)
 	VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_RUN) flow/scan_view.tcl > $(VIEWS_DIR)/scan.log 2>&1 || { tail -20 $(VIEWS_DIR)/scan.log; exit 1; }
 
+# Spare cells with their places, from the floorplan stage, held against the final database.
+$(VIEWS_DIR)/rake_spares.csv: $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/2_6_spares.odb
+	@mkdir -p $(@D)
+	@listed=$$(($$(wc -l < $(FLOW_DIR)/spare_cells.csv) - 1)); \
+	placed=$$(awk '/^COMPONENTS/,/^END COMPONENTS/' $(FLOW_DIR)/$(FINAL_STAGE).def | grep -c "^ *- spare_"); \
+	test "$$listed" -eq "$$placed" || { echo "views: $$listed spare cells listed, $$placed in $(FINAL_STAGE).def"; exit 1; }
+	cp $(FLOW_DIR)/spare_cells.csv $@
+
 # Clock insertion delay at each corner, one session a corner, on that corner's SPEF.
 $(VIEWS_DIR)/rake_clock_%.txt: $(VIEWS_DIR)/rake_%.lib flow/clock_latency.tcl
 	CORNERS=$(VIEW_CORNER_$*) VIEW_SDC=$(VIEWS_DIR)/model.sdc LATENCY_SPEF=$(VIEWS_DIR)/rake_$*.spef LATENCY_REPORT=$@ \
@@ -200,7 +208,7 @@ $(VIEWS_DIR)/rake_power.txt: $(FLOW_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/reports/
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,rake.gds rake.lef rake.v rake_func.sdc rake_shift.sdc) \
     $(foreach suffix,$(VIEW_SUFFIXES),$(VIEWS_DIR)/rake_$(suffix).lib $(VIEWS_DIR)/rake_$(suffix).spef) \
-    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt rake_clock.txt rake_power.txt)
+    $(addprefix $(VIEWS_DIR)/,rake_pins.csv rake_scan.txt rake_clock.txt rake_power.txt rake_spares.csv)
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
