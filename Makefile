@@ -137,7 +137,8 @@ $(FLOW_DIR)/reports/5_1_layout.png: $(FLOW_DIR)/5_1_global_route.odb flow/image.
 
 # GDS
 $(FLOW_DIR)/$(FINAL_STAGE).def: $(FLOW_DIR)/$(FINAL_STAGE).odb
-$(FLOW_DIR)/$(FINAL_STAGE).gds: $(FLOW_DIR)/$(FINAL_STAGE).def flow/def_to_gds.py
+# The DEF is written with the database and has no rule of its own, so the GDS depends on both.
+$(FLOW_DIR)/$(FINAL_STAGE).gds: $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/$(FINAL_STAGE).odb flow/def_to_gds.py
 	klayout -zz -rd def=$(FLOW_DIR)/$(FINAL_STAGE).def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/def_to_gds.py > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_gds.log; exit 1; }
 
@@ -457,7 +458,7 @@ $(ECO_FLOW)/reports/%_summary.txt: $(ECO_FLOW)/%.odb flow/report_timing.tcl $(SD
 	REPORT_STAGE=$* FLOW_DIR=$(ECO_FLOW) $(LAYOUT_RUN) flow/report_timing.tcl > $(ECO_FLOW)/$*_report.log 2>&1 || { tail -20 $(ECO_FLOW)/$*_report.log; exit 1; }
 	@cat $@
 
-$(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.def flow/def_to_gds.py
+$(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.def $(ECO_FLOW)/7_final.odb flow/def_to_gds.py
 	klayout -zz -rd def=$(ECO_FLOW)/7_final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	    -r flow/def_to_gds.py > $(ECO_FLOW)/7_gds.log 2>&1 || { tail -20 $(ECO_FLOW)/7_gds.log; exit 1; }
 
