@@ -490,3 +490,95 @@ Open weaknesses
   specification gives no depth for the symbol FIFO.
 * Fingers that take turns are in the bench list at SF 4 only. SF 8, 16 and 256 were run in a testbench
   experiment outside the list (testbench notes).
+
+Release 2.0 review
+------------------
+
+Release 2.0 takes the function of release 1.2 as its RTL and is implemented anew, with a new clock tree plan,
+spare cells and an ``ID`` version held by tie cells. The plan was reviewed before it was final by a reviewer
+who had no part in it and was given the requirements, the specification's floorplan, clocking, test and size
+sections, the integration notes' clock, budget and test sections, and the 2.0 plan. The reviewer worked the
+cases through by hand from the kit's Liberty tables and the platform's wire values, and built no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan measured 1.2's insertion delay as 441 ps (unannotated timer, SS), where the integration notes
+       give 424.1 ps. A top balanced to 424.1 ps at SS and 249.1 ps at FF sees every port move by the
+       difference, up to 24 ps of its 410 ps and 510 ps budgets, and the plan gave no FF figure.
+     - high
+     - No padding at the root, which would cost the power that the tree saves. The integration notes give the
+       2.0 insertion delays at SS, TT and FF from the views, and the change from 1.2, so that the top balances
+       its tree to them. The port registers stay within the sign-off clocks item's bound of the mean.
+     - Sign-off clocks item; ``rake_clock.txt`` of the views; integration notes, Clocks
+   * - P2
+     - Spare flops and clock gates have their clock pins tied. Their data pins could read as unconstrained
+       endpoints in CI's placed-design check, and 111 sequential cells with no RTL counterpart could stop
+       the equivalence checks.
+     - high
+     - None needed. CI's placed-design check passed for both modes on a 2.0 placement with spares, the
+       equivalence check proved that placed netlist equal to the RTL, and the sign-off structure, equiv and
+       placement items passed on the first 2.0 layout with spares. The spare flops are no sink of any clock
+       and drive nothing.
+     - CI ``ci-flow`` and ``equivalence``; sign-off structure, equiv, constrained and placement items
+   * - P3
+     - Sizing gates by their sink count, not their load: an ICGx3 reaches 60 ps of clock-pin slew at TT at
+       about 19 fF, so 24 sinks over 100 um of wire would miss the sign-off limit, and an SRAM gate without a
+       buffer would drive 25 fF.
+     - high
+     - The tree builder still puts buffers behind a gate whose load needs them, and every SRAM gate keeps one
+       (tree report). The tree's worst register clock-pin slew is 55.7 ps at SS on placement wires, so at TT
+       it stays below the 60 ps limit.
+     - Sign-off clocks item (slew at TT); the tree stage's report
+   * - P4
+     - Larger gates and 34 ps of skew at placement, against 22.5 ps with the 1.0 settings, could need up to one
+       more hold cell on each of the 2,800 paths across gates and on the scan shift paths.
+     - medium
+     - None needed: the first 2.0 layout with the new tree has 3,668 hold cells against 3,814 with the 1.0
+       tree settings and 3,962 in release 1.2.
+     - ``reports/hold_cells.txt``; sign-off slack item at FF
+   * - P5
+     - A threshold swap by data slack would take in the clock tree's buffers, whose pins have no data slack,
+       and move the insertion delay by up to 130 ps at SS.
+     - medium
+     - The recovery leaves every cell with a pin on a clock net, every clock gate, the tie cells and every
+       dont_touch cell alone. The final clock report of the layout with the recovery matches that of the
+       same flow without it (``rel20_recovery`` against ``rel20_tree``) to 0.1 ps.
+     - ``reports/6_final_summary.txt`` clock lines of both runs (runs record ``power_recovery``)
+   * - P6
+     - The plan holds IR drop to the specification's 2.5% a rail, while a chip top shares that limit between
+       its levels. The block needs a share of its own.
+     - medium
+     - The integration notes give the block's drop at the specification's SRAM figures and leave 1.5% of a
+       rail to the block, 1.0% to the top.
+     - Sign-off ir item; ``make ir``
+   * - P7
+     - The idle breakdown of 1.2 (leakage 1.18, trunk 0.53 and ungated flops 0.245 mW) leaves 0.46 mW of the
+       2.418 mW unattributed, and the walker reads ready contexts in free cycles.
+     - low
+     - Idle is taken by group and by unit in the runs record, and the idle run arms no context, so the walker
+       finds none enabled. Idle meets its goal with margin without an RTL change.
+     - Power check, idle window; runs record ``power_recovery``
+   * - P8
+     - Groups on a 32.72 um pitch land on rows of both orientations, so cells of fixed orientation would stand
+       on flipped rails in half the grid rows.
+     - low
+     - None needed: each spare takes its row's orientation, and the placement check passes.
+     - Placement check of stage 3_3; sign-off placement item
+
+Cases worked through without a fault: clock gate enable setup with larger gates (ENA setup 68.6 to 69.1 ps
+against 65.2 ps at SS), spare-cell density (utilization from 53.0% to 53.4%), spare leakage (about 3 uW at
+SS) and IR drop, antennas on the spares' short tie nets, the gated-flop share with spare flops counted
+(97.98%), the SLVT share under the threshold recovery, and the ``ID`` tie cells against synthesis,
+equivalence and mutants.
+
+The review of release 1.2 noted the standard cells packed south of the SRAM row and empty rows in the
+north-west corner of its layout. Release 2.0 keeps the macro placement. The spare-cell grid places groups in
+those rows, as everywhere else, and the clock tree does not use them.

@@ -292,6 +292,49 @@ report. Idle power rises because the walker now reads ready contexts too
 (design review, F11), and stays within the 15% limit. Sign-off reads the setup slack of release 1.2 at SS as
 +22.7 ps and the hold slack at FF as +8.7 ps.
 
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.2 and is implemented anew from synthesis, in the same outline,
+with the same pins in the same order, the same SRAM places and the same supply straps. ``ID`` reads version
+3. For the host it is release 1.2. For the top, the views must be rebuilt, the clock insertion delay and the
+port timing move (Clocks), and the block carries spare cells.
+
+Spare cells
+~~~~~~~~~~~
+
+37 groups of spare cells stand on a grid over the core, so that every standard cell is within about 30 um of
+one (specification, Spare cells). ``rake_spares.csv`` in the views lists every spare with its master, place,
+orientation and group. Their inputs are tied, their outputs open, and they are placed FIRM. The top needs
+no action for them; they count in the block's area, leakage and IR drop.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change that the spares can carry is made on the final database without moving any cell, and only the
+metal and via layers change.
+
+1. The change is written as a patch of the RTL in ``eco/``. The ECO stages of the Makefile
+   (``ECO_PATCHES``) apply it to a copy of the sources, synthesize the copy and name the registers and
+   gates whose next state differs.
+2. The logic to add is mapped onto the nearest spare cells of the needed functions by a script on the final
+   database (``ECO_BASE_STAGE=6_final``). Each spare input that is used is taken off its tie net and joined
+   to its new net, and a spare output is joined to the net that it now drives. No cell is added, removed,
+   moved or resized, so the base layers stay as they are. A spare flop is clocked by a net of the existing
+   tree near it, so the tree changes only in that net's wires.
+3. ``ID``'s version is set by moving each changed bit's net from its own tie cell to a spare tie cell of the
+   other value (``TIEHIx1`` or ``TIELOx1``) in a nearby group. The version tie cells are
+   ``u_regs.gen_version[i].u_version_tie``.
+4. The touched nets lose their wires and are routed again in an incremental global route and a detailed
+   route, on M1 to M7 only. Fill stays where it is.
+5. The result is proved equal to the synthesis of the patched RTL, and it gets a sign-off configuration of its
+   own with a ``[frozen]`` table on the 2.0 final DEF that keeps ports, pins, pin order, outline, clock tree
+   and placement, so that the frozen check shows the base layers unchanged. Bench, mutants and coverage run
+   on the patched copy.
+
+The ECO stages of the Makefile do step 1 and steps 4 and 5. Their placement stage adds new cells today,
+which is a base-layer change; mapping a patch onto spares alone (step 2) has no script yet.
+
 Known limits
 ------------
 

@@ -197,7 +197,7 @@ bridge to the core and completes with wait states.
      - ``ID``
      - RO
      - 0x5241_02\ ``LANES``
-     - [7:0] ``LANES``, [15:8] version (2 in release 1.2, 1 in releases 1.0 and 1.1), [31:16] 0x5241
+     - [7:0] ``LANES``, [15:8] version (3 in release 2.0, 2 in release 1.2, 1 in releases 1.0 and 1.1), [31:16] 0x5241
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -389,16 +389,17 @@ A hold in the middle of a visit ends earlier, with the loss of the held visit al
 
 In release 1.0 a context armed ahead of ``W`` reads lost 1 and enable 0 after its pick, like one more than
 1,016 chips behind, so the host of release 1.0 arms every context at or behind ``W``. The other two rules
-keep release 1.0 safe as well. ``ID`` reads version 1 in releases 1.0 and 1.1 and version 2 in release 1.2,
-so software can tell release 1.2 from the others, but not release 1.0 from 1.1.
+keep release 1.0 safe as well. ``ID`` reads version 1 in releases 1.0 and 1.1, version 2 in release 1.2 and
+version 3 in release 2.0, so software can tell releases 1.2 and 2.0 from the others, but not release 1.0 from
+1.1. Release 2.0 has the outcomes of release 1.2 at every port.
 
-Releases 1.0 and 1.1 differ from release 1.2 in these outcomes.
+Releases 1.0 and 1.1 differ from releases 1.2 and 2.0 in these outcomes.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - release 1.2
+     - releases 1.2 and 2.0
      - releases 1.0 and 1.1
    * - a ready context that is not picked while its position passes 1,016 chips behind, for example behind a
        chain of held visits

@@ -11,7 +11,8 @@ the demodulator backbone, which takes symbols and search reports. A host program
 
 Ports, registers, beat formats and the outcome of colliding requests are in the interface document
 (Chukar-RAKE interface). This document gives the function, the pipeline, clocking and the floorplan. It
-describes release 1.2, and notes say where releases 1.0 and 1.1 behave otherwise.
+describes release 2.0, whose function is that of release 1.2, and notes say where releases 1.0 and 1.1
+behave otherwise.
 
 Overview
 --------
@@ -690,6 +691,23 @@ each register group and for each table entry. Each SRAM's clock passes through i
 in cycles with an access. The synchronized core reset is ORed into the enable of every gate, so that every
 gated flip-flop sees the clock while in reset, and ``scan_en`` opens every gate through its test enable.
 
+``clk`` enters at the west edge, 50 um above the south-west corner, and a chain of root buffers takes it to
+the middle of the die, where the tree splits. Up to three gates stand in series from the root (the unit gate,
+a lane gate and the lane's inferred register gates), and the register block's 660 entry and group gates stand
+behind three parent gates. The tree is built in the flow's tree script as follows.
+
+* Every gate with more than four sinks is sized up before the tree is built, to ``ICGx3`` up to 24 sinks and
+  to ``ICGx5`` above, and drives its registers without a buffer behind it. These cells are barely larger than
+  the ``ICGx1`` that synthesis gives. In release 1.2 every gate drove exactly one buffer, 1,969 of them
+  ``BUFx12f``, and the clock tree took a third of full-load power.
+* The tree is built of ``BUFx4``, ``BUFx6f`` and ``BUFx8`` under a ``BUFx12f`` root, all LVT, in clusters of up
+  to 32 sinks within 60 um, with a slew aim of 0.9 of the library's, and balanced to 15 ps.
+* The free registers (about 250) are delayed to the depth of the gated branches, so the three gates in series
+  and the wire from the west pin to the middle set the insertion delay.
+* ``hclk`` enters near the north-west corner and has its own small tree for the AHB bridge.
+
+The integration notes give the insertion delays of the release layout and the port registers' spread.
+
 Test
 ----
 
@@ -797,9 +815,9 @@ reports and the words of completed windows. The self-checking testbench drives t
 copy of the chips it sent, and checks every symbol and report beat against the model. Apart from the model,
 it fails a finger symbol dumped after the symbol stream last stopped whose visit lay more than 1,024 chips
 behind at that stop, because a visit is aborted once its position is 1,017 chips behind and none of its dumps
-can come later. Its runs are listed in the testbench's own notes and in the design review table. The RTL,
-model and testbench of release 1.1 are those of release 1.0 with ``eco/ahead.patch`` applied, and those of
-release 1.2 have ``eco/faults.patch`` applied after it, each in a copy that the build makes.
+can come later. Its runs are listed in the testbench's own notes and in the design review table. Releases 1.1
+and 1.2 were made as patches on copies of the release 1.0 sources. Release 2.0 holds the 1.2 sources directly,
+and its testbench and model are those of release 1.2, locked for the release.
 
 The sign-off bench list holds at most twelve runs, so the scenarios of release 1.2 join existing runs by
 subject, and no run is dropped.
@@ -811,10 +829,11 @@ subject, and no run is dropped.
 * ``ahead`` holds the scenarios of report waits, which now end with a window behind its report while its
   position passes 4,096 chips behind. It ends with a window word committed at dwell 1 whose next group lies
   ahead of the write pointer.
-* Every run reads ``ID`` and expects the version of the release, and ``registers`` checks it with the reset
-  values.
+* Every run reads ``ID`` and expects the version of the release (``+id_version``, 3 for release 2.0), and
+  ``registers`` checks it with the reset values.
 
-On the patched source of release 1.2 all twelve runs end with BENCH PASS (Verilator, seed 1). Each new
+On the source of release 1.2 all twelve runs end with BENCH PASS (Verilator, seed 1), and so they do on
+release 2.0 (sign-off bench item, 16 of 16). Each new
 scenario fails on release 1.1, and the testbench notes give how. No run tells a loss by the hold limit from a
 loss by distance, so the limit itself is not checked.
 
@@ -836,6 +855,56 @@ The floorplan is derived from the synthesized area and the data flow, in the flo
 * Every SRAM stands upright (R0 or MY) with a channel in front of its M4 pins.
 * The power grid has M1 and M2 rails and M8 and M9 straps, with M9 straps of each net 8 um apart, and M5
   straps over the SRAMs only, because their supply pins are M4 bars.
+* Spare-cell groups stand on a grid over the standard-cell rows, placed and fixed after the scan flop swap and
+  before global placement (below).
+* The eight tie cells of ``ID``'s version field are kept by synthesis and by every layout stage.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells for metal-only changes. Their mix follows the cells that the two ECOs of
+releases 1.1 and 1.2 added most: inverters, AND, OR and AND-OR gates, buffers, with two flip-flops and a clock
+gate. A group holds 44 cells and two tie cells in four rows, 5.29 x 1.08 um and 4.53 um2.
+
+* 8 ``INVx1``, 4 ``BUFx2``, 4 ``AND2x2``, 4 ``AO21x1``, 3 ``OR2x2``, 3 ``AO32x1``, 2 each of ``AND3x1``,
+  ``OR3x1``, ``OA211x2``, ``AO221x1``, ``NAND2x1`` and ``NOR2x1``, 1 each of ``OA332x1``, ``OAI21x1`` and
+  ``OA22x2``, 2 ``DFFHQNx1``, 1 ``ICGx1``, 1 ``TIELOx1`` and 1 ``TIEHIx1``, all RVT, which leaks least.
+
+We size the spares from the standard-cell area at the scan stage, 11,645 um2, which routing grows to about
+13,500 um2. A budget of 1% to 2% of it is 135 to 270 um2. Groups on a 7 x 5 grid at 35.4 x 32.7 um, found from
+the core box, put every row point within 24 um of a group on open rows. Four grid points fall on SRAMs and are
+dropped, and six more groups fill the channels between the sample banks and beside the energy banks. That
+gives 37 groups, 1,702 cells and 167.8 um2, 1.44% of the scan-stage area. The worst distance from a row point
+to a group is 30.6 um, in the 4 um pin channel between the energy banks, where no group fits.
+
+Every input is tied to one of its group's tie cells and every output is open. The spare flops are plain
+``DFFHQNx1`` with their clock and data on the low tie, outside the scan chains, because a scan flop with a
+tied clock would break its chain. The spare clock gate has all its inputs on the low tie. Spares are FIRM and
+dont_touch, so that no repair, tree or sweep moves or removes them, and they are counted in the cell count,
+area, power (leakage only) and IR drop. They drive nothing, so equivalence and the structure check pass over
+them, and the gated-flop share leaves the spare flops out. Their names begin with ``spare_``, their tie nets
+with ``spare_tie_``, and the flow writes their placement list (``spare_cells.csv``).
+
+Power
+-----
+
+Standard-cell power is measured at SS with the testbench's three load windows (full load, idle and quarter
+duty) on the flow's extraction with the kit's rules. Release 1.2, made by two ECOs on the 1.0 layout, took
+18.487, 2.418 and 6.494 mW. Release 2.0 must take at most 16.64 mW at full load, 2.18 mW and 15% at idle, and
+5.84 mW and 40% at quarter duty, which the power check holds.
+
+* The clock tree took a third of full load in 1.2, because every clock gate drove one large buffer. The gates
+  are sized to drive their registers (Clocks and clock gating).
+* Flop power is almost all clock-pin power, and lane flops see the clock in about 93% of full-load cycles.
+  The gating structure is unchanged.
+* Leakage was half of idle, and SLVT cells, 10% of cells, gave 61% of it. Release 2.0 is synthesized anew
+  from the 1.2 RTL, and after routing a threshold recovery moves cells with setup slack to spare to their
+  higher-threshold twins (SLVT to LVT, then LVT to RVT) without moving a cell or a wire. It keeps 18 ps of
+  setup slack at SS on the flow's extraction and leaves the clock network alone.
+* The flow extracts routed wires with the kit's rules scaled by layer to what sign-off reads, so repair aims
+  at sign-off's margin rather than 9% more wire capacitance.
+
+The runs record ``power_recovery`` gives the figures before and after, and each change's share.
 
 Sizes
 -----
@@ -867,6 +936,9 @@ cells. The design is neither padded nor cut to meet a count.
    * - corrected plan
      - 12
      - about 67,000
+   * - release 2.0 synthesis (function of release 1.2)
+     - 12
+     - 67,684
 
 ``LANES`` is 12, the count nearest the plan that still meets the throughput targets. The figure of the current
 netlist is in the README's table of targets.
@@ -912,3 +984,8 @@ test, recorded in the runs record.
        picked for more than 4,096 chips, behind held visits or its own report, ran on overwritten chips. A
        window word committed at dwell 1 with its next group ahead was marked lost instead of waiting (design
        review, release 1.1). ``ID`` could not tell the releases apart
+   * - release 2.0 (``fe08356``)
+     - ``rtl/`` holds the sources of release 1.2, the two patches folded in. ``ID`` reads version 3, and each
+       version bit comes from a kit tie cell of its own behind the one-cell wrapper ``tie_cell``
+     - the design that a reader opens is the one released; a metal-only change can set the next version
+       (Spare cells)
