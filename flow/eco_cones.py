@@ -187,6 +187,9 @@ def read_netlist(path):
                     pins[pin.group(1)] = [net_name(item) for item in split_list(value[1:-1])]
                 elif value:
                     pins[pin.group(1)] = net_name(value)
+            # Spare cells and their ties serve no function until a metal-only change uses them.
+            if clean(match.group(2)).startswith("spare_"):
+                continue
             instances.append((match.group(1), clean(match.group(2)), pins))
     return inputs, outputs, instances
 
@@ -285,8 +288,8 @@ class Design:
         # The clock gate of each register, whose enable decides the register's next state too.
         gate_of = {}
         for cell, name, pins in self.instances:
-            if cell.startswith("ICG"):
-                gate_of[pins.get("GCLK")] = (name, "ENA", None)
+            if cell.startswith("ICG") and pins.get("GCLK") is not None:
+                gate_of[pins["GCLK"]] = (name, "ENA", None)
         self.gate_enable = {}
         for cell, name, pins in self.instances:
             if cell in sequential and pins.get("CLK") in gate_of:

@@ -64,7 +64,7 @@ proc eco_sweep {} {
         set sweep 0
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
-            if {[regexp $kept_masters $master]} continue
+            if {[regexp $kept_masters $master] || [$inst isDoNotTouch]} continue
             set outputs 0
             set used 0
             foreach term [$inst getITerms] {
