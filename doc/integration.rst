@@ -5,9 +5,10 @@ Chukar-RAKE is delivered as one flat hard macro, ``rake``, of 251.91 x 167.94 um
 its own clock tree, power grid and 16 scan chains. It runs ``clk`` at 983.04 MHz and the AHB-Lite fabric
 clock ``hclk`` at 250 MHz, and all its streams are registered at the boundary.
 
-Every figure below names the run that gave it. Figures of "the release layout" were measured on the
-final database of the clean sign-off run at commit ``c6d903f`` (runs record ``signoff_c6d903f``), from
-which release 1.0 is made.
+These notes describe release 2.0. Every figure below names the run that gave it. Figures of "the release
+layout" were measured on the final database of release 2.0 from the clean sign-off run at commit ``6dc83f8``
+(runs record ``power_recovery``). Figures of release 1.0 come from the clean run at commit ``c6d903f``
+(runs record ``signoff_c6d903f``).
 
 Hand-off views
 --------------
@@ -29,7 +30,8 @@ committed.
    * - ``rake_SS.lib``, ``rake_TT.lib``, ``rake_FF.lib``
      - timing models, each written in a session of its own corner
    * - ``rake_SS.spef``, ``rake_TT.spef``, ``rake_FF.spef``
-     - parasitics of the final layout, one file a corner (the kit has one set of extraction rules)
+     - parasitics of the final layout, one file a corner, extracted with the kit's rules scaled by layer to
+       what the sign-off extraction reads (the kit has one set of extraction rules)
    * - ``rake_func.sdc``, ``rake_shift.sdc``
      - the block's constraints by mode, written out flat for use with the netlist
    * - ``rake_pins.csv``
@@ -41,15 +43,18 @@ committed.
      - clock insertion delay of ``clk`` and ``hclk`` at SS, TT and FF (see Clocks)
    * - ``rake_power.txt``
      - power at the three loads, with the testbench run and window of each (see Power)
+   * - ``rake_spares.csv``
+     - every spare cell: name, master, place in um, orientation and group (see Release 2.0)
 
 ``make views`` runs the power check on the final database (about 10 minutes, most of it the gate-level
 model's build) and fails when the check fails. ``make views-readback`` reads the views once as an
-integrator would and prints figures. Its run on the release layout is the runs record ``views_readback``.
-Timed as Timing budgets describes, the Liberty views gave every port's hold slack within 0.6 ps of the
-flat block at each corner, and every port's setup slack within 0.8 ps on the pessimistic side and 0.5 ps on
-the optimistic side. The model writer leaves out the adders' arc from ``CON`` to ``SN``, which lies on the
-worst path from ``sym_ready``, so the view script raises that port's setup constraint by the slack that the
-arc takes (13.06 ps at SS, 8.14 at TT and 5.96 at FF).
+integrator would and prints figures. Its commands were run on the views of the release layout. Timed as
+Timing budgets describes, the Liberty views gave every port's setup slack within 0.7 ps of the flat block
+on the pessimistic side and 0.5 ps on the optimistic side at each corner, and every port's hold slack within
+0.8 ps on the pessimistic side. The LEF and GDS agree in outline, pins, layers and obstructions, and the
+netlist links and takes every loaded net from each corner's SPEF. The model writer leaves out the adders'
+arc from ``CON`` to ``SN``, which can lie on the worst path from ``sym_ready``, so the view script raises
+that port's setup constraint by the slack that the arc takes (runs record ``views_readback``).
 
 Placement and pins
 ------------------
@@ -98,17 +103,20 @@ The specification's limit is 2.5% a rail (15.75 mV). The block takes 1.5% (9.45 
 the estimate above, and the top keeps 1.0% (6.3 mV) for its own grid and bumps up to the block's M9
 straps. The two drops add.
 
-Power at the three loads, from ``make check-power`` on the release layout, at SS on the flow's extracted
-parasitics (``rake_power.txt``):
+Power at the three loads, from ``make check-power`` on the release layout, at SS on the flow's extraction
+with the kit's rules, as for the earlier releases (``rake_power.txt``):
 
 ============  ===============  ==================  =========  ========  ========  ==========
 Load          Testbench run    Window, ns          Cells mW   SRAMs mW  Total mW  Cells, of
                                                                                   full load
 ============  ===============  ==================  =========  ========  ========  ==========
-full load     ``workload``     6935.4 to 21330.5   17.338     13.949    31.287    100%
-idle          ``idle``         111.4 to 6412.9     1.961      1.171     3.132     11.3%
-quarter duty  ``quarter``      6677.6 to 13518.5   5.943      5.276     11.219    34.3%
+full load     ``workload``     6935.4 to 21330.5   14.969     14.768    29.737    100%
+idle          ``idle``         111.4 to 6412.9     1.607      1.171     2.778     10.7%
+quarter duty  ``quarter``      6677.6 to 13518.5   5.002      5.231     10.233    33.4%
 ============  ===============  ==================  =========  ========  ========  ==========
+
+Release 1.2 took 18.487, 2.418 and 6.494 mW of standard-cell power at these loads, and release 1.0
+17.338, 1.961 and 5.943 mW. The 1,702 spare cells add about 3 uW of leakage.
 
 Idle is the sample buffer writing with no context enabled, and quarter duty runs the scheduled contexts a
 quarter of the time. The specification limits standard-cell power at idle to 15% and at quarter duty to
@@ -123,19 +131,25 @@ Clocks
 tree inside. The insertion delay is the rising-edge arrival at the register clock pins, measured from the
 pin with an ideal edge and without derates, on the release layout (``rake_clock.txt``):
 
-========  ======  ================  ======  =======  ======
-Clock     Corner  Sinks             Min ps  Mean ps  Max ps
-========  ======  ================  ======  =======  ======
-``clk``   SS      15,893 registers  403.1   420.0    439.8
-``clk``   TT      15,893 registers  299.1   308.7    322.7
-``clk``   FF      15,893 registers  237.6   246.7    257.7
-``clk``   SS      9 SRAMs           383.4   418.3    427.6
-``clk``   TT      9 SRAMs           284.9   309.3    315.5
-``clk``   FF      9 SRAMs           229.1   247.6    253.1
-``hclk``  SS      94 registers      163.7   166.0    168.2
-``hclk``  TT      94 registers      121.7   123.2    127.0
-``hclk``  FF      94 registers      97.7    99.2     104.0
-========  ======  ================  ======  =======  ======
+========  ======  ================  ======  =======  ======  ===============
+Clock     Corner  Sinks             Min ps  Mean ps  Max ps  Mean, 1.2 (ps)
+========  ======  ================  ======  =======  ======  ===============
+``clk``   SS      15,894 registers  359.6   381.5    396.0   424.1
+``clk``   TT      15,894 registers  263.8   279.3    290.3   n/a
+``clk``   FF      15,894 registers  207.4   220.8    230.2   249.1
+``clk``   SS      9 SRAMs           332.6   380.6    393.7   n/a
+``clk``   TT      9 SRAMs           245.3   279.4    289.9   n/a
+``clk``   FF      9 SRAMs           195.0   221.4    229.8   n/a
+``hclk``  SS      94 registers      161.5   163.0    164.2   171.8
+``hclk``  TT      94 registers      118.2   120.0    121.0   n/a
+``hclk``  FF      94 registers      93.1    95.5     96.8    n/a
+========  ======  ================  ======  =======  ======  ===============
+
+The tree of release 2.0 is new (specification, Clocks and clock gating), and the mean insertion delay of
+``clk`` is 42.6 ps shorter at SS and 28.3 ps shorter at FF than in release 1.2. The views are now extracted
+with the rules scaled to sign-off's, and the same layout with the kit's rules reads 2.8 ps more at SS
+(384.3 ps), so the tree itself accounts for about 40 ps. A top that balanced its tree to release 1.2 must
+take the figures above.
 
 The port budgets below assume that the top's registers on the block's ports see the clock edge when the
 block's own registers do, that is the mean insertion delay above after the edge at the block's pin. The
@@ -188,14 +202,15 @@ of the block. Every chain stays within one clock domain, so no chain needs a loc
 ends in a buffer at its ``scan_out`` pin. Every scan flop passes its inverted output on, so a bit comes
 out inverted after a chain of odd length. The chains on the release layout (``rake_scan.txt``):
 
-==============  ===========  ======================
-Chains          Clock        Flops each
-==============  ===========  ======================
-0, 2, ..., 12   ``clk``      1,059
-1, 3, ..., 13   ``clk``      1,060
-14              ``clk``      1,060
-15              ``hclk``     94
-==============  ===========  ======================
+==================================  ===========  ======================
+Chains                              Clock        Flops each
+==================================  ===========  ======================
+0, 2, 5, 7, 10, 12                  ``clk``      1,059
+1, 3, 4, 6, 8, 9, 11, 13, 14        ``clk``      1,060
+15                                  ``hclk``     94
+==================================  ===========  ======================
+
+The spare flops are not on any chain.
 
 The SRAMs are not in the chains and have no built-in self-test.
 
@@ -339,7 +354,7 @@ Known limits
 ------------
 
 * The SRAM timing views and layouts are typical-only abstracts (see SRAMs).
-* The block has 66,903 cells after synthesis, against a planned size of about 67,000 (specification,
+* The block has 67,684 cells after synthesis, against a planned size of about 67,000 (specification,
   Sizes).
 * The Liberty views of release 1.0 were written before the view script raised the setup constraint of
   ``sym_ready`` (see Hand-off views). They give that port up to 10.5 ps more setup slack than the flat block

@@ -856,7 +856,8 @@ The floorplan is derived from the synthesized area and the data flow, in the flo
 * The power grid has M1 and M2 rails and M8 and M9 straps, with M9 straps of each net 8 um apart, and M5
   straps over the SRAMs only, because their supply pins are M4 bars.
 * Spare-cell groups stand on a grid over the standard-cell rows, placed and fixed after the scan flop swap and
-  before global placement (below).
+  before global placement (below). Placement leaves rows empty in the north-west corner, beside the context
+  store, and the grid puts groups there as everywhere else. The clock tree does not use those rows.
 * The eight tie cells of ``ID``'s version field are kept by synthesis and by every layout stage.
 
 Spare cells

@@ -24,6 +24,10 @@ hold_cells              final       32.6     0          10.0         0         0
 release                 final       24.6     0          8.9          0         0      13,267
 eco_ahead               ECO final   3.7      0          8.8          0         0      13,470
 eco_faults              ECO final   3.9      0          8.6          0         0      13,667
+rel20_base              final       17.7     0          12.7         0         0      13,313
+rel20_tree              final       29.6     0          8.3          0         0      13,164
+rel20_recovery          final       11.2     0          8.3          0         0      13,164
+rel20_correlated        final       18.5     0          9.0          0         0      13,169
 ======================  ==========  =======  =========  ===========  ========  =====  =====================
 
 The routed rows give global-route slack for ``first_route``, which stopped with two router
@@ -35,7 +39,12 @@ report. ``hold_cells`` is the same RTL at flow commit ``1de4321``, and ``release
 database of the clean sign-off run at commit ``c6d903f`` (RTL ``c4f73ad``). ``eco_ahead`` is the
 release 1.1 database, the release layout after the functional ECO, from the clean sign-off run at commit
 ``29ae116``. ``eco_faults`` is the release 1.2 database, the 1.1 layout after the second ECO, from the
-clean sign-off runs at commits ``4afc43f`` and ``6d5648c``, which gave the same database. Cell areas from the tree on count taps and hold cells, not fill.
+clean sign-off runs at commits ``4afc43f`` and ``6d5648c``, which gave the same database. The ``rel20`` rows
+are release 2.0, built anew from the 1.2 RTL, from the flow's final report: ``rel20_base`` with the flow
+settings of 1.2, ``rel20_tree`` with spare cells and the new clock tree (``d26c256``), ``rel20_recovery``
+with the threshold recovery (``c2e2a11``) and ``rel20_correlated`` with the extraction scaled to sign-off's
+(``5f522bb``, whose slack reads on the scaled extraction; the others read the kit's). Cell areas from the
+tree on count taps and hold cells, not fill, and from ``rel20_tree`` on the 167.8 um2 of spare cells.
 
 Records
 -------
@@ -98,14 +107,17 @@ Records
   scheduler's faults: each fault's failing lines on 1.1 and cause, the patch, the clock gate naming and
   the added register, reuse against whole cones, the table update that the first layout missed setup on
   and its RTL mend, the two timers on 1.1's worst path, and the release bars of 1.0 and 1.1.
+- ``power_recovery.rst``: release 2.0, where 1.2's power went, each change with its runs and share of the
+  saving, the clock tree, hold cells and extraction spread before and after, what was tried and dropped,
+  and the sign-off of 2.0.
 
 Layout picture
 --------------
 
-``layout.png`` is written by ``make picture`` (``flow/layout_image.py``, ``make eco-views`` for the ECO
-database) from the final DEF of release 1.1 in the clean sign-off run at commit ``29ae116`` and copied here. It shows the placed cells without wires or
-supply straps: the SRAMs in grey, logic that synthesis named after no unit in dark grey, clock
-buffers and gates in red, and the registers and named cells of each unit in their own colour
-(lanes orange, sample window light blue, code generator pink, energy accumulator green,
-scheduler yellow, register block blue, peak sorter violet, symbol output teal, sample input
-brown, AHB bridge white).
+``layout.png`` is written by ``make picture`` (``flow/layout_image.py``) from the final DEF of release 2.0
+in the clean sign-off run at commit ``6dc83f8`` and copied here. It shows the placed cells without wires or
+supply straps: the SRAMs in grey, logic that synthesis named after no unit and the spare-cell groups in
+dark grey, clock buffers and gates in red, and the registers and named cells of each unit in their own
+colour (lanes orange, sample window light blue, code generator pink, energy accumulator green, scheduler
+yellow, register block blue, peak sorter violet, symbol output teal, sample input brown, AHB bridge
+white).
