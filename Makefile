@@ -594,6 +594,7 @@ XPROP_RTL ?= $(RTL_FILES)
 check-xprop: checks/xprop_bench.sv
 	@mkdir -p $(CHECK_DIR)/xprop
 	@timeout 600 $(CHECK_SIM_RUN) $(XPROP_RTL) $(SRAM_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
 	    checks/xprop_bench.sv --top xprop_bench --seed 1 > $(CHECK_DIR)/xprop/xprop.log 2>&1; status=$$?; \
 	grep "^XPROP" $(CHECK_DIR)/xprop/xprop.log; \
 	test $$status -eq 0 && grep -q "^XPROP PASS" $(CHECK_DIR)/xprop/xprop.log || { echo "xprop: FAIL (see $(CHECK_DIR)/xprop/xprop.log)"; exit 1; }
