@@ -92,9 +92,10 @@ strap from above. The block's own drop was analysed with the block fed at these 
 ==========================================  ============  ========  ========  ==============================
 Load                                        Block power   VDD       VSS       Run
 ==========================================  ============  ========  ========  ==============================
-full load, at the workload's power          30.85 mW      0.650%    0.445%    sign-off ir item on the
+full load, at the workload's power          29.71 mW      0.536%    0.433%    sign-off ir item on the
                                                                               release layout
-                                                                              (``signoff_c6d903f``)
+full load, at the workload's power,         30.85 mW      0.650%    0.445%    sign-off ir item on release
+release 1.0                                                                   1.0 (``signoff_c6d903f``)
 full load, 20% toggle estimate, SRAMs at    62.3 mW       1.44%     1.06%     ``make ir`` on the frozen
 the specification's figures                                                   RTL's layout (``frozen_rtl``)
 ==========================================  ============  ========  ========  ==============================
@@ -184,8 +185,8 @@ Ports                                     Clock        Outside delay, both ways
 
 The budgets count from the mean clock arrival at the block's registers, and every input is taken as
 driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF. The port registers of ``clk`` lie
-within 11.1 ps (SS) and 11.8 ps (FF) of the mean, those of ``hclk`` within 3.4 and 5.8 ps (sign-off clocks
-item on the release layout).
+within 11.8 ps (SS), 11.0 ps (TT) and 9.4 ps (FF) of the mean, those of ``hclk`` within 2.2, 2.4 and 2.7 ps
+(sign-off clocks item on the release layout, functional mode).
 
 The Liberty views hold the block's tree inside their arcs. To time with them, the top must propagate its
 clocks to the block's clock pins, because with ideal clocks the timer takes the model's insertion delay off
