@@ -244,3 +244,47 @@ the kit's extraction, which 1.2's figures used.
 Not checked: power was not measured on sign-off's own SPEF (on 1.2 that read 1.2% less at full load), and
 the hold cells' trim was not tried. The run without threshold recovery (``rel20_tree``) and the one with it
 differ in more than leakage only by the repair after routing, which added 165 and 228 cells.
+
+Sign-off
+--------
+
+The clean ``make signoff`` of ``6dc83f8`` in a fresh clone beside the locked limits, with an empty build
+folder, from 18:43 to 20:45 UTC on 15 cores beside other runs. Lines of the sign-off run:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 534 s
+   PASS  equiv        6 of 6 items passed, 1014 s
+   PASS  slack        36 of 36 items passed, 2256 s
+   PASS  bench        16 of 16 items passed, 2380 s
+   PASS  coverage     7 of 7 items passed, 2597 s
+   PASS  clocks       16 of 16 items passed, 3862 s
+   PASS  ir           2 of 2 items passed, 4833 s
+   PASS  drc          3 of 3 items passed, 5218 s
+   PASS  mutants      2 of 2 items passed, 5681 s
+   N/A   record       31 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rake: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks item read register clock-pin slew at TT up to 36.2 ps (limit 60) and the port registers of
+``clk`` within 11.8 ps of the mean at SS; the ir item 0.536% on VDD and 0.433% on VSS; the mutants item
+27 of 30 (3 others proved equivalent) and 18 of 20 of the control set. The own checks then ran:
+
+.. code-block:: text
+
+   power: workload 14.969 mW, goal at most 16.64 mW, met
+   power: idle     1.607 mW, goal at most 2.18 mW, met
+   power: quarter  5.002 mW, goal at most 5.84 mW, met
+   power: PASS
+   cells: 80122 logic cells, 1727 SLVT, 2.16%
+   cells: PASS
+   SCAN PASS
+   xprop: FAIL (see build/checks/xprop/xprop.log)
+   signoff: FAIL
+
+The four-state reset check reads the RTL with the kit's sequential-cell models, and the version's tie cells
+are simple cells, so its simulation did not build (``no module ... named TIEHIx1_ASAP7_75t_R``). Commit
+``3be10fa`` adds the kit's simple-cell models to it, after which it passes (``XPROP PASS``, 2,192 core
+cycles). The layout, the sign-off run and the other checks do not depend on it.
+
+The hand-off views of that run were read back by ``make views-readback``: Liberty within 0.7 ps of the flat
+block for setup and 0.8 ps for hold at every port and corner, LEF and GDS in agreement.

@@ -19,8 +19,8 @@ every chain, but the four-state reset check failed to build: its simulation lack
 two tie cells that now hold `ID`'s version. Commit `3be10fa` adds those models, and the check passes. The
 layout and the sign-off figures do not depend on it, and `runs/signoff.csv` holds that run's record.
 A second clean `make signoff`, of `3be10fa`, and the release bars (`signoff run --release`) on the layout of
-the first run are not finished yet. `signoff/pending` has no rows. Figures of release 2.0 below are from the clean run of
-`6dc83f8` (final DEF MD5 `1dcefdaa26d33f2ccde7e1401c4ffcfc`) and its runs record `power_recovery`.
+the first run are not finished yet. `signoff/pending` has no rows. Figures of release 2.0 below are from
+the clean run of `6dc83f8` (final DEF MD5 `1dcefdaa26d33f2ccde7e1401c4ffcfc`) and its runs record `power_recovery`.
 
 | target | specification | release 2.0 | release 1.2 | source |
 |---|---|---|---|---|
@@ -33,12 +33,12 @@ the first run are not finished yet. `signoff/pending` has no rows. Figures of re
 | SLVT share | at most 32% of cells | 2.16% | 10.40% | `make check-cells` |
 | clock gating | at least 90% of flops behind gates | 98.44% (spare flops left out) | 98.44% | `make check-cells` |
 | static IR drop | under 2.5% per rail | VDD 0.536%, VSS 0.433% | VDD 0.650%, VSS 0.468% | sign-off ir item |
-| full-load power | 16.64 mW of standard cells (10% under 1.2) | 14.969 mW | 18.487 mW | `make check-power`, standard cells at SS, kit's extraction |
-| idle power | at most 15% of full load, and 2.18 mW | 10.7% (1.607 mW) | 13.1% (2.418 mW) | `make check-power` |
-| quarter-duty power | at most 40% of full load, and 5.84 mW | 33.4% (5.002 mW) | 35.1% (6.494 mW) | `make check-power` |
+| full-load power | release goal: at most 16.64 mW of standard cells, 10% under 1.2 | 14.969 mW | 18.487 mW | `make check-power`, standard cells at SS, kit's extraction |
+| idle power | at most 15% of full load; release goal 2.18 mW | 10.7% (1.607 mW) | 13.1% (2.418 mW) | `make check-power` |
+| quarter-duty power | at most 40% of full load; release goal 5.84 mW | 33.4% (5.002 mW) | 35.1% (6.494 mW) | `make check-power` |
 | throughput | 43.2 correlations a cycle, 3.6 a lane-cycle | 45.05, 3.754 | 45.05, 3.754 | sign-off bench and goals items |
 | context switch | next visit five cycles after the last | 5 cycles in every measured gap | the same | sign-off bench item |
-| size | about 67,000 cells, the first synthesis at 12 lanes | 67,684 cells after synthesis, 15,988 registers; 80,234 placed cells without fill and taps, 1,702 of them spares | 67,907 in the patched synthesis; 91,013 placed cells | synthesis log, sign-off size item |
+| size | about 67,000 cells, the first synthesis at 12 lanes | 67,684 cells after synthesis, 15,988 registers; 86,904 placed cells with taps, 1,702 of them spares | 67,907 in the patched synthesis; 91,013 placed cells with taps | synthesis log, `reports/hold_cells.txt` |
 | spare cells | release goal: about 1% to 2% of the standard-cell area, every cell within about 30 um of a group | 37 groups, 1,702 cells, 167.8 um2 (1.44%), worst distance 30.6 um | none | spare stage log, `rake_spares.csv` |
 | hold repair | hold met at FF, repaired to 6 ps over the uncertainty | 3,731 hold cells | 3,962 | `reports/hold_cells.txt` |
 | testbench | self-checking, 90% coverage, 26 of 30 and 14 of 20 mutants | the locked 1.2 bench: 16 of 16 items, also at gate level; 99.703% lines, 98.772% branches; 27 of 30 and 18 of 20 | 26 of 30 and 18 of 20 | sign-off bench, gatesim, coverage and mutants items |
