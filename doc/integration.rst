@@ -6,8 +6,8 @@ its own clock tree, power grid and 16 scan chains. It runs ``clk`` at 983.04 MHz
 clock ``hclk`` at 250 MHz, and all its streams are registered at the boundary.
 
 These notes describe release 2.0. Every figure below names the run that gave it. Figures of "the release
-layout" were measured on the final database of release 2.0 from the clean sign-off run at commit ``6dc83f8``
-(runs record ``power_recovery``). Figures of release 1.0 come from the clean run at commit ``c6d903f``
+layout" were measured on the final database of release 2.0 from the clean sign-off run at commit ``6dc83f8``,
+which the clean run of ``3be10fa`` built again with the same DEF (runs record ``power_recovery``). Figures of release 1.0 come from the clean run at commit ``c6d903f``
 (runs record ``signoff_c6d903f``).
 
 Hand-off views

@@ -212,8 +212,8 @@ Tried and dropped
 Before and after
 ----------------
 
-Release 2.0 was signed off by a clean ``make signoff`` in a fresh clone of commit ``6dc83f8`` (SIGNOFF PASS,
-28 passed, every own check passing). Its final DEF equals that of ``rel20_correlated`` (MD5
+Release 2.0 was signed off by a clean ``make signoff`` in a fresh clone of commit ``3be10fa`` (SIGNOFF PASS,
+28 passed, every own check passing, Sign-off below). Its final DEF equals that of ``rel20_correlated`` (MD5
 ``1dcefdaa26d33f2ccde7e1401c4ffcfc``). Sign-off figures of release 1.2 are from its clean run of ``6d5648c``.
 
 ==========================================  ==========================  ==========================
@@ -285,6 +285,25 @@ The four-state reset check reads the RTL with the kit's sequential-cell models, 
 are simple cells, so its simulation did not build (``no module ... named TIEHIx1_ASAP7_75t_R``). Commit
 ``3be10fa`` adds the kit's simple-cell models to it, after which it passes (``XPROP PASS``, 2,192 core
 cycles). The layout, the sign-off run and the other checks do not depend on it.
+
+A second clean ``make signoff``, of ``3be10fa``, ran from 20:50 to 22:45 UTC beside the release bars. It gave
+the same final DEF (MD5 ``1dcefdaa26d33f2ccde7e1401c4ffcfc``), SIGNOFF PASS at ``rake`` with 28 passed and the
+same figures as the committed record (setup +20.6 ps, hold +9.1 ps, mutants 27 of 30 and 18 of 20, IR drop
+0.536%), and ``checks: all passed``, the four-state check with ``XPROP PASS``.
+
+Release bars
+------------
+
+``signoff run signoff/rake.toml --release -j 4`` ran in a clone of ``47b12d8``, whose record is that of the
+first clean run, on a copy of that run's layout, from 20:50 to 22:27 UTC:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5383 s
+   PASS  mutants      2 of 2 items passed, 5825 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS rake: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The hand-off views of that run were read back by ``make views-readback``: Liberty within 0.7 ps of the flat
 block for setup and 0.8 ps for hold at every port and corner, LEF and GDS in agreement.

@@ -11,16 +11,17 @@ function of release 1.2 and is implemented anew from synthesis, with a new clock
 
 ## Status
 
-Release 2.0 is the subject of this commit. A clean `make signoff`, run as one command in a fresh clone of
-commit `6dc83f8` beside the locked limits with an empty build folder, rebuilt 2.0 from synthesis to its views
-and ended with **SIGNOFF PASS** at `rake` (28 passed), in 122 minutes on 15 cores. Its own checks then passed
-for cells (SLVT share and gated flops), power at three loads with the release goals, and scan shift through
-every chain, but the four-state reset check failed to build: its simulation lacked the kit's models of the
-two tie cells that now hold `ID`'s version. Commit `3be10fa` adds those models, and the check passes. The
-layout and the sign-off figures do not depend on it, and `runs/signoff.csv` holds that run's record.
-A second clean `make signoff`, of `3be10fa`, and the release bars (`signoff run --release`) on the layout of
-the first run are not finished yet. `signoff/pending` has no rows. Figures of release 2.0 below are from
-the clean run of `6dc83f8` (final DEF MD5 `1dcefdaa26d33f2ccde7e1401c4ffcfc`) and its runs record `power_recovery`.
+Release 2.0 is signed off. `make signoff`, run as one command in a fresh clone of commit `3be10fa` beside the
+locked limits with an empty build folder, rebuilt 2.0 from synthesis to its views and ended with **SIGNOFF
+PASS** at `rake` (28 passed) and `checks: all passed` (cells, power at three loads with the release goals,
+scan shift through every chain, four-state reset), in 114 minutes on 15 cores. Its figures equal the
+committed `runs/signoff.csv`, and its final DEF has MD5 `1dcefdaa26d33f2ccde7e1401c4ffcfc`. The release bars
+(`signoff run --release`) then ran to the end on that layout, as built by an earlier clean run of `6dc83f8`
+with the same MD5 and copied into a clone of `47b12d8`: **SIGNOFF PASS** at `rake` (29 passed, the record's
+33 figures compared), in 97 minutes. That earlier clean run had given SIGNOFF PASS too, and wrote the record,
+but its four-state reset check could not build, since the kit's models of the version's tie cells were
+missing. `3be10fa` adds them. `signoff/pending` has no rows. Figures of release 2.0 below are from these runs
+and the runs record `power_recovery`.
 
 | target | specification | release 2.0 | release 1.2 | source |
 |---|---|---|---|---|
