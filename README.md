@@ -49,9 +49,9 @@ Releases 1.0, 1.1 and 1.2 stay signed off at their own commits, and their figure
 
 Continuous integration (`.ci/run`) runs the lock, design, bench, coverage and mutant items, the flow through
 placement with its constraint and target checks, equivalence of the placed netlist and the early sign-off
-check, all on 2.0. It passed in a clean clone with an empty HOME on commit `917b0e6`, whose sources differ
-from this commit's only in the ECO scripts and the four-state check's models, which it does not run: 5
-passed, 0 failed, in 17 minutes 9 seconds beside two sign-off runs on the machine.
+check, all on 2.0. It passed in a clean clone with an empty HOME on commit `cb21c27`, whose sources are those
+of this commit: 5 passed, 0 failed, in 13 minutes 36 seconds (17 minutes 9 seconds on `917b0e6` beside two
+sign-off runs).
 
 Known limits and weaknesses:
 
